@@ -1,0 +1,35 @@
+# Hayle-STC channel partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+
+[[timing.clock]]
+name = ["cclk"]
+modes = ["func"]
+period_ns = 0.892857
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["lclk_*"]
+modes = ["func"]
+period_ns = 3.571428
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = ["cclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["lclk_*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.100]
