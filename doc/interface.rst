@@ -1,0 +1,515 @@
+Interface of Hayle-STC
+======================
+
+This page gives everything that can be seen at the ports of ``hayle_stc`` and of
+its channel partition ``stc_channel``, including the register map, so that the
+block can be verified from it alone. Cycle numbers count rising edges of
+``cclk`` unless a line says otherwise.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cclk``
+     - in
+     - Core clock, 1.12 GHz (892.857 ps). Every datapath register, the
+       SRAMs and the output registers run on it.
+   * - ``lclk[15:0]``
+     - in
+     - Lane clocks, 280 MHz, duty cycle 45 to 55%. Lane ``n`` is captured on
+       both edges of ``lclk[n]``. The lane clocks are frequency-locked to
+       ``cclk``/4 with an unknown phase, and are timed as asynchronous.
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``cclk``.
+   * - ``crst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. It is synchronized
+       to ``cclk`` inside the block.
+   * - ``prst_n``
+     - in
+     - APB reset, active low, asynchronous assertion, synchronized to
+       ``pclk`` inside the block.
+   * - ``lrst_n``
+     - in
+     - Lane reset for all 16 lanes, active low. Each lane synchronizes it to
+       its own ``lclk`` and to ``cclk``.
+   * - ``frame_ref``
+     - in
+     - High in one ``cclk`` cycle of every four. It comes from the divider
+       that locks the lane clocks, and sets the frame phase.
+
+A reset must be held low for at least four cycles of the clock it belongs to
+(``lrst_n``: four ``lclk`` cycles of the slowest running lane clock). All three
+resets must be low together at power-up.
+
+Frames
+------
+
+A frame is four ``cclk`` cycles and carries one sample of every track. The frame
+counter takes its phase from ``frame_ref``. When ``frame_ref`` is high at the pin
+in cycle ``k``, cycle ``k + 2`` is slot 0 of a frame. If ``frame_ref`` has not been
+high for eight cycles, the counter runs on by itself and ``FRAME_STATUS.missing``
+is set. A later ``frame_ref`` pulse that disagrees with the running counter
+re-phases it and sets ``FRAME_STATUS.rephased``. Lanes then lose and regain
+alignment, so firmware should treat a re-phase like a core reset.
+
+Lane inputs
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Description
+   * - ``lane_d[287:0]``
+     - in
+     - Lane ``n`` occupies bits ``18n+17`` to ``18n``. Reader ``r`` (0 to 2) of
+       a track is on bits ``18n+6r+5`` to ``18n+6r`` as a 6-bit two's
+       complement sample.
+
+Lane ``n`` carries tracks ``2n`` and ``2n+1``. The value present around a
+rising edge of ``lclk[n]`` is the sample of track ``2n`` (the even track), and the
+value around the following falling edge is the sample of track ``2n+1`` taken
+at the same instant by the ADC array. Both are valid from 400 ps before to
+400 ps after their edge at the pins.
+
+Tracks ``8p`` to ``8p+7`` and lanes ``4p`` to ``4p+3`` belong to partition ``p``.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Description
+   * - ``out_valid[7:0]``
+     - out
+     - Bit ``g`` is high when combiner ``g`` presents a sample.
+   * - ``out_tag[15:0]``
+     - out
+     - Bits ``2g+1:2g`` name the track of combiner ``g``: track
+       ``4g + out_tag``.
+   * - ``out_data[63:0]``
+     - out
+     - Bits ``8g+7:8g`` hold the 8-bit two's complement output sample.
+
+Combiner ``g`` (``g = 2p + c``) serves lanes ``2g`` and ``2g+1``, which are tracks
+``4g`` to ``4g+3``. In every frame it presents one sample of each of its four
+tracks, in consecutive cycles and in this order of tags: 0, 2, 1, 3 (even
+track of lane ``2g``, even track of lane ``2g+1``, odd track of lane ``2g``, odd
+track of lane ``2g+1``). The output registers change on the edge that starts
+each of those cycles, and all eight combiners run in step. A track whose lane
+is not aligned has ``out_valid`` low in its cycle, while ``out_tag`` still
+follows the order above. ``out_data`` is 0 whenever ``out_valid`` is low.
+
+Output arithmetic
+~~~~~~~~~~~~~~~~~
+
+Each track has nine active weights ``w[r][k]`` (reader ``r``, tap ``k``, 7-bit two's
+complement, value ``w/64``). With ``x_r[n]`` the sample of reader ``r`` in the track's
+sample ``n``, the output is::
+
+   y[n]   = sum over r = 0..2 and k = 0..2 of w[r][k] * x_r[n-k]
+   out[n] = clamp((y[n] + 8) >> 4, -128, 127)       (arithmetic shift)
+
+so ``out`` carries two more fraction bits than the samples, rounded to nearest
+with ties upward. ``x_r[n-1]`` and ``x_r[n-2]`` are the track's history. The
+history of both tracks of a lane is cleared to zero when the lane becomes
+aligned, and by ``crst_n``. Samples of a lane that is not aligned never enter
+the history.
+
+The 63-bit weight set of a track holds ``w[r][k]`` on bits ``7(3r+k)+6`` to
+``7(3r+k)``. ``crst_n`` clears the active and the shadow weights of every track
+to zero.
+
+Latency
+~~~~~~~
+
+The block keeps a fixed latency in samples. Let ``S`` be a set of samples, one
+per track, that reach the pins within a window of two ``cclk`` cycles (the lanes
+of a drive are forwarded together, so their edges normally lie within such a
+window). The block then presents all 32 samples of ``S`` in the same output
+frame, and keeps doing so after every reset of any domain. Measured from the
+lane pin, the latency of a track depends on its lane's phase and lies between
+12 and 21 cycles, within the specification's 23. How the window is found and
+kept is described in the specification (lane alignment).
+
+Servo
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Description
+   * - ``servo_valid``
+     - in
+     - The servo presents a new offset and tilt.
+   * - ``servo_offset[11:0]``
+     - in
+     - Head offset across the track pitch, unsigned, 128 units per weight
+       bin.
+   * - ``servo_tilt[9:0]``
+     - in
+     - Head tilt, two's complement, in 1/32 offset unit per half track pitch.
+   * - ``servo_ready``
+     - out
+     - The block accepts a transfer.
+
+A transfer happens at a rising edge of ``cclk`` at which ``servo_valid`` and
+``servo_ready`` are both high. ``servo_ready`` then falls at that edge and stays
+low until the new weights are active on all 32 tracks, and it rises at the
+edge at which they become active. That interval is at most 24 cycles, and it
+is the figure ``servo_latency_cycles``. ``servo_ready`` is low while ``crst_n`` is
+in effect, and rises after reset at the first frame boundary.
+
+For a transfer with offset ``o`` and tilt ``t``, track ``T`` (0 to 31) takes the
+position::
+
+   pos_T = clamp(o + ((t * (2T - 31) + 16) >> 5), 0, 3968)     (arithmetic shift)
+   bin_T = pos_T >> 7            fraction_T = pos_T & 127
+
+Positions above 3968 therefore read as 3968, which is bin 31 with fraction 0,
+because the table has no point above bin 31. The track's new weights are
+interpolated between bins ``bin_T`` and ``bin_T + 1``, weight by weight::
+
+   d = w_upper - w_lower                      (8 bits, two's complement)
+   w = w_lower + ((d * fraction_T + 64) >> 7) (arithmetic shift)
+
+The result always lies between ``w_lower`` and ``w_upper``, so it fits 7 bits.
+With fraction 0 the upper bin is not used.
+
+The weights of all 32 tracks change between two output frames: every track's
+sample in output frame ``m`` uses the old weights and every track's sample in
+frame ``m+1`` the new ones. The first output with the new weights on each
+combiner is its tag-0 sample, presented 6 cycles after ``servo_ready`` rises.
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Description
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - APB4 control.
+   * - ``apb_addr[15:0]``
+     - in
+     - Byte address. Bits 1 and 0 are ignored.
+   * - ``apb_wdata[31:0]``, ``apb_strb[3:0]``
+     - in
+     - Write data and byte strobes.
+   * - ``apb_prot[2:0]``
+     - in
+     - Accepted and ignored.
+   * - ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - out
+     - Read data, completion and error. ``apb_rdata`` is 0 except in the
+       completing cycle of a read without error.
+
+Every write must have ``apb_strb`` equal to ``4'b1111``. A write with other
+strobes, an access to an unmapped address, a write to a read-only location
+and a read of a write-only location end with ``apb_slverr`` and change
+nothing.
+
+The ``pclk`` registers answer in the access phase with no wait state. Every
+other location belongs to ``cclk`` and is reached through a request that
+crosses into ``cclk``, waits for a free cycle of its resource and returns. Such
+an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
+(``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
+``apb_slverr``. A request that is pending when either ``crst_n`` or ``prst_n``
+asserts is dropped, and if ``prst_n`` did not end the transfer, it ends with
+``apb_slverr``. A dropped write may or may not have taken effect.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 8 54
+
+   * - Address
+     - Name
+     - Clock
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - pclk
+     - RO
+     - 0x5354_4301
+   * - 0x0004
+     - ``STATUS``
+     - pclk
+     - RO
+     - bit 0 ``core_ready``: ``cclk`` logic is out of reset and accepts
+       requests. bit 1 ``low_held``: a low half of a weight word is held.
+   * - 0x0010
+     - ``FRAME_STATUS``
+     - cclk
+     - RO
+     - bit 0 ``missing`` (live), bit 1 ``rephased`` (sticky since ``crst_n``)
+   * - 0x0020
+     - ``LANE_ALIGNED``
+     - cclk
+     - RO
+     - bit ``n``: lane ``n`` is aligned
+   * - 0x0024
+     - ``LANE_ERR``
+     - cclk
+     - RW1C
+     - bit ``n``: lane ``n`` lost alignment or failed a measurement since the
+       bit was last cleared. Cleared by ``crst_n``.
+   * - 0x0028, 0x002C
+     - ``LANE_PHASE0``, ``LANE_PHASE1``
+     - cclk
+     - RO
+     - lanes 0 to 7, then 8 to 15, four bits each (lane ``n`` at bits
+       ``4(n%8)+3:4(n%8)``): bit 2 ``measured``, bits 1:0 the measured slot
+   * - 0x0030, 0x0034
+     - ``KEEP_OFFSET0``, ``KEEP_OFFSET1``
+     - cclk
+     - RW
+     - kept read offsets, same packing: bit 3 ``valid``, bits 2:0 offset (1 to
+       7). A written offset of 0 clears ``valid``.
+   * - 0x0038
+     - ``KEEP_CTRL``
+     - cclk
+     - RW
+     - bits 1:0 ``window_end`` slot, bit 4 ``window_valid``, bit 8 ``no_gap``
+       (RO), bit 16 ``remeasure`` (WO, reads 0)
+   * - 0x0040
+     - ``CAP_CTRL``
+     - cclk
+     - RW
+     - bits ``4p+2:4p``: track of partition ``p`` to capture; bit ``16+p``: write 1
+       to arm partition ``p``
+   * - 0x0044
+     - ``CAP_STATUS``
+     - cclk
+     - RO
+     - bits 3:0 ``busy``, bits 7:4 ``done``, bits 11:8 ``gap``, one bit per partition
+   * - 0x1000 to 0x1FFF
+     - capture buffers
+     - cclk
+     - RO
+     - partition ``addr[11:10]``, word ``addr[9:2]``
+   * - 0x2000 to 0x3FFF
+     - weight banks
+     - cclk
+     - RW
+     - see below
+
+The kept registers (``KEEP_OFFSET*`` and ``KEEP_CTRL``) are cleared only when
+``crst_n`` and ``prst_n`` are low together, and by ``remeasure``. Every other
+``cclk`` register is cleared by ``crst_n``. ``prst_n`` alone clears only the
+``pclk`` side: the request state and the held low half.
+
+Weight banks
+~~~~~~~~~~~~
+
+Each partition has an even and an odd bank of 128 words of 64 bits. Word
+``16t + k`` of partition ``p`` holds the weight set of track ``8p + t`` for bin ``2k``
+in the even bank and bin ``2k+1`` in the odd bank, on bits 62:0 (bit 63 is stored
+and unused). The APB address is::
+
+   0x2000 + 0x800 p + 0x400 bank + 8 word + 4 half     (bank 1 = odd, half 1 = bits 63:32)
+
+A write of the low half is held in the ``pclk`` domain and ends at once. A
+write of the high half commits the held low half and the new high half to the
+SRAM in one write, and then releases the held half. A write of the high half
+while no low half is held ends with ``apb_slverr`` and writes nothing. The held
+half is released by either reset, so a word is never written with a low half
+from before a reset. A read of either half reads the SRAM and leaves a held
+half as it is.
+
+The table contents are not reset, and are undefined at power-up.
+
+Capture buffers
+~~~~~~~~~~~~~~~
+
+Writing 1 to ``CAP_CTRL`` bit ``16+p`` arms partition ``p``: ``busy`` rises and
+``done`` and ``gap`` fall. From the next frame on, the selected track's samples
+are written to words 0 to 255 of the partition's buffer, one per frame, and
+``busy`` falls and ``done`` rises after word 255. Only valid samples are
+written; if the track is not valid in some frame during the capture, that
+frame is skipped and ``gap`` is set. A word holds::
+
+   bits 31:26  zero
+   bits 25:20  reader 2 sample       bits 19:14  reader 1 sample
+   bits 13:8   reader 0 sample       bits 7:0    output sample
+
+all of the same sample. The track field of a busy partition does not change
+when ``CAP_CTRL`` is written, and arming a busy partition restarts its capture
+at word 0. The buffer contents are not reset.
+
+Collisions
+~~~~~~~~~~
+
+Each SRAM serves one port at a time, and the order is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Reload read and APB access on a weight bank
+     - The reload read goes first. The APB access waits for the next free
+       cycle, which comes at the latest 9 cycles later.
+   * - Capture write and APB read of the same capture buffer
+     - The capture write goes first, and the APB read takes the next cycle.
+       A read of the word being written returns the new word.
+   * - APB write of a weight word used by a reload in progress
+     - The reload reads the word as it was before the write, because the
+       APB write waits until the reload's reads are done. The next servo
+       transfer reads the new word.
+   * - Servo transfer during a reload
+     - Cannot happen: ``servo_ready`` stays low from a transfer until its
+       weights are active.
+   * - Weight switch during a capture
+     - Each captured word holds the output that left the block for that
+       sample, with the weights that sample used.
+   * - ``remeasure`` while lanes are aligned
+     - Every lane drops alignment, measures again and aligns with new
+       offsets. Its tracks are not valid for about 20 frames.
+   * - ``KEEP_OFFSET`` write for an aligned lane
+     - A new offset with ``valid`` set is used at the lane's next alignment,
+       and the lane keeps its running offset until then. Writing 0 clears
+       ``valid``, and the lane drops alignment and aligns again.
+
+Resets alone
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``lrst_n``
+     - Every lane stops writing and drops alignment, and its tracks have
+       ``out_valid`` low from the frame after the assertion is seen. The
+       frame, the weights and the servo path run on. After release each lane
+       measures again, aligns with its kept offset and comes back on the same
+       latency.
+   * - ``crst_n``
+     - All ``cclk`` logic is reset except the kept registers: weights, history,
+       the servo path, the capture controllers and the status registers.
+       ``servo_ready`` and every ``out_valid`` are low. After release the frame
+       takes the same phase from ``frame_ref`` and each lane aligns with its
+       kept offset, on the same latency as before.
+   * - ``prst_n``
+     - The APB side and its request state are reset, and a held low half is
+       released. The datapath, every ``cclk`` register and the kept offsets
+       stay as they are.
+
+No port accepts a transfer while the logic behind it is in reset: ``servo_ready``
+is low during ``crst_n``, and an APB access to a ``cclk`` location ends with
+``apb_slverr``. ``apb_ready`` is low while ``prst_n`` is low.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Dir
+     - Description
+   * - ``test_mode``
+     - in
+     - 0 in functional use. 1 in scan: resets come straight from the pins
+       and clock gates are open.
+   * - ``scan_en``
+     - in
+     - Shift enable of all chains, 0 in functional use.
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - 40 chains. Chains ``8p`` to ``8p+7`` lie in partition ``p`` (four ``cclk``
+       chains, then one for each lane clock), chains 32 to 38 in the top's
+       ``cclk`` logic and chain 39 in its ``pclk`` logic. In RTL ``scan_out`` is
+       0; the chains are stitched in the layout.
+
+Channel partition ``stc_channel``
+---------------------------------
+
+Each copy serves the tracks and lanes of one partition and has no parameter.
+Every input except the lane pins is registered on the partition's inner side,
+and every output leaves from a register. "Internal slot" is the partition's
+own copy of the frame slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cclk``, ``rst_n``
+     - in
+     - ``rst_n`` is ``crst_n`` synchronized by the top. The partition pipelines it
+       once more.
+   * - ``lclk[3:0]``, ``lane_d[71:0]``, ``lrst_n``
+     - in
+     - The partition's four lanes, packed as at the top. ``lrst_n`` is the raw
+       lane reset.
+   * - ``frame_slot[1:0]``
+     - in
+     - The top's slot plus one, so that the registered copy inside equals the
+       top's slot.
+   * - ``lane_offset[11:0]``, ``lane_offset_valid[3:0]``
+     - in
+     - Kept offset of each lane (3 bits at ``3l+2:3l``, 1 to 7) and whether it
+       is set. A lane takes its offset when it aligns. A falling
+       ``lane_offset_valid`` bit makes an aligned lane drop alignment and
+       align again.
+   * - ``wl_valid``, ``wl_track[2:0]``, ``wl_data[62:0]``
+     - in
+     - Writes the shadow weights of track ``wl_track``.
+   * - ``w_switch``
+     - in
+     - Copies every shadow set to the active set. The top raises it in top
+       slot 2; the copy takes effect for the next frame's tracks.
+   * - ``cap_track[2:0]``, ``cap_en``
+     - in
+     - Capture tap selection, held static while ``cap_en`` is high.
+   * - ``out_valid[1:0]``, ``out_tag[3:0]``, ``out_data[15:0]``
+     - out
+     - The two combiners' outputs, packed as at the top. The top's output
+       registers add one cycle.
+   * - ``cap_valid``, ``cap_data[25:0]``
+     - out
+     - Once per frame while ``cap_en`` is high and the selected track's sample
+       is valid: the capture word's bits 25:0.
+   * - ``lane_phase[11:0]``
+     - out
+     - Per lane (3 bits): bit 2 ``measured``, bits 1:0 the measured slot.
+   * - ``lane_aligned[3:0]``, ``lane_err[3:0]``
+     - out
+     - Alignment state, and a one-cycle pulse per error event.
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Chains 0 to 3 on ``cclk``, 4 to 7 on ``lclk[0]`` to ``lclk[3]``.
+
+A write on ``wl_*`` and a ``w_switch`` in the same cycle: the switch copies the
+shadow set as it was before the write.

@@ -1,0 +1,288 @@
+Hayle-STC specification
+=======================
+
+Hayle-STC combines the readers of a 32-track tape head into 32 synthetic
+tracks. Each track is covered by three narrow readers, and each output sample
+is a weighted sum of the last three samples of each of its three readers. The
+weights follow the head's misregistration: the servo's offset and tilt select
+two bins of a weight table held in SRAM for every track, and the block
+interpolates between them. The block runs at 1.12 GHz in ASAP7 and is built as
+four identical channel partitions (``stc_channel``, instances ``u_chan0`` to
+``u_chan3`` from west to east) under a top (``hayle_stc``) that holds the 12
+SRAMs and the shared control.
+
+The ports and registers are specified in the interface page (Interface of
+Hayle-STC). This page explains how the block meets them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Module
+     - Level
+     - Function
+   * - ``stc_lane_rx``
+     - partition, ``lclk``
+     - DDR capture flops at the pins, word assembly, 8-entry FIFO, Gray
+       write pointer
+   * - ``stc_lane_align``
+     - partition, ``cclk``
+     - pointer synchronizer, slot measurement, alignment, read pointer and
+       read register
+   * - ``stc_combiner``
+     - partition
+     - history, registered weight mux, nine products, sum, rounding
+   * - ``stc_weights``
+     - partition
+     - shadow and active weight sets of eight tracks
+   * - ``stc_capture_tap``
+     - partition
+     - selects one track's samples and output for capture
+   * - ``stc_channel``
+     - partition
+     - the partition: four lanes, two combiners, weights, tap, status
+   * - ``stc_frame``
+     - top
+     - frame slot counter locked to ``frame_ref``
+   * - ``stc_servo_in``
+     - top
+     - servo handshake at the west pins and broadcast to the slices
+   * - ``stc_slice``
+     - top
+     - per partition: track offsets, weight bank reads, interpolation,
+       reload port, capture buffer control, SRAM arbitration
+   * - ``stc_interp``
+     - top
+     - interpolation of nine weights
+   * - ``stc_lane_keep``
+     - top
+     - kept lane offsets and the common read window
+   * - ``stc_apb_if``
+     - top, ``pclk``
+     - APB4 slave, ``pclk`` registers, held low half, request side of the
+       crossing
+   * - ``stc_core_regs``
+     - top, ``cclk``
+     - answer side of the crossing, ``cclk`` registers, SRAM requests
+   * - ``stc_sync2``, ``stc_reset_sync``, ``stc_icg``, ``stc_sram_128x64``, ``stc_sram_256x32``
+     - both
+     - wrappers: synchronizer, reset synchronizer, clock gate, SRAMs
+
+Every cell that is not inferred sits inside a wrapper: the SRAM macros, the
+clock gate ``ICGx1_ASAP7_75t_R`` and the synchronizer flops.
+
+Frame and datapath timing
+-------------------------
+
+A frame is four ``cclk`` cycles, numbered by the slot counter in the top. The
+top sends each partition ``frame_slot`` one slot ahead, so that after the
+partition's input register the partition's internal slot equals the top's
+slot. Every partition event is tied to the internal slot:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Cycle
+   * - FIFO read (all lanes)
+     - read register loads at the end of slot 3
+   * - Combiner track selection
+     - slot ``i`` handles the track of tag 0, 2, 1, 3 for ``i`` = 0 to 3; its
+       weight-mux register loads at the end of slot ``i``
+   * - Weight switch
+     - registered ``w_switch`` is high in slot 3; the active sets load at
+       the end of slot 3
+   * - Output
+     - the partition's output register loads 5 edges after the mux register,
+       the top's output register one edge later
+
+The combiner pipeline is therefore, counted from the read edge (the start of
+slot 0) for the track in slot ``i``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Edge
+     - Register
+   * - FIFO read
+     - 0
+     - lane read register, 36 bits
+   * - weight mux
+     - ``i+1``
+     - three current samples, two history samples per reader, 63 weight bits, tag, valid
+   * - products
+     - ``i+2``
+     - nine 13-bit products
+   * - sum 1
+     - ``i+3``
+     - three partial sums
+   * - sum 2
+     - ``i+4``
+     - 17-bit total
+   * - round
+     - ``i+5``
+     - partition output register (8-bit sample, tag, valid)
+   * - top output
+     - ``i+6``
+     - top output register at the north pins
+
+Lane alignment
+--------------
+
+The lane clocks are locked to the frame but arrive with unknown phase. Each
+lane writes one 36-bit word per ``lclk`` period into its FIFO and advances a
+3-bit Gray write pointer. In ``cclk`` the pointer is synchronized by two flops
+and converted to binary (``wsync``). A cycle in which ``wsync`` differs from the
+previous cycle is the lane's transition cycle, and its internal slot is the
+lane's write slot ``w``. When the lane's ``lclk`` edge lies within about 40 ps
+of a ``cclk`` edge, ``w`` can differ by one slot from one reset to the next.
+
+The lane offset ``o`` (1 to 7) is the number of cycles from a word's transition
+cycle to the read cycle (slot 3) that reads it. So ``o`` fixes both the lane's
+write slot (``w = (3 - o) mod 4``) and which of the frame's words the common
+read takes. Samples that leave in the same output frame are those whose
+transition cycles lie in one window of four slots ending at slot ``e``, the
+window end, which is common to all lanes. The offset of a lane with write slot
+``w`` is::
+
+   x = ((2 - e) mod 4) + 1          (cycles from the window end to the read, 1 to 4)
+   o = x + ((e - w) mod 4)
+
+Measurement. After the lane's ``cclk`` side leaves reset and ``wsync`` has
+changed once, the lane counts the transitions in each slot over 16 frames.
+Every frame must hold exactly one transition, and the transitions must fall
+in one slot or in two adjacent slots; otherwise the lane pulses ``lane_err``
+and measures again. Two adjacent slots are taken as the later one. The result
+goes out on ``lane_phase`` with ``measured`` set.
+
+Window. ``stc_lane_keep`` in the top holds the kept offsets and the window
+end. When no window end is kept, it waits 64 frames after the first lane
+reports a measurement, so that lanes released together have all reported,
+and then marks the slots in which measured lanes lie. The window end ``e`` is
+the occupied slot just before the widest run of empty slots, so that the
+window starts after the gap and lanes that lie close together share a frame;
+among equal runs it takes the ``e`` with the smallest ``x``. With no empty slot
+it keeps the ``window_end`` that firmware wrote (2 after power-up) and sets
+``no_gap``. From then on, every measured lane without a kept offset gets
+``o`` from the formula above. Firmware can write offsets and the window end.
+
+Loading. A lane with its offset waits for the cycle with slot ``s = w + 1``
+(mod 4), which is the slot farthest from the two slots between which an
+uncertain transition can move. There it samples ``Q = wsync``, which is then
+stable, and sets its read pointer to ``Q - 1 + k`` for the next read cycle, with
+``k = +1`` for ``o = 1``, ``k = -1`` for ``o`` = 6 or 7, and 0 otherwise. The read
+pointer then advances by one at every read, with no further reference to the
+write pointer, so the latency stays as it was set. The lane is aligned, and
+the history of its two tracks is cleared.
+
+Checking. While aligned, the lane samples ``wsync`` again in every cycle with
+slot ``s``, and expects it to have advanced by exactly one. If it has not, the
+lane drops alignment and pulses ``lane_err``, and the read in that cycle and
+all later reads are not valid. The cclk-side copy of ``lrst_n`` drops
+alignment at once, because a reset pointer can advance by one by chance
+(from 7 to 0). A read is therefore marked valid only if the write of that word
+was seen, and a stopped or reset lane never sends a stale word.
+
+Because the kept offset holds ``w`` and the window, every later alignment after
+``crst_n`` or ``lrst_n`` samples the pointer at the same slot and reads the same
+word, even where a fresh measurement would come out one slot different. The
+kept values survive ``prst_n`` alone and ``crst_n`` alone, and are cleared only
+by both resets together or by ``remeasure``. A lane whose phase drifts by up to
+one slot either way after its offset is set keeps its latency. At ``o = 1`` and
+one slot of late drift, the read still comes more than two cycles after the
+word was written.
+
+Residence. A word is written between one and two cycles before its transition
+cycle, so its FIFO residence is between ``o + 2`` and ``o + 3`` cycles: 3 to 10.
+With a gap in the measured slots, ``o`` is at most 6.
+
+Latency in cycles. From the lane pin, the even track's sample waits one
+``lclk`` period (4 cycles) and the odd track's half a period (1.8 to 2.2 cycles)
+before the word is written. The combiner slot adds 0 to 3 cycles, with the
+even tracks first, so pin to write plus slot is at most 5.2 cycles. The
+worst track therefore takes 5.2 + 9 + 6 = 20.2 cycles when the measured
+slots leave a gap, and 21.2 when they do not, within the specification's 23.
+The earliest takes 1.8 + 3 + 6 + 2 = 12.8 cycles.
+
+Servo and weight reload
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Cycles
+     - Notes
+   * - accept at the west pins
+     - 1
+     - input registers
+   * - broadcast along the north strip
+     - 2
+     - equal stages to every slice
+   * - track offset
+     - 2
+     - one track per cycle, tracks 0 to 7 of the slice
+   * - SRAM read
+     - 2
+     - address register, then the macro's output
+   * - interpolation
+     - 2
+     - nine 8 x 7 products
+   * - reload port
+     - 1
+     - ``wl_*`` register
+   * - eight tracks
+     - 7
+     - the last track's write
+   * - partition input register and shadow write
+     - 2
+     -
+   * - wait for the switch
+     - 0 to 4
+     - ``w_switch`` in top slot 2
+   * - total
+     - at most 23
+     - the specification allows 24
+
+``servo_ready`` falls at the transfer and rises at the edge where the active
+sets load. APB requests for the weight banks wait while a reload reads them.
+
+APB crossing
+------------
+
+An APB access to a ``cclk`` location is handed over by a request toggle and
+answered by an acknowledge toggle, each crossing through ``stc_sync2``. The
+address, data and direction are held in ``pclk`` registers from the request
+until the acknowledge, and the read data is held in a ``cclk`` register from
+the acknowledge until the ``pclk`` side takes it. Both ends of the toggle pair
+are reset by either reset: the reset that reaches them is the AND of
+``crst_n`` and ``prst_n``, synchronized in each domain. The ``pclk`` side sees
+``core_ready`` through ``stc_sync2``, and this signal is forced low at once by
+that reset, so a request pending at a reset of either domain ends with
+``apb_slverr`` and is never answered by a matching toggle parity.
+
+Resets
+------
+
+``crst_n`` is synchronized by ``stc_reset_sync`` in the top and sent to each
+partition as ``rst_n``, where it passes one more reset stage. ``prst_n`` has its
+own synchronizer in ``pclk``. The kept registers have a reset synchronizer in
+``cclk`` whose input is low only when both ``crst_n`` and ``prst_n`` are low.
+``lrst_n`` has a synchronizer in each lane's ``lclk`` and one in ``cclk`` for each
+lane's alignment logic. With ``test_mode`` high every reset synchronizer passes
+its input straight through, so that scan controls the resets.
+
+Clock gates
+-----------
+
+Clock gates are instantiated through ``stc_icg`` where many flops load
+together and rarely: each FIFO entry (one gate per entry per lane), the
+shadow and the active weight set of each track, and the history of each
+track. ``scan_en`` drives the gates' test enable so every flop shifts.
