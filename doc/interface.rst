@@ -110,7 +110,8 @@ Combiner ``g`` (``g = 2p + c``) serves lanes ``2g`` and ``2g+1``, which are trac
 tracks, in consecutive cycles and in this order of tags: 0, 2, 1, 3 (even
 track of lane ``2g``, even track of lane ``2g+1``, odd track of lane ``2g``, odd
 track of lane ``2g+1``). The output registers change on the edge that starts
-each of those cycles, and all eight combiners run in step. A track whose lane
+each of those cycles, and all eight combiners run in step. The tag-0 sample
+is presented in the cycles in which ``frame_ref`` is high. A track whose lane
 is not aligned has ``out_valid`` low in its cycle, while ``out_tag`` still
 follows the order above. ``out_data`` is 0 whenever ``out_valid`` is low.
 
@@ -143,7 +144,8 @@ of a drive are forwarded together, so their edges normally lie within such a
 window). The block then presents all 32 samples of ``S`` in the same output
 frame, and keeps doing so after every reset of any domain. Measured from the
 lane pin, the latency of a track depends on its lane's phase and lies between
-12 and 21 cycles, within the specification's 23. How the window is found and
+13.8 and 21.2 cycles, within the specification's 23 (22.2 if the lanes are
+spread over the whole frame). How the window is found and
 kept is described in the specification (lane alignment).
 
 Servo
@@ -237,7 +239,8 @@ an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 (``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
 ``apb_slverr``. A request that is pending when either ``crst_n`` or ``prst_n``
 asserts is dropped, and if ``prst_n`` did not end the transfer, it ends with
-``apb_slverr``. A dropped write may or may not have taken effect.
+``apb_slverr``. A dropped write may or may not have taken effect. An access
+phase whose setup phase was lost to ``prst_n`` also ends with ``apb_slverr``.
 
 Register map
 ~~~~~~~~~~~~
@@ -289,13 +292,15 @@ Register map
      - cclk
      - RW
      - kept read offsets, same packing: bit 3 ``valid``, bits 2:0 offset (1 to
-       7). A written offset of 0 clears ``valid``.
+       7). A written field is valid only if bit 3 is set and the offset is
+       not 0; otherwise the write clears ``valid``.
    * - 0x0038
      - ``KEEP_CTRL``
      - cclk
      - RW
      - bits 1:0 ``window_end`` slot, bit 4 ``window_valid``, bit 8 ``no_gap``
-       (RO), bit 16 ``remeasure`` (WO, reads 0)
+       (RO), bit 16 ``remeasure`` (WO, reads 0). A write with ``remeasure``
+       set takes ``window_end`` from the same write.
    * - 0x0040
      - ``CAP_CTRL``
      - cclk
@@ -333,9 +338,11 @@ and unused). The APB address is::
 
    0x2000 + 0x800 p + 0x400 bank + 8 word + 4 half     (bank 1 = odd, half 1 = bits 63:32)
 
-A write of the low half is held in the ``pclk`` domain and ends at once. A
-write of the high half commits the held low half and the new high half to the
-SRAM in one write, and then releases the held half. A write of the high half
+A write of the low half is held in the ``pclk`` domain and ends at once
+(with ``apb_slverr`` and nothing held if ``core_ready`` is low). A write of the
+high half commits the held low half and the new high half, in one write, to
+the word that the high half's address names, and then releases the held
+half. A write of the high half
 while no low half is held ends with ``apb_slverr`` and writes nothing. The held
 half is released by either reset, so a word is never written with a low half
 from before a reset. A read of either half reads the SRAM and leaves a held
@@ -378,10 +385,11 @@ Each SRAM serves one port at a time, and the order is fixed.
    * - Capture write and APB read of the same capture buffer
      - The capture write goes first, and the APB read takes the next cycle.
        A read of the word being written returns the new word.
-   * - APB write of a weight word used by a reload in progress
-     - The reload reads the word as it was before the write, because the
-       APB write waits until the reload's reads are done. The next servo
-       transfer reads the new word.
+   * - APB write of a weight word and a servo transfer
+     - The reload's eight reads of a bank go as one block, and an APB write
+       that reaches the bank during them waits until they are done. The
+       reload therefore sees the word wholly before or wholly after the
+       write, in the order in which the two reached the bank.
    * - Servo transfer during a reload
      - Cannot happen: ``servo_ready`` stays low from a transfer until its
        weights are active.
@@ -390,7 +398,8 @@ Each SRAM serves one port at a time, and the order is fixed.
        sample, with the weights that sample used.
    * - ``remeasure`` while lanes are aligned
      - Every lane drops alignment, measures again and aligns with new
-       offsets. Its tracks are not valid for about 20 frames.
+       offsets. Its tracks are not valid for about 80 frames (the 16-frame
+       measurement and the 64-frame wait for the window).
    * - ``KEEP_OFFSET`` write for an aligned lane
      - A new offset with ``valid`` set is used at the lane's next alignment,
        and the lane keeps its running offset until then. Writing 0 clears
@@ -449,6 +458,42 @@ Test
        chains, then one for each lane clock), chains 32 to 38 in the top's
        ``cclk`` logic and chain 39 in its ``pclk`` logic. In RTL ``scan_out`` is
        0; the chains are stitched in the layout.
+
+Port timing
+-----------
+
+Budgets at the top's pins, at the slow corner, counted from the mean clock
+arrival at the port registers (the lanes from the lane clock's pin). Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``lane_d``
+     - ``lclk[n]``, both edges
+     - input delay 400 ps min, 1386 ps max, at the pin
+   * - ``out_valid``, ``out_tag``, ``out_data``
+     - ``cclk``
+     - output delay 360 ps
+   * - ``servo_valid``, ``servo_offset``, ``servo_tilt``, ``frame_ref``
+     - ``cclk``
+     - input delay 490 ps
+   * - ``servo_ready``
+     - ``cclk``
+     - output delay 490 ps
+   * - APB inputs and outputs
+     - ``pclk``
+     - 5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (shift mode)
+     - every clock at 10 ns
+     - 2 ns
+   * - ``crst_n``, ``prst_n``, ``lrst_n``
+     - none
+     - asynchronous, at most one period of the clock they reset
 
 Channel partition ``stc_channel``
 ---------------------------------

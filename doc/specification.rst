@@ -137,8 +137,9 @@ Lane alignment
 
 The lane clocks are locked to the frame but arrive with unknown phase. Each
 lane writes one 36-bit word per ``lclk`` period into its FIFO and advances a
-3-bit Gray write pointer. In ``cclk`` the pointer is synchronized by two flops
-and converted to binary (``wsync``). A cycle in which ``wsync`` differs from the
+3-bit Gray write pointer. In ``cclk`` the pointer is synchronized by three
+flops (``stc_sync3``, because two give only about 70 years per lane at SS; see
+the synchronizer page) and converted to binary (``wsync``). A cycle in which ``wsync`` differs from the
 previous cycle is the lane's transition cycle, and its internal slot is the
 lane's write slot ``w``. When the lane's ``lclk`` edge lies within about 40 ps
 of a ``cclk`` edge, ``w`` can differ by one slot from one reset to the next.
@@ -195,20 +196,20 @@ word, even where a fresh measurement would come out one slot different. The
 kept values survive ``prst_n`` alone and ``crst_n`` alone, and are cleared only
 by both resets together or by ``remeasure``. A lane whose phase drifts by up to
 one slot either way after its offset is set keeps its latency. At ``o = 1`` and
-one slot of late drift, the read still comes more than two cycles after the
+one slot of late drift, the read still comes more than three cycles after the
 word was written.
 
-Residence. A word is written between one and two cycles before its transition
-cycle, so its FIFO residence is between ``o + 2`` and ``o + 3`` cycles: 3 to 10.
-With a gap in the measured slots, ``o`` is at most 6.
+Residence. A word is written between two and three cycles before its
+transition cycle, so its FIFO residence is between ``o + 3`` and ``o + 4``
+cycles: 4 to 11. With a gap in the measured slots, ``o`` is at most 6.
 
 Latency in cycles. From the lane pin, the even track's sample waits one
 ``lclk`` period (4 cycles) and the odd track's half a period (1.8 to 2.2 cycles)
 before the word is written. The combiner slot adds 0 to 3 cycles, with the
 even tracks first, so pin to write plus slot is at most 5.2 cycles. The
-worst track therefore takes 5.2 + 9 + 6 = 20.2 cycles when the measured
-slots leave a gap, and 21.2 when they do not, within the specification's 23.
-The earliest takes 1.8 + 3 + 6 + 2 = 12.8 cycles.
+worst track therefore takes 5.2 + 10 + 6 = 21.2 cycles when the measured
+slots leave a gap, and 22.2 when they do not, within the specification's 23.
+The earliest takes 1.8 + 4 + 6 + 2 = 13.8 cycles.
 
 Servo and weight reload
 -----------------------

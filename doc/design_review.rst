@@ -1,0 +1,111 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second set of cases came from a
+later reading of the plan. Each finding below was checked against the plan
+and held. The fixes are part of the specification and the interface page,
+and the last column names the testbench run (``+test=...``) or layout run that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane's pointer change within about 40 ps of the ``cclk`` edge that
+       alignment samples reads as pointer N after one reset and N-1 after the
+       next, so that lane moves by one sample.
+     - serious
+     - The frame takes its phase from ``frame_ref``. Each lane's write slot is
+       measured over 16 frames, two adjacent slots count as the later one, and
+       the offset is kept through ``crst_n`` and ``lrst_n``.
+     - ``phases``
+   * - R2
+     - ``lrst_n`` in mid-traffic stops the writes while the reads go on, so
+       stale FIFO words go out as valid, and the read point after release is
+       arbitrary.
+     - serious
+     - The lane drops alignment at once on its ``cclk`` copy of ``lrst_n``, a
+       read is valid only if the lane's pointer advanced for that word, and
+       the lane realigns alone with its kept offset.
+     - ``resets``, ``lane_stop``
+   * - R3
+     - ``crst_n`` during a pending weight write clears one side of the
+       request handshake, so the toggles match by parity and the access ends
+       without error although nothing was written.
+     - serious
+     - Both ends of the toggle pair are reset by either reset, and
+       ``core_ready`` falls at once and answers the pending access with
+       ``apb_slverr``.
+     - ``resets``
+   * - R4
+     - Odd bins read the pair below the position, and bin 31 interpolates
+       towards bin 0.
+     - serious
+     - The even bank reads ``(b+1)>>1`` and the odd bank ``b>>1``; positions are
+       clamped to 3968.
+     - ``servo_edges``
+   * - R5
+     - With ``lclk[0]`` absent no frame starts and ``servo_ready`` never rises.
+     - moderate
+     - No lane clock takes part in the frame, the switch or ``servo_ready``.
+     - ``lane_stop``
+   * - R6
+     - Per-cycle latency cannot be equal on every track, and the plan's stage
+       count gave a range of 14 to 21 cycles.
+     - serious
+     - Latency is fixed in samples, with a common read window. The slot
+       order even, even, odd, odd keeps a combiner's tracks within one
+       cycle. Worst track 21.2 cycles.
+     - ``phases``, ``workload``
+   * - R7
+     - A default clock tree along the 385 um strip costs about 450 ps of the
+       600 ps insertion budget. (The reported output-delay shortfall does not
+       hold, because port budgets count from the mean arrival.)
+     - moderate
+     - A hand-built trunk on M6 and M7 budgeted at 250 ps, and port
+       registers near the mean arrival.
+     - clock report of the first full layout (not run yet)
+   * - R8
+     - Two stacked 128x64 banks are 43.2 um, taller than the 42 um strip, and
+       all SRAM pins are on one side edge.
+     - moderate
+     - A 48 um strip, the 128x64 stack in FN with pins east, the 256x32 in N
+       with pins west, slice logic between them.
+     - floorplan check in CI
+   * - C1
+     - Lanes 180 ps apart straddle a per-lane read point, so samples that
+       arrived together leave one frame apart.
+     - serious
+     - One window end for all lanes, placed before the widest gap between
+       the measured slots, or set by firmware when there is none.
+     - ``phases``
+   * - C2
+     - A kept entry distance does not say when the pointer is safe to
+       sample, so a lane near the sampling edge moves by one sample after a
+       reset.
+     - serious
+     - The kept offset fixes the write slot, and the pointer is sampled once,
+       one slot after it, opposite the uncertain edge. The read pointer then
+       runs freely.
+     - ``phases``, ``resets``
+   * - C3
+     - ``prst_n`` alone cleared the kept offsets, so the next lane or core
+       reset measured a drifted lane afresh and moved it by one sample.
+     - serious
+     - The kept registers are cleared only when ``crst_n`` and ``prst_n`` are low
+       together, or by ``remeasure``.
+     - ``resets``
+   * - C4
+     - A reset between the two halves of a weight write committed a word with
+       a zero low half and no error.
+     - serious
+     - The held low half has a valid bit that either reset clears. A high
+       half without it writes nothing and ends with ``apb_slverr``.
+     - ``resets``
