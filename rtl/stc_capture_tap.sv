@@ -1,0 +1,44 @@
+// Capture tap: one track's reader samples beside its output for the same sample
+module stc_capture_tap
+  import stc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic [2:0]                    track,
+  input  logic                          enable,
+  input  logic [1:0][TRACK_BITS-1:0]    tap_samples,
+  input  logic [1:0][1:0]               tap_tag,
+  input  logic [1:0]                    out_valid,
+  input  logic [1:0][1:0]               out_tag,
+  input  logic [1:0][OUT_BITS-1:0]      out_data,
+  output logic                          cap_valid,
+  output logic [CAPTURE_BITS-1:0]       cap_data
+);
+
+  logic                  combiner;
+  logic [1:0]            tag;
+  logic [TRACK_BITS-1:0] samples;
+
+  assign combiner = track[2];
+  assign tag = track[1:0];
+
+  // Held from the mux register, four edges ahead of the output
+  always_ff @(posedge clk) begin
+    if (tap_tag[combiner] == tag) begin
+      samples <= tap_samples[combiner];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cap_valid <= 1'b0;
+    end else begin
+      cap_valid <= enable && out_valid[combiner] && out_tag[combiner] == tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_data <= {samples, out_data[combiner]};
+  end
+
+endmodule
