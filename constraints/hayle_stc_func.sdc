@@ -1,0 +1,14 @@
+# hayle_stc functional mode, read ahead of hayle_stc.sdc
+
+set cclk_period 892.857
+set lclk_period 3571.428
+set pclk_period 10000.0
+set lane_window_at_pin 1
+
+# Test pins
+# The flow sets STC_TEST_PINS_FREE so that the shift paths are timed and repaired at these periods too.
+if {![info exists ::env(STC_TEST_PINS_FREE)]} {
+  # Functional use holds scan shift and the reset bypass off
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}

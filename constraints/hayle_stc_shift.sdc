@@ -1,0 +1,10 @@
+# hayle_stc scan shift mode, read ahead of hayle_stc.sdc
+
+set cclk_period 10000.0
+set lclk_period 10000.0
+set pclk_period 10000.0
+set lane_window_at_pin 0
+
+# Shift enables the chains and takes the resets straight from the pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]

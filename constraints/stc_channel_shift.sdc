@@ -1,0 +1,9 @@
+# stc_channel scan shift mode, read ahead of stc_channel.sdc
+
+set cclk_period 10000.0
+set lclk_period 10000.0
+set lane_window_at_pin 0
+
+# Shift enables the chains and takes the resets straight from the pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
