@@ -1,0 +1,86 @@
+# Hayle-STC: synthesis and layout of the channel partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+LEVELS := stc_channel hayle_stc
+BUILD := build
+THREADS := 4
+
+# RTL of each level as its sign-off design file lists it
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+RTL_stc_channel := $(filter rtl/%,$(call design_files,stc_channel))
+RTL_hayle_stc := $(filter rtl/%,$(call design_files,hayle_stc))
+
+# Layout scripts that a level's settings name, and those that every level sources
+COMMON_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_swap.tcl write_def.tcl report_stage.tcl mode_sdc.tcl)
+level_scripts = $(sort $(addprefix flow/scripts/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1)/config.mk)) $(COMMON_SCRIPTS))
+
+# The top reads the channel as a hardened block
+BLACKBOXES_hayle_stc := stc_channel
+PARTITION_VIEWS := $(BUILD)/stc_channel/abstract
+
+include tools/tools.mk
+
+# Functional constraints in the order the design file lists them, with scan_en and test_mode
+# left free so that shift paths are repaired too. A scratch file stands in until they exist.
+export STC_TEST_PINS_FREE := 1
+design_sdc = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["flow"]["sdc"]))')
+sdc_sources = $(or $(wildcard $(call design_sdc,$(1))),$(BUILD)/$(1)/scratch.sdc)
+
+# A stage runs again only when the content of its inputs or the key of the stage before it changes
+key = $(firstword $(shell cat $(sort $(1)) 2>/dev/null | cat - <(echo '$(2)') | sha256sum))
+
+define level_keys
+KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$(1))
+KEY_$(1)_floorplan := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(call sdc_sources,$(1)),$$(KEY_$(1)_synth) $(2))
+KEY_$(1)_place := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_floorplan))
+KEY_$(1)_abstract := $$(call key,tools/tools.mk flow/$(1)/config.mk,$$(KEY_$(1)_place))
+endef
+
+$(eval $(call level_keys,stc_channel,))
+$(eval $(call level_keys,hayle_stc,$(KEY_stc_channel_abstract)))
+
+stamp = $(BUILD)/$(1)/$(2)/$(KEY_$(1)_$(2)).done
+
+# One target per level and stage; the stamp file is named by the key
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call stamp,$(1),$(2))
+$(call stamp,$(1),$(2)): | $(3)
+	rm -rf $(BUILD)/$(1)/$(2)
+	mkdir -p $(BUILD)/$(1)/$(2)
+	$$(call run_$(2),$(1))
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),synth,$(BUILD)/$(level)/flow.sdc)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,$(call stamp,$(level),floorplan))))
+$(eval $(call stage_rule,stc_channel,floorplan,$(call stamp,stc_channel,synth)))
+$(eval $(call stage_rule,hayle_stc,floorplan,$(call stamp,hayle_stc,synth) $(call stamp,stc_channel,abstract)))
+$(eval $(call stage_rule,stc_channel,abstract,$(call stamp,stc_channel,place)))
+
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,$(level)) ; \
+	mkdir -p $$(@D) && cat $$^ > $$@))
+
+.PHONY: synth floorplan place
+synth floorplan place: %: $(foreach level,$(LEVELS),$(level)-%)
+
+# Pictures of each saved layout, drawn from its DEF
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+	$(wildcard $(PARTITION_VIEWS)/stc_channel.lef)
+
+.PHONY: pictures
+pictures:
+	for def in $(BUILD)/*/floorplan/*.def $(BUILD)/*/place/*.def; do \
+		QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$$def PNG=$${def%.def}.png \
+			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
+	done
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,47 @@
+# Top level: four channel partitions along the south edge under a strip of SRAMs and common control
+
+export DESIGN_NAME = hayle_stc
+export DESIGN_NICKNAME = hayle_stc
+export PLATFORM = asap7
+FLOW_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
+PARTITION_VIEWS = $(LEVEL_BUILD)/../stc_channel/abstract
+
+# Synthesis (the netlist comes from build/hayle_stc/synth)
+export VERILOG_FILES = $(sort $(wildcard $(dir $(DESIGN_CONFIG))../../rtl/*.sv))
+export SDC_FILE = $(LEVEL_BUILD)/flow.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_VIEWS)/stc_channel.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_fast.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# The platform sets its own list after this file, so ours must override it.
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan cells and clock gates are placed by our own scripts.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
+
+# Floorplan
+export CHANNEL_WIDTH = 11.664
+export SOUTH_GAP = 1.08
+export STRIP_ROWS = 176
+export MACRO_HALO = 2.16
+export GROUP_EDGE_ROWS = 16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = cclk:7 pclk:1
+export SCAN_FIRST_CHAIN = 32

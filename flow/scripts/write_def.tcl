@@ -1,0 +1,3 @@
+# DEF copy of a saved database
+read_db $::env(IN_ODB)
+write_def $::env(OUT_DEF)
