@@ -101,6 +101,16 @@ for {set chain 0} {$chain < 40} {incr chain} {
 set_input_delay {*}$core -max [expr {0.2 * $cclk_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
+# In the flow scan_en is free, and it also reaches the pclk chain. It gets a budget against pclk,
+# and the launches from one of these unrelated clocks into the other's flops are cut, because the
+# pin is static in functional use and in shift every clock is the tester's one 10 ns clock.
+if {[info exists ::env(STC_TEST_PINS_FREE)]} {
+  set_input_delay {*}$fabric -max [expr {0.2 * $pclk_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks cclk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks {cclk lclk_*}]
+}
+
 # Resets
 # crst_n, prst_n and lrst_n assert asynchronously and are released through reset synchronizers.
 # We bound each to one cclk cycle, the fastest clock that any of them reaches. crst_n and prst_n

@@ -5,9 +5,10 @@ set lclk_period 3571.428
 set lane_window_at_pin 1
 
 # Test pins
-# The flow sets STC_TEST_PINS_FREE so that the shift paths are timed and repaired at these periods too.
+# Functional use holds scan shift and the reset bypass off. The flow leaves scan_en free, so that
+# the shift paths are timed and repaired too, and keeps the reset bypass off, because the bypass
+# would time the raw reset pins against every clock.
 if {![info exists ::env(STC_TEST_PINS_FREE)]} {
-  # Functional use holds scan shift and the reset bypass off
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
