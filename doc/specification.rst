@@ -233,12 +233,10 @@ Servo and weight reload
    * - SRAM read
      - 2
      - address register, then the macro's output
-   * - interpolation
-     - 2
-     - nine 8 x 7 products
-   * - reload port
-     - 1
-     - ``wl_*`` register
+   * - interpolation and reload port
+     - 3
+     - difference, nine 8 x 7 products, rounded add into the ``wl_*``
+       register
    * - eight tracks
      - 7
      - the last track's write
@@ -287,3 +285,69 @@ Clock gates are instantiated through ``stc_icg`` where many flops load
 together and rarely: each FIFO entry (one gate per entry per lane), the
 shadow and the active weight set of each track, and the history of each
 track. ``scan_en`` drives the gates' test enable so every flop shifts.
+
+Size
+----
+
+The first synthesis of each level (run 001) gave 9,428 cells for a
+partition, of which 3,681 are registers, and 13,477 for the top, so the
+block holds about 51,000 cells in all. The requirements estimated 22,000
+for a partition, 15,000 for the top and 103,000 in all. ``TAPS`` is already
+at 3, the largest value that the 64-bit banks and the 24-cycle reload allow,
+so the planned size is corrected to the synthesized one: about 9,500 cells
+for a partition and 13,500 for the top. Nothing was added to reach the
+estimate and no function was cut.
+
+Floorplan
+---------
+
+The die is 354.24 x 95.04 um (3.73 to 1). The four partitions stand in a
+row along the south edge, west to east, 1.08 um above the die edge, with
+channels of 11.664 um. The north strip is 176 rows (47.52 um) tall and
+holds all 12 SRAMs and the shared logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - Partition outline, 76.896 x 44.28 um
+     - 1,975 um2 of cells (flops at their scan twins' area) at 58%, as a
+       wide rectangle on the site and M5 track grids
+   * - Channel, 11.664 um
+     - the widest multiple of the 0.432 um grid under the specification's
+       12 um
+   * - Strip, 47.52 um
+     - two stacked 128x64 banks (43.2 um) with their 2 um halos, on whole
+       rows
+   * - Die width, 354.24 um
+     - four partitions, three channels, and one channel width past
+       ``u_chan3`` so that the last slice is as wide as the others
+
+Above each partition sits its SRAM group: the even and the odd bank stacked
+in FN with their pins facing east, 16 rows in from the group's west edge
+(room for the output registers of the partition's first combiner), and the
+capture buffer in N with its pins facing west at the group's east end. The
+slice logic lies between them, about 41 um wide. Macros are flush with the
+north edge, with 2 um halos. Lane pins are on the south edge under their
+receivers, output pins on the north edge in track order above the combiner
+that drives them, and the clock, APB, servo, reset, frame and scan pins on
+the strip's part of the west edge.
+
+Inside a partition, each lane's 18 data pins sit on the south edge around
+its ``lclk`` pin, a quarter of the edge per lane. The ``cclk`` pin is in the
+middle of the north edge, the weight reload and capture pins east of it
+(facing the banks and the buffer of the slice above), and the status,
+control and scan pins west of it.
+
+Routing layers: the partitions route signals on M1 to M5, the top on M1 to
+M7. M8 and M9 carry the top's power mesh, which drops to the partitions'
+power pins and to the SRAMs.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is split between the levels,
+because their drops add: 1% inside a partition and 2% in the top, each with
+3 mW per SRAM. Sign-off judges each level against its share.
