@@ -84,3 +84,5 @@ pictures:
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+include ci.mk checks.mk
