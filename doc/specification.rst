@@ -97,8 +97,8 @@ slot. Every partition event is tied to the internal slot:
      - registered ``w_switch`` is high in slot 3; the active sets load at
        the end of slot 3
    * - Output
-     - the partition's output register loads 5 edges after the mux register,
-       the top's output register one edge later
+     - the partition's output register loads 5 edges after the read edge
+       for the track in slot 0, the top's output register one edge later
 
 The combiner pipeline is therefore, counted from the read edge (the start of
 slot 0) for the track in slot ``i``:
@@ -156,10 +156,13 @@ window end, which is common to all lanes. The offset of a lane with write slot
    o = x + ((e - w) mod 4)
 
 Measurement. After the lane's ``cclk`` side leaves reset and ``wsync`` has
-changed once, the lane counts the transitions in each slot over 16 frames.
-Every frame must hold exactly one transition, and the transitions must fall
-in one slot or in two adjacent slots; otherwise the lane pulses ``lane_err``
-and measures again. Two adjacent slots are taken as the later one. The result
+changed once, the lane records the slots of the next 16 transitions. Each
+transition must follow the one before by 3 to 5 cycles, and the transitions
+must fall in one slot or in two adjacent slots; otherwise the lane pulses
+``lane_err`` and measures again. Two adjacent slots are taken as the later
+one. (Counting transitions per frame would not do: a lane whose write slot
+flips between slot 3 and slot 0 sees two transitions in one frame and none
+in the next, and would never finish.) The result
 goes out on ``lane_phase`` with ``measured`` set.
 
 Window. ``stc_lane_keep`` in the top holds the kept offsets and the window

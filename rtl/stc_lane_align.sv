@@ -1,5 +1,5 @@
 // The lane's Gray write pointer is synchronized into cclk, and the slot in which
-// it changes is measured over 16 frames. With its offset the lane samples the
+// it changes is measured over 16 writes. With its offset the lane samples the
 // pointer once, in the slot after its write slot, sets a free-running read
 // pointer from it and is aligned. From then on the same sample must advance by
 // exactly one every frame, or the lane drops alignment and measures again.
@@ -25,7 +25,6 @@ module stc_lane_align
 
   typedef enum logic [2:0] {
     WAIT_CHANGE,
-    WAIT_FRAME,
     MEASURE,
     WAIT_OFFSET,
     ALIGNED
@@ -44,9 +43,9 @@ module stc_lane_align
   state_t     state;
   state_t     next_state;
   logic       read_slot;
-  logic [3:0] frame_count;
-  logic [1:0] frame_hits;
-  logic [1:0] hits_now;
+  logic [3:0] write_count;
+  logic [2:0] since_change;
+  logic       spacing_bad;
   logic [3:0] slots_seen;
   logic [3:0] seen_now;
   logic       seen_ok;
@@ -74,7 +73,7 @@ module stc_lane_align
   assign clear = !reset_n || !lane_reset_n;
 
   // Write pointer in cclk
-  stc_sync2 #(
+  stc_sync3 #(
     .WIDTH (3)
   ) u_pointer_sync (
     .clk   (cclk),
@@ -94,8 +93,18 @@ module stc_lane_align
   assign changed = sync_gray != previous_gray;
   assign read_slot = slot == 2'd3;
 
-  // Slot measurement
-  assign hits_now = (changed && frame_hits != 2'd2) ? frame_hits + 2'd1 : frame_hits;
+  // Slot measurement. Writes must follow each other by 3 to 5 cycles; counting
+  // changes per frame instead would fail forever on a lane whose write slot
+  // flips across the frame boundary.
+  always_ff @(posedge cclk) begin
+    if (changed) begin
+      since_change <= '0;
+    end else if (since_change != 3'd7) begin
+      since_change <= since_change + 3'd1;
+    end
+  end
+
+  assign spacing_bad = changed ? (since_change < 3'd2 || since_change > 3'd4) : since_change >= 3'd5;
   assign seen_now = changed ? slots_seen | (4'b0001 << slot) : slots_seen;
 
   // Two adjacent slots count as the later one
@@ -115,21 +124,15 @@ module stc_lane_align
     endcase
   end
 
-  assign measure_fail = state == MEASURE && read_slot && (hits_now != 2'd1 || (frame_count == 4'd15 && !seen_ok));
+  assign measure_fail = state == MEASURE && (spacing_bad || (changed && write_count == 4'd15 && !seen_ok));
 
   always_ff @(posedge cclk) begin
-    if (state == WAIT_FRAME) begin
-      frame_count <= '0;
-      frame_hits <= '0;
+    if (state == WAIT_CHANGE) begin
+      write_count <= '0;
       slots_seen <= '0;
-    end else if (state == MEASURE) begin
+    end else if (state == MEASURE && changed) begin
+      write_count <= write_count + 4'd1;
       slots_seen <= seen_now;
-      if (read_slot) begin
-        frame_count <= frame_count + 4'd1;
-        frame_hits <= '0;
-      end else begin
-        frame_hits <= hits_now;
-      end
     end
   end
 
@@ -165,18 +168,13 @@ module stc_lane_align
     case (state)
       WAIT_CHANGE: begin
         if (changed) begin
-          next_state = WAIT_FRAME;
-        end
-      end
-      WAIT_FRAME: begin
-        if (read_slot) begin
           next_state = MEASURE;
         end
       end
       MEASURE: begin
         if (measure_fail) begin
           next_state = WAIT_CHANGE;
-        end else if (read_slot && frame_count == 4'd15) begin
+        end else if (changed && write_count == 4'd15) begin
           next_state = WAIT_OFFSET;
         end
       end

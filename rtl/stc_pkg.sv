@@ -1,4 +1,4 @@
-// Sizes shared by the partition and the top
+// Sizes used by the partition and the top
 package stc_pkg;
 
   localparam int TAPS = 3;
