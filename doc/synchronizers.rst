@@ -2,10 +2,12 @@ Synchronizers
 =============
 
 Every signal that changes asynchronously to the clock that samples it passes
-through one of two wrappers. ``stc_sync2`` carries levels, toggles and Gray
-codes, and ``stc_reset_sync`` carries the release of a reset. Both are two
-flops on the receiving clock, and synthesis maps them to
-``DFFASRHQNx1_ASAP7_75t_R``.
+through a wrapper. ``stc_sync3`` (three flops) carries the lane write pointers
+and the APB request toggle, which change at megahertz rates and are sampled
+by ``cclk``. ``stc_sync2`` (two flops) carries the other levels and toggles,
+and ``stc_reset_sync`` (two flops) carries the release of a reset. Synthesis
+maps them all to ``DFFASRHQNx1_ASAP7_75t_R``. The analysis below is why the
+first two crossings have three stages.
 
 Crossings
 ---------
@@ -21,7 +23,7 @@ Crossings
    * - lane write pointer, 3-bit Gray
      - 16
      - ``lclk`` to ``cclk``
-     - ``u_pointer_sync`` (``stc_sync2``, 3 bits) in ``stc_lane_align``
+     - ``u_pointer_sync`` (``stc_sync3``, 3 bits) in ``stc_lane_align``
    * - ``lrst_n``, lane side
      - 16
      - pin to ``lclk``
@@ -49,7 +51,7 @@ Crossings
    * - APB request toggle
      - 1
      - ``pclk`` to ``cclk``
-     - ``u_request_sync`` in ``stc_core_regs``
+     - ``u_request_sync`` (``stc_sync3``) in ``stc_core_regs``
    * - APB acknowledge toggle
      - 1
      - ``cclk`` to ``pclk``
@@ -271,7 +273,7 @@ for the RESETN recovery window, which was not simulated.
 With two stages the block fails about once in four years at SS, and nearly
 all of that comes from the 16 pointer synchronizers and the request
 synchronizer, which sample events at megahertz rates with one ``cclk`` period
-to resolve. These must get a third stage. The block then reaches about a
+to resolve. These have a third stage (``stc_sync3``). The block then reaches about a
 million years, limited by the reset copies into ``cclk`` at the assumed reset
 rate, and the remaining crossings can stay at two stages.
 
