@@ -80,7 +80,8 @@ lib = { slow = "build/stc_channel/views/stc_channel_slow.lib", typical = "build/
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_apb_if*req_toggle*"]
-reason = "APB request toggle, into its two-flop synchronizer in cclk"
+reason = "APB request toggle, into its three-flop synchronizer in cclk"
+stages = 3
 
 [[crossing]]
 scheme = "synchroniser"

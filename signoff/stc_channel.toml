@@ -65,7 +65,8 @@ model = ["model/macros/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_rx*write_gray*"]
-reason = "each lane's Gray write pointer, into its two-flop synchronizer in cclk"
+reason = "each lane's Gray write pointer, into its three-flop synchronizer in cclk"
+stages = 3
 
 [[crossing]]
 scheme = "qualified"
