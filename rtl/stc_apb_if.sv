@@ -1,6 +1,7 @@
 // APB slave in pclk. Every access is decoded in its setup phase, so ID,
 // STATUS, the low half of a weight word and every error answer in the first
-// access cycle. An access to a cclk location is handed over with a request
+// access cycle; an access phase whose setup fell in our reset is decoded in
+// the access phase and answered one cycle later. An access to a cclk location is handed over with a request
 // toggle and ends when the acknowledge toggle matches it, or with an error as
 // soon as core_ready falls, which a reset of either domain forces at once.
 module stc_apb_if (
@@ -36,7 +37,6 @@ module stc_apb_if (
   logic [31:0] low_half;
 
   logic        decode;
-  logic        orphan;
   logic        in_registers;
   logic        in_buffers;
   logic        in_banks;
@@ -98,8 +98,7 @@ module stc_apb_if (
                 || (!(is_id || is_status) && !core_ready)
                 || (high_half_write && !low_held);
 
-  assign decode = apb_sel && !apb_enable && !waiting && !apb_ready;
-  assign orphan = apb_sel && apb_enable && !waiting && !apb_ready;
+  assign decode = apb_sel && !waiting && !apb_ready;
   assign launch = decode && !refused && !pclk_read && !low_half_write;
 
   always_ff @(posedge clk) begin
@@ -129,10 +128,6 @@ module stc_apb_if (
       if (pclk_read && !refused) begin
         apb_rdata <= is_id ? ID_VALUE : {30'd0, low_held, core_ready};
       end
-    end else if (orphan) begin
-      // An access phase whose setup we did not see was cut by our reset
-      apb_ready <= 1'b1;
-      apb_slverr <= 1'b1;
     end
   end
 

@@ -18,14 +18,18 @@ module stc_capture_tap
   logic                  combiner;
   logic [1:0]            tag;
   logic [TRACK_BITS-1:0] samples;
+  logic [2:0]            samples_track;
 
   assign combiner = track[2];
   assign tag = track[1:0];
 
-  // Held from the mux register, four edges ahead of the output
+  // Held from the mux register, four edges ahead of the output. The held
+  // samples carry their track, so that the first output after a new selection
+  // is not paired with the readers of the track selected before.
   always_ff @(posedge clk) begin
     if (tap_tag[combiner] == tag) begin
       samples <= tap_samples[combiner];
+      samples_track <= track;
     end
   end
 
@@ -33,7 +37,7 @@ module stc_capture_tap
     if (!reset_n) begin
       cap_valid <= 1'b0;
     end else begin
-      cap_valid <= enable && out_valid[combiner] && out_tag[combiner] == tag;
+      cap_valid <= enable && out_valid[combiner] && out_tag[combiner] == tag && samples_track == track;
     end
   end
 

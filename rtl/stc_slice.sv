@@ -151,9 +151,10 @@ module stc_slice
   end
 
   // Bank address registers. For bin b the even bank reads word (b+1)/2 and the
-  // odd bank word b/2. At bin 31 the even word wraps to 0, which is harmless
-  // because the fraction there is 0.
-  assign even_word = bin[4:1] + {3'd0, bin[0]};
+  // odd bank word b/2. At bin 31, where the fraction is always 0, the even bank
+  // reads word 15 (bin 30) rather than wrapping to bin 0, so the unused upper
+  // point is a word of the same region of the table.
+  assign even_word = (bin == 5'd31) ? 4'd15 : bin[4:1] + {3'd0, bin[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,9 +285,9 @@ module stc_slice
     end
   end
 
-  // A sample is due every four cycles. The first one is due within five
-  // cycles of cap_en, which the partition registers once before its tap
-  // register.
+  // After the first captured word a sample is due every four cycles. The
+  // first one comes with the selected track's first valid sample after the
+  // arm, so its wait is not counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_gap <= 1'b0;
@@ -301,7 +302,7 @@ module stc_slice
       capture_quiet <= 3'd0;
     end else if (cap_en) begin
       capture_quiet <= capture_quiet + 3'd1;
-      if (capture_first ? capture_quiet == 3'd5 : capture_quiet[1:0] == 2'd3) begin
+      if (!capture_first && capture_quiet[1:0] == 2'd3) begin
         cap_gap <= 1'b1;
       end
     end
