@@ -81,7 +81,8 @@
       "+test=servo_edges",
       "+test=apb_collide",
       "+test=capture"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/stc_model_pkg.sv",

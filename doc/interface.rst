@@ -80,7 +80,8 @@ Lane ``n`` carries tracks ``2n`` and ``2n+1``. The value present around a
 rising edge of ``lclk[n]`` is the sample of track ``2n`` (the even track), and the
 value around the following falling edge is the sample of track ``2n+1`` taken
 at the same instant by the ADC array. Both are valid from 400 ps before to
-400 ps after their edge at the pins.
+400 ps after their edge at the pins. A lane sample, below, is the pair of one
+rising edge and the falling edge after it.
 
 Tracks ``8p`` to ``8p+7`` and lanes ``4p`` to ``4p+3`` belong to partition ``p``.
 
@@ -138,10 +139,10 @@ to zero.
 Latency
 ~~~~~~~
 
-The block keeps a fixed latency in samples. Let ``S`` be a set of samples, one
-per track, that reach the pins within a window of two ``cclk`` cycles (the lanes
-of a drive are forwarded together, so their edges normally lie within such a
-window). The block then presents all 32 samples of ``S`` in the same output
+The block keeps a fixed latency in samples. Let ``S`` be a set of lane
+samples, one per lane, whose rising edges reach the pins within a window of
+two ``cclk`` cycles (the lanes of a drive are forwarded together, so their
+edges normally lie within such a window). The block then presents all 32 samples of ``S`` in the same output
 frame, and keeps doing so after every reset of any domain. Measured from the
 lane pin, the latency of a track depends on its lane's phase and lies between
 13.8 and 21.2 cycles, within the specification's 23 (22.2 if the lanes are
@@ -177,7 +178,8 @@ A transfer happens at a rising edge of ``cclk`` at which ``servo_valid`` and
 low until the new weights are active on all 32 tracks, and it rises at the
 edge at which they become active. That interval is at most 24 cycles, and it
 is the figure ``servo_latency_cycles``. ``servo_ready`` is low while ``crst_n`` is
-in effect, and rises after reset at the first frame boundary.
+in effect, and rises after reset at the start of a frame (slot 0), which is
+the edge two cycles after a cycle in which ``frame_ref`` is high.
 
 For a transfer with offset ``o`` and tilt ``t``, track ``T`` (0 to 31) takes the
 position::
@@ -193,7 +195,8 @@ interpolated between bins ``bin_T`` and ``bin_T + 1``, weight by weight::
    w = w_lower + ((d * fraction_T + 64) >> 7) (arithmetic shift)
 
 The result always lies between ``w_lower`` and ``w_upper``, so it fits 7 bits.
-With fraction 0 the upper bin is not used.
+With fraction 0 the upper bin's value does not matter. For bin 31 the even
+bank reads bin 30 as the upper point, since the table ends there.
 
 The weights of all 32 tracks change between two output frames: every track's
 sample in output frame ``m`` uses the old weights and every track's sample in
@@ -232,15 +235,17 @@ strobes, an access to an unmapped address, a write to a read-only location
 and a read of a write-only location end with ``apb_slverr`` and change
 nothing.
 
-The ``pclk`` registers answer in the access phase with no wait state. Every
+The ``pclk`` registers answer in the access phase with no wait state. An
+access whose setup phase falls while the APB side is still in reset (up to
+two ``pclk`` cycles after ``prst_n`` rises) is decoded in its access phase and
+answered one cycle later. Every
 other location belongs to ``cclk`` and is reached through a request that
 crosses into ``cclk``, waits for a free cycle of its resource and returns. Such
 an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 (``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
 ``apb_slverr``. A request that is pending when either ``crst_n`` or ``prst_n``
 asserts is dropped, and if ``prst_n`` did not end the transfer, it ends with
-``apb_slverr``. A dropped write may or may not have taken effect. An access
-phase whose setup phase was lost to ``prst_n`` also ends with ``apb_slverr``.
+``apb_slverr``. A dropped write may or may not have taken effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -354,11 +359,12 @@ Capture buffers
 ~~~~~~~~~~~~~~~
 
 Writing 1 to ``CAP_CTRL`` bit ``16+p`` arms partition ``p``: ``busy`` rises and
-``done`` and ``gap`` fall. From the next frame on, the selected track's samples
-are written to words 0 to 255 of the partition's buffer, one per frame, and
-``busy`` falls and ``done`` rises after word 255. Only valid samples are
-written; if the track is not valid in some frame during the capture, that
-frame is skipped and ``gap`` is set. A word holds::
+``done`` and ``gap`` fall. From the selected track's first valid sample that
+leaves after the arm (within two frames while the track is valid), its
+samples are written to words 0 to 255 of the partition's buffer, one per
+frame, and ``busy`` falls and ``done`` rises after word 255. Only valid
+samples are written; if the track is not valid in some frame after word 0,
+that frame is skipped and ``gap`` is set. A word holds::
 
    bits 31:26  zero
    bits 25:20  reader 2 sample       bits 19:14  reader 1 sample
@@ -429,7 +435,9 @@ Resets alone
    * - ``prst_n``
      - The APB side and its request state are reset, and a held low half is
        released. The datapath, every ``cclk`` register and the kept offsets
-       stay as they are.
+       stay as they are. ``STATUS.core_ready`` is low from the assertion until
+       a few ``pclk`` cycles after the release, and an access to a ``cclk``
+       location in that time ends with ``apb_slverr``.
 
 No port accepts a transfer while the logic behind it is in reset: ``servo_ready``
 is low during ``crst_n``, and an APB access to a ``cclk`` location ends with

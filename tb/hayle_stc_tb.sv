@@ -1,0 +1,2396 @@
+// Top-level testbench of Hayle-STC, checked at the pins against stc_model_pkg
+module hayle_stc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import stc_model_pkg::*;
+
+  localparam int RING = 512;
+  localparam int PARTITIONS = 4;
+  localparam int COMBINERS = 8;
+  localparam int ERROR_LIMIT = 20;
+
+  // Pins
+  logic          cclk;
+  logic          pclk;
+  logic          crst_n;
+  logic          prst_n;
+  logic          lrst_n;
+  logic          frame_ref;
+  logic [15:0]   lclk;
+  logic [287:0]  lane_d;
+  logic [7:0]    out_valid;
+  logic [15:0]   out_tag;
+  logic [63:0]   out_data;
+  logic          servo_valid;
+  logic [11:0]   servo_offset;
+  logic [9:0]    servo_tilt;
+  logic          servo_ready;
+  logic          apb_sel;
+  logic          apb_enable;
+  logic          apb_write;
+  logic [15:0]   apb_addr;
+  logic [31:0]   apb_wdata;
+  logic [3:0]    apb_strb;
+  logic [2:0]    apb_prot;
+  logic [31:0]   apb_rdata;
+  logic          apb_ready;
+  logic          apb_slverr;
+  logic          test_mode;
+  logic          scan_en;
+  logic [39:0]   scan_in;
+  logic [39:0]   scan_out;
+
+  logic          lane_clock [LANES];
+  logic [17:0]   lane_word [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_pins
+    assign lclk[n] = lane_clock[n];
+    assign lane_d[18*n +: 18] = lane_word[n];
+  end
+
+  hayle_stc dut (
+    .cclk         (cclk),
+    .lclk         (lclk),
+    .pclk         (pclk),
+    .crst_n       (crst_n),
+    .prst_n       (prst_n),
+    .lrst_n       (lrst_n),
+    .frame_ref    (frame_ref),
+    .lane_d       (lane_d),
+    .out_valid    (out_valid),
+    .out_tag      (out_tag),
+    .out_data     (out_data),
+    .servo_valid  (servo_valid),
+    .servo_offset (servo_offset),
+    .servo_tilt   (servo_tilt),
+    .servo_ready  (servo_ready),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_strb     (apb_strb),
+    .apb_prot     (apb_prot),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  real   period;
+  real   origin;
+  int    error_count;
+  bit    finished;
+
+  // Random numbers
+  bit [63:0] random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // Errors and the end of a run
+  function automatic void fail(string message);
+    if (error_count >= ERROR_LIMIT) begin
+      return;
+    end
+    error_count++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count == ERROR_LIMIT) begin
+      finished = 1'b1;
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Clock grid
+  //--------------------------------------------------------------------------
+
+  // Every cclk and lclk edge sits on a grid of 1/16 cclk period, computed
+  // from the edge index, so the clocks never drift apart and a lane whose
+  // phase is a whole number of cycles meets cclk edges exactly.
+  function automatic real grid_time(longint sixteenths);
+    return origin + real'(sixteenths) * period / 16.0;
+  endfunction
+
+  task automatic wait_until(real target);
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+  endtask
+
+  longint cycle;
+
+  //--------------------------------------------------------------------------
+  // Lanes
+  //--------------------------------------------------------------------------
+
+  int       phase16 [LANES];
+  real      phase_ps [LANES];
+  real      duty [LANES];
+  bit       lane_running [LANES];
+  longint   ring_index [LANES][RING];
+  readers_t ring_even [LANES][RING];
+  readers_t ring_odd [LANES][RING];
+  real      ring_rise [LANES][RING];
+  real      ring_fall [LANES][RING];
+  bit       ring_rise_seen [LANES][RING];
+  bit       ring_fall_seen [LANES][RING];
+
+  function automatic real lane_rise_time(int lane, longint index);
+    return grid_time(64 * index + phase16[lane]) + phase_ps[lane] / 1000.0;
+  endfunction
+
+  function automatic real lane_fall_time(int lane, longint index);
+    return lane_rise_time(lane, index) + duty[lane] * 4.0 * period;
+  endfunction
+
+  // Data changes halfway between edges, so it is stable 400 ps either side
+  task automatic run_lane(int lane);
+    longint index;
+    int slot;
+    real rise;
+    real fall;
+    real previous_fall;
+    lane_clock[lane] = 1'b0;
+    lane_word[lane] = '0;
+    index = 0;
+    #0.001;
+    forever begin
+      if (!lane_running[lane]) begin
+        lane_clock[lane] = 1'b0;
+        while (!lane_running[lane]) begin
+          #(period * 8.0);
+        end
+      end
+      rise = lane_rise_time(lane, index);
+      previous_fall = lane_fall_time(lane, index - 1);
+      if ((previous_fall + rise) / 2.0 < $realtime + 0.002) begin
+        index++;
+        continue;
+      end
+      slot = int'(index % RING);
+      ring_index[lane][slot] = index;
+      ring_even[lane][slot] = 18'(random32());
+      ring_odd[lane][slot] = 18'(random32());
+      ring_rise_seen[lane][slot] = 1'b0;
+      ring_fall_seen[lane][slot] = 1'b0;
+      wait_until((previous_fall + rise) / 2.0);
+      lane_word[lane] = ring_even[lane][slot];
+      wait_until(rise);
+      lane_clock[lane] = 1'b1;
+      ring_rise[lane][slot] = $realtime;
+      ring_rise_seen[lane][slot] = 1'b1;
+      fall = lane_fall_time(lane, index);
+      wait_until((rise + fall) / 2.0);
+      lane_word[lane] = ring_odd[lane][slot];
+      wait_until(fall);
+      lane_clock[lane] = 1'b0;
+      ring_fall[lane][slot] = $realtime;
+      ring_fall_seen[lane][slot] = 1'b1;
+      index++;
+    end
+  endtask
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_drivers
+    initial run_lane(n);
+  end
+
+  // Readers of one track's sample, if that sample reached the pins
+  function automatic bit sample_readers(int track, longint index, output readers_t readers,
+                                        output real pin_time);
+    int lane;
+    int slot;
+    lane = track / 2;
+    slot = int'(index % RING);
+    readers = '0;
+    pin_time = 0.0;
+    if (index < 0 || ring_index[lane][slot] != index) begin
+      return 1'b0;
+    end
+    if (track % 2 == 0) begin
+      readers = ring_even[lane][slot];
+      pin_time = ring_rise[lane][slot];
+      return ring_rise_seen[lane][slot];
+    end
+    readers = ring_odd[lane][slot];
+    pin_time = ring_fall[lane][slot];
+    return ring_fall_seen[lane][slot];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Weight tables and weights in use
+  //--------------------------------------------------------------------------
+
+  bit [63:0] table_word [PARTITIONS][2][128];
+  bit        table_known [PARTITIONS][2][128];
+
+  // The APB write that may reach a bank while a servo transfer happens
+  bit        inflight_valid;
+  int        inflight_partition;
+  int        inflight_bank;
+  int        inflight_address;
+  bit [63:0] inflight_word;
+
+  function automatic bit lookup_word(int partition, int bank, int address, bit use_inflight,
+                                     output bit [63:0] word);
+    word = table_word[partition][bank][address];
+    if (use_inflight && inflight_valid && inflight_partition == partition &&
+        inflight_bank == bank && inflight_address == address) begin
+      word = inflight_word;
+      return 1'b1;
+    end
+    return table_known[partition][bank][address];
+  endfunction
+
+  // An unwritten upper word is not used at fraction 0, but a four-state
+  // simulation can still carry its unknown value into the output
+  function automatic bit servo_weights(int track, int offset, int tilt, bit use_inflight,
+                                       output weight_set_t weights, output bit unused_unknown);
+    int partition;
+    int local_track;
+    int position;
+    int bin;
+    int fraction;
+    bit [63:0] even_word;
+    bit [63:0] odd_word;
+    bit even_known;
+    bit odd_known;
+    partition = track / 8;
+    local_track = track % 8;
+    position = track_position(offset, tilt, track);
+    bin = position_bin(position);
+    fraction = position_fraction(position);
+    even_known = lookup_word(partition, 0, bank_address(local_track, even_bank_word(bin)),
+                             use_inflight, even_word);
+    odd_known = lookup_word(partition, 1, bank_address(local_track, odd_bank_word(bin)),
+                            use_inflight, odd_word);
+    weights = track_weights(even_word, odd_word, bin, fraction);
+    unused_unknown = 1'b0;
+    if (fraction == 0) begin
+      unused_unknown = (bin % 2 == 0) ? !odd_known : !even_known;
+      if (bin == 31) begin
+        unused_unknown = 1'b1;
+      end
+      return (bin % 2 == 0) ? even_known : odd_known;
+    end
+    return even_known && odd_known;
+  endfunction
+
+  // Weight candidates: more than one only where an APB write races a reload
+  weight_set_t active_set [TRACKS][$];
+  bit          active_unknown [TRACKS];
+  bit          active_unused [TRACKS];
+  weight_set_t pending_set [TRACKS][$];
+  bit          pending_unknown [TRACKS];
+  bit          pending_unused [TRACKS];
+  longint      pending_frame;
+  weight_set_t transfer_set [TRACKS][$];
+  bit          transfer_unknown [TRACKS];
+  bit          transfer_unused [TRACKS];
+  bit          transfer_pending;
+  longint      transfer_edge;
+
+  function automatic void clear_weights();
+    for (int track = 0; track < TRACKS; track++) begin
+      active_set[track].delete();
+      active_set[track].push_back('0);
+      active_unknown[track] = 1'b0;
+      active_unused[track] = 1'b0;
+    end
+    pending_frame = -1;
+    transfer_pending = 1'b0;
+  endfunction
+
+  function automatic void promote_weights(longint frame);
+    if (pending_frame >= 0 && frame >= pending_frame) begin
+      for (int track = 0; track < TRACKS; track++) begin
+        active_set[track] = pending_set[track];
+        active_unknown[track] = pending_unknown[track];
+        active_unused[track] = pending_unused[track];
+      end
+      pending_frame = -1;
+    end
+  endfunction
+
+  function automatic void record_transfer(longint edge_index, int offset, int tilt);
+    weight_set_t weights;
+    weight_set_t racing;
+    bit known;
+    bit racing_known;
+    bit unused;
+    bit racing_unused;
+    transfer_pending = 1'b1;
+    transfer_edge = edge_index;
+    for (int track = 0; track < TRACKS; track++) begin
+      known = servo_weights(track, offset, tilt, 1'b0, weights, unused);
+      racing_known = servo_weights(track, offset, tilt, 1'b1, racing, racing_unused);
+      transfer_set[track].delete();
+      transfer_set[track].push_back(weights);
+      if (racing != weights) begin
+        transfer_set[track].push_back(racing);
+      end
+      transfer_unknown[track] = !(known && racing_known);
+      transfer_unused[track] = unused || racing_unused;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Output checking
+  //--------------------------------------------------------------------------
+
+  bit     checks_on;
+  bit     tags_checked;
+  longint tag_check_from;
+  real    latency_min_allowed;
+  real    latency_max_allowed;
+  bit     compare_reference;
+
+  bit     locked [TRACKS];
+  int     track_frame_offset [TRACKS];
+  bit     reference_valid [TRACKS];
+  int     reference_offset [TRACKS];
+  int     run_length [TRACKS];
+  int     run_number [TRACKS];
+  int     informative [TRACKS];
+  int     candidate_offset [TRACKS][$];
+  longint valid_count [TRACKS];
+  longint invalid_count [TRACKS];
+  longint lock_count [TRACKS];
+  longint checked_count [TRACKS];
+  real    latency_worst;
+  real    latency_best;
+  longint unknown_unused;
+  longint lrst_deadline;
+
+  // Capture logs: the valid outputs of one track per partition
+  typedef struct {
+    longint   index;
+    longint   out_cycle;
+    int       run;
+    bit [7:0] out;
+    readers_t readers;
+  } capture_entry_t;
+
+  bit             capture_logging [PARTITIONS];
+  int             capture_track [PARTITIONS];
+  capture_entry_t capture_log [PARTITIONS][$];
+
+  function automatic void log_output(int track, longint out_cycle, longint index, bit [7:0] data);
+    capture_entry_t entry;
+    real pin_time;
+    int partition;
+    partition = track / 8;
+    if (!capture_logging[partition] || capture_track[partition] != track % 8) begin
+      return;
+    end
+    if (capture_log[partition].size() >= 2000) begin
+      return;
+    end
+    entry.index = index;
+    entry.out_cycle = out_cycle;
+    entry.run = run_number[track];
+    entry.out = data;
+    entry.readers = '0;
+    if (index >= 0) begin
+      void'(sample_readers(track, index, entry.readers, pin_time));
+    end
+    capture_log[partition].push_back(entry);
+  endfunction
+
+  // Outputs seen before the lock get their sample index once it is known
+  function automatic void backfill_log(int track);
+    int partition;
+    real pin_time;
+    partition = track / 8;
+    if (!capture_logging[partition] || capture_track[partition] != track % 8) begin
+      return;
+    end
+    for (int entry = 0; entry < capture_log[partition].size(); entry++) begin
+      if (capture_log[partition][entry].run == run_number[track] &&
+          capture_log[partition][entry].index < 0) begin
+        capture_log[partition][entry].index =
+          (capture_log[partition][entry].out_cycle >> 2) - track_frame_offset[track];
+        void'(sample_readers(track, capture_log[partition][entry].index,
+                             capture_log[partition][entry].readers, pin_time));
+      end
+    end
+  endfunction
+
+  function automatic bit expected_output(int track, longint index, int history, weight_set_t weights,
+                                         output bit [7:0] value);
+    readers_t current;
+    readers_t previous;
+    readers_t earlier;
+    real pin_time;
+    bit found;
+    value = '0;
+    previous = '0;
+    earlier = '0;
+    found = sample_readers(track, index, current, pin_time);
+    if (history >= 1) begin
+      found &= sample_readers(track, index - 1, previous, pin_time);
+    end
+    if (history >= 2) begin
+      found &= sample_readers(track, index - 2, earlier, pin_time);
+    end
+    if (!found) begin
+      return 1'b0;
+    end
+    value = combine(weights, current, previous, earlier);
+    return 1'b1;
+  endfunction
+
+  function automatic bit weights_zero(int track);
+    for (int candidate = 0; candidate < active_set[track].size(); candidate++) begin
+      if (active_set[track][candidate] != '0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit output_matches(int track, longint index, bit [7:0] data, bit prune);
+    bit [7:0] value;
+    weight_set_t kept [$];
+    bit any;
+    any = 1'b0;
+    for (int candidate = 0; candidate < active_set[track].size(); candidate++) begin
+      if (expected_output(track, index, run_length[track], active_set[track][candidate], value) &&
+          value == data) begin
+        kept.push_back(active_set[track][candidate]);
+        any = 1'b1;
+      end
+    end
+    if (prune && any) begin
+      active_set[track] = kept;
+    end
+    return any;
+  endfunction
+
+  function automatic void lock_track(int track, int frame_offset, longint out_cycle);
+    locked[track] = 1'b1;
+    lock_count[track]++;
+    track_frame_offset[track] = frame_offset;
+    if (compare_reference && reference_valid[track] && reference_offset[track] != frame_offset) begin
+      fail($sformatf("track %0d now leaves in output frame index minus sample index %0d, it was %0d before", track,
+                     frame_offset, reference_offset[track]));
+    end
+    backfill_log(track);
+  endfunction
+
+  function automatic void check_latency(int track, longint out_cycle, longint index);
+    readers_t readers;
+    real pin_time;
+    real latency;
+    void'(sample_readers(track, index, readers, pin_time));
+    latency = (grid_time(16 * out_cycle) - pin_time) / period;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+    end
+    if (latency < latency_best) begin
+      latency_best = latency;
+    end
+    if (latency > latency_max_allowed || latency < latency_min_allowed) begin
+      fail($sformatf("track %0d latency %0.2f cycles, outside %0.1f to %0.1f", track, latency,
+                     latency_min_allowed, latency_max_allowed));
+    end
+  endfunction
+
+  function automatic void valid_output(int track, longint out_cycle, bit [7:0] data, bit known);
+    longint frame;
+    longint index;
+    readers_t readers;
+    real pin_time;
+    real latency;
+    bit [7:0] value;
+    bit found;
+    int kept [$];
+    frame = out_cycle >> 2;
+    promote_weights(frame);
+    valid_count[track]++;
+    if (lrst_deadline >= 0 && out_cycle > lrst_deadline) begin
+      fail($sformatf("track %0d valid at cycle %0d, after the lane reset took effect", track,
+                     out_cycle));
+    end
+
+    // Locked track: the sample is known
+    if (locked[track]) begin
+      index = frame - track_frame_offset[track];
+      found = sample_readers(track, index, readers, pin_time);
+      if (!found) begin
+        fail($sformatf("track %0d at cycle %0d: sample %0d never reached the pins", track,
+                       out_cycle, index));
+      end else begin
+        check_latency(track, out_cycle, index);
+        if (!active_unknown[track] && known) begin
+          checked_count[track]++;
+        end
+        if (!active_unknown[track] && known && !output_matches(track, index, data, 1'b1)) begin
+          void'(expected_output(track, index, run_length[track], active_set[track][0], value));
+          fail($sformatf("track %0d at cycle %0d (sample %0d, history %0d): got %0d, expected %0d",
+                         track, out_cycle, index, run_length[track], $signed(data),
+                         $signed(value)));
+        end
+      end
+      log_output(track, out_cycle, index, data);
+      run_length[track]++;
+      return;
+    end
+
+    // New run: every sample that could be in flight is a candidate
+    if (run_length[track] == 0) begin
+      candidate_offset[track].delete();
+      informative[track] = 0;
+      for (longint back = -1; back <= 12; back++) begin
+        found = sample_readers(track, frame - back, readers, pin_time);
+        if (found) begin
+          latency = (grid_time(16 * out_cycle) - pin_time) / period;
+          if (latency >= 4.0 && latency <= 32.0) begin
+            candidate_offset[track].push_back(int'(back));
+          end
+        end
+      end
+    end
+    if (!active_unknown[track] && known) begin
+      for (int candidate = 0; candidate < candidate_offset[track].size(); candidate++) begin
+        if (output_matches(track, frame - candidate_offset[track][candidate], data, 1'b0)) begin
+          kept.push_back(candidate_offset[track][candidate]);
+        end
+      end
+      if (kept.size() == 0) begin
+        fail($sformatf("track %0d at cycle %0d: output %0d matches no sample near the pins%s",
+                       track, out_cycle, $signed(data), near_samples(track, out_cycle)));
+      end
+      if (!weights_zero(track)) begin
+        informative[track]++;
+      end
+      candidate_offset[track] = kept;
+    end
+    log_output(track, out_cycle, -1, data);
+    run_length[track]++;
+    if (candidate_offset[track].size() == 1 && informative[track] >= 4) begin
+      lock_track(track, candidate_offset[track][0], out_cycle);
+      check_latency(track, out_cycle, frame - candidate_offset[track][0]);
+    end
+  endfunction
+
+  // What the samples around an output would have given, for the error message
+  function automatic string near_samples(int track, longint out_cycle);
+    string text;
+    bit [7:0] value;
+    readers_t readers;
+    real pin_time;
+    longint frame;
+    bit found;
+    frame = out_cycle >> 2;
+    text = "";
+    for (longint back = 0; back <= 8; back++) begin
+      found = sample_readers(track, frame - back, readers, pin_time);
+      if (!found) begin
+        continue;
+      end
+      text = {text, $sformatf("; sample %0d at %0.1f cycles:", frame - back,
+                              (grid_time(16 * out_cycle) - pin_time) / period)};
+      for (int history = 0; history <= 2; history++) begin
+        if (expected_output(track, frame - back, history, active_set[track][0], value)) begin
+          text = {text, $sformatf(" %0d", $signed(value))};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic longint checked_total();
+    longint sum;
+    sum = 0;
+    for (int track = 0; track < TRACKS; track++) begin
+      sum += checked_count[track];
+    end
+    return sum;
+  endfunction
+
+  function automatic longint locks_total();
+    longint sum;
+    sum = 0;
+    for (int track = 0; track < TRACKS; track++) begin
+      sum += lock_count[track];
+    end
+    return sum;
+  endfunction
+
+  function automatic void invalid_output(int track);
+    invalid_count[track]++;
+    locked[track] = 1'b0;
+    run_length[track] = 0;
+    run_number[track]++;
+    candidate_offset[track].delete();
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Servo
+  //--------------------------------------------------------------------------
+
+  typedef enum {SERVO_IDLE, SERVO_RANDOM, SERVO_LIST} servo_mode_t;
+
+  servo_mode_t servo_mode;
+  int          servo_offset_low;
+  int          servo_offset_high;
+  int          servo_tilt_low;
+  int          servo_tilt_high;
+  int          servo_list_offset [$];
+  int          servo_list_tilt [$];
+  bit          servo_accepted;
+  bit          servo_ready_seen;
+  bit          ready_rise_allowed;
+  longint      transfer_count;
+  int          servo_latency_worst;
+  longint      switch_count;
+
+  function automatic void drive_servo();
+    if (servo_valid && !servo_accepted) begin
+      return;
+    end
+    servo_valid = 1'b0;
+    servo_accepted = 1'b0;
+    if (servo_mode == SERVO_RANDOM) begin
+      servo_valid = 1'b1;
+      servo_offset = 12'(random_range(servo_offset_low, servo_offset_high));
+      servo_tilt = 10'(random_range(servo_tilt_low, servo_tilt_high));
+    end else if (servo_mode == SERVO_LIST && servo_list_offset.size() > 0) begin
+      servo_valid = 1'b1;
+      servo_offset = 12'(servo_list_offset.pop_front());
+      servo_tilt = 10'(servo_list_tilt.pop_front());
+    end
+  endfunction
+
+  function automatic void sample_servo(longint out_cycle);
+    bit ready;
+    int latency;
+    if ($isunknown(servo_ready)) begin
+      if (checks_on && crst_n) begin
+        fail("servo_ready is unknown");
+      end
+      servo_ready_seen = 1'b0;
+      return;
+    end
+    ready = servo_ready;
+
+    // Rising edge: new weights are active
+    if (ready && !servo_ready_seen) begin
+      promote_weights(out_cycle >> 2);
+      if (transfer_pending) begin
+        latency = int'(out_cycle - transfer_edge);
+        if (latency > servo_latency_worst) begin
+          servo_latency_worst = latency;
+        end
+        if (latency > SERVO_LATENCY_MAX_CYCLES) begin
+          fail($sformatf("servo latency %0d cycles", latency));
+        end
+        if ((out_cycle + 6) % 4 != 0) begin
+          fail($sformatf("servo_ready rose at cycle %0d, whose tag-0 output 6 cycles later is not a frame start",
+                         out_cycle));
+        end
+        pending_frame = (out_cycle + 6) >> 2;
+        for (int track = 0; track < TRACKS; track++) begin
+          pending_set[track] = transfer_set[track];
+          pending_unknown[track] = transfer_unknown[track];
+          pending_unused[track] = transfer_unused[track];
+        end
+        transfer_pending = 1'b0;
+        switch_count++;
+      end else if (ready_rise_allowed) begin
+        ready_rise_allowed = 1'b0;
+        if (out_cycle % 4 != 2) begin
+          fail($sformatf("servo_ready rose after reset at cycle %0d, not at a frame boundary",
+                         out_cycle));
+        end
+      end else if (checks_on && !core_in_reset) begin
+        fail($sformatf("servo_ready rose at cycle %0d with no transfer pending", out_cycle));
+      end
+    end
+    if (ready && transfer_pending && out_cycle == transfer_edge) begin
+      fail("servo_ready did not fall at the transfer");
+    end
+    servo_ready_seen = ready;
+  endfunction
+
+  // Inputs driven now are taken at the next edge, with the ready just sampled
+  function automatic void accept_servo(longint out_cycle);
+    if (servo_ready_seen && servo_valid === 1'b1 && crst_n) begin
+      servo_accepted = 1'b1;
+      transfer_count++;
+      record_transfer(out_cycle + 1, int'(servo_offset), int'($signed(servo_tilt)));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // cclk, frame reference and per-cycle checks
+  //--------------------------------------------------------------------------
+
+  bit     frame_ref_on;
+  bit     core_in_reset;
+  longint core_reset_cycle;
+  longint window_valid;
+  longint window_cycles;
+  bit     window_on;
+
+  function automatic void drive_cycle(longint out_cycle);
+    frame_ref = frame_ref_on && (out_cycle % 4 == 0);
+    drive_servo();
+    accept_servo(out_cycle);
+  endfunction
+
+  function automatic void sample_cycle(longint out_cycle);
+    int tag;
+    int expected_tag;
+    int track;
+    bit valid;
+    bit [7:0] data;
+    sample_servo(out_cycle);
+    promote_weights(out_cycle >> 2);
+    if (!checks_on) begin
+      return;
+    end
+    if (core_in_reset && out_cycle > core_reset_cycle + 3) begin
+      if (out_valid !== 8'h00) begin
+        fail($sformatf("out_valid %b while crst_n is low", out_valid));
+      end
+      if (servo_ready !== 1'b0) begin
+        fail("servo_ready high while crst_n is low");
+      end
+    end
+    if (core_in_reset && out_cycle > core_reset_cycle + 3 && pending_frame < 0) begin
+      clear_weights();
+    end
+    expected_tag = slot_tag(int'(out_cycle % 4));
+    for (int combiner = 0; combiner < COMBINERS; combiner++) begin
+      if ($isunknown(out_valid[combiner])) begin
+        fail($sformatf("out_valid[%0d] is unknown", combiner));
+        continue;
+      end
+      valid = out_valid[combiner];
+      tag = int'(out_tag[2*combiner +: 2]);
+      data = out_data[8*combiner +: 8];
+      if (tags_checked && out_cycle >= tag_check_from && out_tag[2*combiner +: 2] !== 2'(expected_tag)) begin
+        fail($sformatf("combiner %0d tag %0d in cycle %0d, expected %0d", combiner, tag,
+                       out_cycle, expected_tag));
+      end
+      if (!valid) begin
+        if (out_data[8*combiner +: 8] !== 8'h00) begin
+          fail($sformatf("combiner %0d data %h while out_valid is low", combiner,
+                         out_data[8*combiner +: 8]));
+        end
+        invalid_output(4 * combiner + expected_tag);
+        continue;
+      end
+      if ($isunknown(out_tag[2*combiner +: 2])) begin
+        fail($sformatf("combiner %0d presents an unknown tag", combiner));
+        continue;
+      end
+      track = 4 * combiner + tag;
+
+      // Weights from table words never written give unknown data
+      if ($isunknown(out_data[8*combiner +: 8])) begin
+        if (active_unused[track]) begin
+          unknown_unused++;
+        end else if (!active_unknown[track]) begin
+          fail($sformatf("track %0d presents unknown data in cycle %0d (run %0d, %s)", track,
+                         out_cycle, run_length[track], locked[track] ? "aligned" : "aligning"));
+        end
+        valid_output(track, out_cycle, data, 1'b0);
+        continue;
+      end
+      if (window_on) begin
+        window_valid++;
+      end
+      valid_output(track, out_cycle, data, 1'b1);
+    end
+    if (window_on) begin
+      window_cycles++;
+    end
+  endfunction
+
+  initial begin : core_clock
+    cclk = 1'b0;
+    cycle = -1;
+    #0.001;
+    for (longint index = 0; !finished; index++) begin
+      wait_until(grid_time(16 * index));
+      cclk = 1'b1;
+      cycle = index;
+      wait_until(grid_time(16 * index + 8));
+      cclk = 1'b0;
+      sample_cycle(index);
+      drive_cycle(index);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // APB
+  //--------------------------------------------------------------------------
+
+  localparam real PCLK_PERIOD = 10.0;
+
+
+  initial begin : apb_clock
+    pclk = 1'b0;
+    #3.217;
+    while (!finished) begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD * 0.4);
+      check_apb_outputs();
+      #(PCLK_PERIOD * 0.1);
+    end
+  end
+
+  // Sampled just before each pclk edge
+  function automatic void check_apb_outputs();
+    if (!checks_on) begin
+      return;
+    end
+    if (!prst_n) begin
+      if (apb_ready !== 1'b0) begin
+        fail("apb_ready high while prst_n is low");
+      end
+      return;
+    end
+    if ($isunknown({apb_ready, apb_slverr})) begin
+      fail("apb_ready or apb_slverr is unknown");
+      return;
+    end
+    if (!(apb_sel && apb_enable && apb_ready && !apb_write && !apb_slverr) && apb_rdata !== 32'h0) begin
+      fail($sformatf("apb_rdata %h outside a completing read", apb_rdata));
+    end
+  endfunction
+
+  bit        held_low_valid;
+  bit [31:0] held_low;
+  bit        apb_trace;
+
+  function automatic bit is_weight_address(bit [15:0] address);
+    return address >= 16'h2000 && address < 16'h4000;
+  endfunction
+
+  // One process runs every APB transfer, so that its code exists once; a
+  // prst_n during a transfer abandons it
+  bit        request_pending;
+  bit        request_write;
+  bit [15:0] request_address;
+  bit [31:0] request_wdata;
+  bit [3:0]  request_strobes;
+  bit [31:0] answer_rdata;
+  bit        answer_slverr;
+  bit        answer_completed;
+
+  initial begin : apb_master
+    request_pending = 1'b0;
+    forever begin
+      wait (request_pending);
+      serve_transfer(request_write, request_address, request_wdata, request_strobes, answer_rdata,
+                     answer_slverr, answer_completed);
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic serve_transfer(bit write, bit [15:0] address, bit [31:0] wdata, bit [3:0] strobes,
+                                output bit [31:0] rdata, output bit slverr, output bit completed);
+    int waits;
+    bit ready;
+    int partition;
+    int bank;
+    int word;
+    rdata = '0;
+    slverr = 1'b0;
+    completed = 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? wdata : 32'(random32());
+    apb_strb = write ? strobes : 4'b0000;
+    apb_prot = 3'(random32());
+    partition = int'(address[12:11]);
+    bank = int'(address[10]);
+    word = int'(address[9:3]);
+    if (write && is_weight_address(address) && address[2] && strobes == 4'hF && held_low_valid) begin
+      inflight_partition = partition;
+      inflight_bank = bank;
+      inflight_address = word;
+      inflight_word = {wdata, held_low};
+      inflight_valid = 1'b1;
+    end
+    @(posedge pclk);
+    #1;
+    apb_enable = 1'b1;
+    waits = 0;
+    forever begin
+      #(PCLK_PERIOD - 2.0);
+      ready = (apb_ready === 1'b1);
+      rdata = apb_rdata;
+      slverr = apb_slverr;
+      @(posedge pclk);
+      if (!prst_n) begin
+        break;
+      end
+      if (ready) begin
+        completed = 1'b1;
+        break;
+      end
+      waits++;
+      if (waits > 300) begin
+        fail($sformatf("APB %s at %h never completed", write ? "write" : "read", address));
+        break;
+      end
+      #1;
+    end
+    #1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    if (apb_trace) begin
+      note($sformatf("APB %s %h data %h: completed %0d, slverr %0d, %0d waits",
+                     write ? "write" : "read", address, write ? wdata : rdata, completed, slverr,
+                     waits));
+    end
+
+    // Bench copy of the held half and the tables
+    if (completed && write && is_weight_address(address) && strobes == 4'hF) begin
+      if (!address[2]) begin
+        if (!slverr) begin
+          held_low = wdata;
+          held_low_valid = 1'b1;
+        end
+      end else begin
+        if (!slverr) begin
+          if (!held_low_valid) begin
+            fail($sformatf("high half at %h accepted with no low half held", address));
+          end
+          table_word[partition][bank][word] = {wdata, held_low};
+          table_known[partition][bank][word] = 1'b1;
+        end
+        held_low_valid = 1'b0;
+      end
+    end
+    inflight_valid = 1'b0;
+  endtask
+
+  // Test procedures set these levels, and only this process drives the reset
+  // pins, because a simulator may not propagate a pin written inside a class
+  bit   crst_level;
+  bit   prst_level;
+  bit   lrst_level;
+  event reset_change;
+
+  initial begin : reset_pins
+    forever begin
+      @(reset_change);
+      crst_n = crst_level;
+      prst_n = prst_level;
+      lrst_n = lrst_level;
+    end
+  end
+
+  // Test procedures live in a class, whose methods the simulators compile once
+  // instead of copying them into every caller
+  class bench_sequence;
+
+    function new();
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        capture_first[partition] = -1;
+        for (int word = 0; word < 256; word++) begin
+          buffer_known[partition][word] = 1'b0;
+          buffer_word[partition][word] = '0;
+        end
+      end
+    endfunction
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge cclk);
+    endtask
+
+    task automatic apb_transfer(bit write, bit [15:0] address, bit [31:0] wdata, bit [3:0] strobes,
+                                output bit [31:0] rdata, output bit slverr, output bit completed);
+      wait (!request_pending);
+      request_write = write;
+      request_address = address;
+      request_wdata = wdata;
+      request_strobes = strobes;
+      request_pending = 1'b1;
+      wait (!request_pending);
+      rdata = answer_rdata;
+      slverr = answer_slverr;
+      completed = answer_completed;
+    endtask
+
+    task automatic apb_read(bit [15:0] address, output bit [31:0] rdata, output bit slverr);
+      bit completed;
+      apb_transfer(1'b0, address, '0, 4'h0, rdata, slverr, completed);
+    endtask
+
+    task automatic apb_write_word(bit [15:0] address, bit [31:0] wdata, output bit slverr);
+      bit completed;
+      bit [31:0] rdata;
+      apb_transfer(1'b1, address, wdata, 4'hF, rdata, slverr, completed);
+    endtask
+
+    // An access that must succeed
+    task automatic reg_read(bit [15:0] address, output bit [31:0] rdata);
+      bit slverr;
+      apb_read(address, rdata, slverr);
+      if (slverr) begin
+        fail($sformatf("read of %h ended with apb_slverr", address));
+      end
+    endtask
+
+    task automatic reg_write(bit [15:0] address, bit [31:0] wdata);
+      bit slverr;
+      apb_write_word(address, wdata, slverr);
+      if (slverr) begin
+        fail($sformatf("write of %h ended with apb_slverr", address));
+      end
+    endtask
+
+    task automatic wait_core_ready();
+      bit [31:0] status;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[0]) begin
+          return;
+        end
+      end
+      fail("STATUS.core_ready never rose");
+    endtask
+
+    task automatic write_table_word(int partition, int bank, int address, bit [63:0] word);
+      reg_write(weight_apb_address(partition, bank, address, 0), word[31:0]);
+      reg_write(weight_apb_address(partition, bank, address, 1), word[63:32]);
+    endtask
+
+    function automatic bit [63:0] random_weight_word(int magnitude);
+      weight_set_t set;
+      set = '0;
+      for (int reader = 0; reader < READERS; reader++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          set = set_weight(set, reader, tap, random_range(-magnitude, magnitude - 1));
+        end
+      end
+      return {1'(random32()), set};
+    endfunction
+
+    // Writes bins low to high of the listed tracks
+    task automatic load_bins(int tracks [$], int bin_low, int bin_high, int magnitude);
+      int partition;
+      int local_track;
+      foreach (tracks[entry]) begin
+        partition = tracks[entry] / 8;
+        local_track = tracks[entry] % 8;
+        for (int bin = bin_low; bin <= bin_high; bin++) begin
+          write_table_word(partition, bin % 2, bank_address(local_track, bin >> 1),
+                           random_weight_word(magnitude));
+        end
+      end
+    endtask
+
+    function automatic void all_tracks(ref int tracks [$]);
+      tracks.delete();
+      for (int track = 0; track < TRACKS; track++) begin
+        tracks.push_back(track);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Resets
+    //--------------------------------------------------------------------------
+
+    task automatic assert_core_reset();
+      crst_level = 1'b0;
+      ->reset_change;
+      core_in_reset = 1'b1;
+      core_reset_cycle = cycle;
+      transfer_pending = 1'b0;
+      for (int track = 0; track < TRACKS; track++) begin
+        if (pending_frame >= 0) begin
+          for (int candidate = 0; candidate < pending_set[track].size(); candidate++) begin
+            active_set[track].push_back(pending_set[track][candidate]);
+          end
+        end
+        active_set[track].push_back('0);
+      end
+      pending_frame = -1;
+      tags_checked = 1'b0;
+      held_low_valid = 1'b0;
+    endtask
+
+    task automatic release_core_reset();
+      clear_weights();
+      crst_level = 1'b1;
+      ->reset_change;
+      core_in_reset = 1'b0;
+      ready_rise_allowed = 1'b1;
+      servo_ready_seen = 1'b0;
+      tag_check_from = cycle + 16;
+      tags_checked = 1'b1;
+    endtask
+
+    task automatic pulse_core_reset(int hold_cycles);
+      #(random_range(1, 800) / 1000.0);
+      assert_core_reset();
+      wait_cycles(hold_cycles);
+      #(random_range(1, 800) / 1000.0);
+      release_core_reset();
+    endtask
+
+    task automatic pulse_lane_reset(int hold_cycles);
+      #(random_range(1, 800) / 1000.0);
+      lrst_level = 1'b0;
+      ->reset_change;
+      lrst_deadline = cycle + 24;
+      wait_cycles(hold_cycles);
+      #(random_range(1, 800) / 1000.0);
+      lrst_level = 1'b1;
+      ->reset_change;
+      lrst_deadline = -1;
+    endtask
+
+    task automatic pulse_apb_reset(int hold_pclk);
+      @(posedge pclk);
+      #(random_range(100, 9000) / 1000.0);
+      prst_level = 1'b0;
+      ->reset_change;
+      held_low_valid = 1'b0;
+      repeat (hold_pclk) @(posedge pclk);
+      #(random_range(100, 9000) / 1000.0);
+      prst_level = 1'b1;
+      ->reset_change;
+    endtask
+
+    // All three resets low together, as at power-up; clears the kept registers
+    task automatic full_reset();
+      lrst_level = 1'b0;
+      ->reset_change;
+      prst_level = 1'b0;
+      ->reset_change;
+      held_low_valid = 1'b0;
+      assert_core_reset();
+      for (int track = 0; track < TRACKS; track++) begin
+        reference_valid[track] = 1'b0;
+      end
+      wait_cycles(60);
+      #(random_range(1, 800) / 1000.0);
+      prst_level = 1'b1;
+      ->reset_change;
+      #(random_range(1, 800) / 1000.0);
+      release_core_reset();
+      #(random_range(1, 800) / 1000.0);
+      lrst_level = 1'b1;
+      ->reset_change;
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test helpers
+    //--------------------------------------------------------------------------
+
+    // Lanes spread over at most two cycles, so every sample set lies in one window
+    task automatic place_lanes(int base16, int spread16, bit exact);
+      for (int lane = 0; lane < LANES; lane++) begin
+        phase16[lane] = base16 + (lane == 0 ? 0 : random_range(0, spread16));
+        phase_ps[lane] = 0.0;
+        if (!exact) begin
+          phase16[lane] = (phase16[lane] / 16) * 16 + 8;
+        end
+        duty[lane] = random_range(450, 550) / 1000.0;
+      end
+      if (exact && spread16 > 0) begin
+        phase16[LANES - 1] = base16 + spread16;
+        if ((base16 + 15) / 16 * 16 <= base16 + spread16) begin
+          phase16[1] = (base16 + 15) / 16 * 16;
+        end
+      end
+    endtask
+
+    task automatic jitter_lanes(int picoseconds);
+      for (int lane = 0; lane < LANES; lane++) begin
+        phase_ps[lane] = real'(random_range(-picoseconds, picoseconds));
+      end
+    endtask
+
+    function automatic bit all_locked(bit [TRACKS-1:0] mask);
+      for (int track = 0; track < TRACKS; track++) begin
+        if (mask[track] && !locked[track]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    task automatic wait_locked(bit [TRACKS-1:0] mask, int limit_cycles, string context_name);
+      for (int waited = 0; waited < limit_cycles; waited += 4) begin
+        if (all_locked(mask)) begin
+          return;
+        end
+        wait_cycles(4);
+      end
+      for (int track = 0; track < TRACKS; track++) begin
+        if (mask[track] && !locked[track]) begin
+          fail($sformatf("%s: track %0d not aligned after %0d cycles (valid %0d, candidates %0d)",
+                         context_name, track, limit_cycles, valid_count[track],
+                         candidate_offset[track].size()));
+          return;
+        end
+      end
+    endtask
+
+    // Tracks whose lanes lie within two cycles must share one output frame
+    task automatic check_common_frame(bit [TRACKS-1:0] mask, string context_name);
+      int first;
+      first = -1;
+      for (int track = 0; track < TRACKS; track++) begin
+        if (!mask[track] || !locked[track]) begin
+          continue;
+        end
+        if (first < 0) begin
+          first = track;
+        end else if (track_frame_offset[track] != track_frame_offset[first]) begin
+          fail($sformatf("%s: track %0d leaves in frame %0d, track %0d in %0d", context_name,
+                         track, track_frame_offset[track], first, track_frame_offset[first]));
+        end
+      end
+    endtask
+
+    task automatic keep_reference(bit [TRACKS-1:0] mask);
+      for (int track = 0; track < TRACKS; track++) begin
+        if (mask[track] && locked[track]) begin
+          reference_valid[track] = 1'b1;
+          reference_offset[track] = track_frame_offset[track];
+        end
+      end
+    endtask
+
+    function automatic longint invalid_sum(bit [TRACKS-1:0] mask);
+      longint sum;
+      sum = 0;
+      for (int track = 0; track < TRACKS; track++) begin
+        if (mask[track]) begin
+          sum += invalid_count[track];
+        end
+      end
+      return sum;
+    endfunction
+
+    function automatic bit [TRACKS-1:0] lane_tracks(int lane);
+      bit [TRACKS-1:0] mask;
+      mask = '0;
+      mask[2*lane] = 1'b1;
+      mask[2*lane + 1] = 1'b1;
+      return mask;
+    endfunction
+
+    localparam bit [TRACKS-1:0] ALL_TRACKS = '1;
+
+    task automatic start_random_servo(int offset_low, int offset_high, int tilt_low, int tilt_high);
+      servo_offset_low = offset_low;
+      servo_offset_high = offset_high;
+      servo_tilt_low = tilt_low;
+      servo_tilt_high = tilt_high;
+      servo_mode = SERVO_RANDOM;
+    endtask
+
+    task automatic wait_transfers(int count);
+      longint target;
+      target = switch_count + count;
+      for (int waited = 0; switch_count < target; waited++) begin
+        wait_cycles(1);
+        if (waited > 40 * count + 200) begin
+          fail("servo transfers stalled");
+          return;
+        end
+      end
+    endtask
+
+    // The first power-up of every run
+    task automatic power_up();
+      wait_cycles(2);
+      checks_on = 1'b1;
+      full_reset();
+      wait_core_ready();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Runs
+    //--------------------------------------------------------------------------
+
+    // All 16 lanes, back-to-back servo updates and weights from APB-loaded tables
+    task automatic run_workload();
+      int tracks [$];
+      longint start_valid;
+      longint start_cycle;
+      real window_start;
+      all_tracks(tracks);
+      load_bins(tracks, 8, 12, 24);
+      set_lanes(1'b1);
+      start_random_servo(1064, 1495, -40, 40);
+      wait_locked(ALL_TRACKS, 1500, "workload");
+      check_common_frame(ALL_TRACKS, "workload");
+      keep_reference(ALL_TRACKS);
+      compare_reference = 1'b1;
+      latency_worst = 0.0;
+      start_valid = invalid_sum(ALL_TRACKS);
+      window_valid = 0;
+      window_cycles = 0;
+      window_start = $realtime;
+      window_on = 1'b1;
+      wait_cycles(2400);
+      window_on = 1'b0;
+      if (invalid_sum(ALL_TRACKS) != start_valid) begin
+        fail("a track lost a sample during the measurement window");
+      end
+      if (switch_count < 80) begin
+        fail($sformatf("only %0d weight switches", switch_count));
+      end
+      note($sformatf("%0d switches, latency %0.2f to %0.2f cycles", switch_count, latency_best,
+                     latency_worst));
+      $display("FIGURE track_samples_per_cycle %0.3f", real'(window_valid) / real'(window_cycles));
+      $display("FIGURE lane_latency_cycles %0.2f", latency_worst);
+      $display("FIGURE servo_latency_cycles %0d", servo_latency_worst);
+      $display("FIGURE power_from_ns %0.1f", window_start);
+      $display("FIGURE power_to_ns %0.1f", $realtime);
+    endtask
+
+    // Lane phases over every sixteenth of a cycle, with repeated single resets
+    task automatic run_phases();
+      int tracks [$];
+      int base16;
+      all_tracks(tracks);
+      load_bins(tracks, 4, 5, 24);
+      set_lanes(1'b1);
+      start_random_servo(520, 630, -8, 8);
+      for (int step = 0; step < 16; step++) begin
+        base16 = 16 * (step % 4) + step;
+        lrst_level = 1'b0;
+        ->reset_change;
+        prst_level = 1'b0;
+        ->reset_change;
+        assert_core_reset();
+        place_lanes(base16, (step % 3 == 0) ? 32 : random_range(8, 32), 1'b1);
+        for (int track = 0; track < TRACKS; track++) begin
+          reference_valid[track] = 1'b0;
+        end
+        wait_cycles(50);
+        prst_level = 1'b1;
+        ->reset_change;
+        #(random_range(1, 800) / 1000.0);
+        release_core_reset();
+        #(random_range(1, 800) / 1000.0);
+        lrst_level = 1'b1;
+        ->reset_change;
+        wait_locked(ALL_TRACKS, 1200, $sformatf("phase step %0d", step));
+        check_common_frame(ALL_TRACKS, $sformatf("phase step %0d", step));
+        keep_reference(ALL_TRACKS);
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          jitter_lanes(4);
+          pulse_core_reset(random_range(5, 9));
+          wait_locked(ALL_TRACKS, 600, $sformatf("phase step %0d after crst_n", step));
+          jitter_lanes(4);
+          pulse_lane_reset(random_range(18, 26));
+          wait_locked(ALL_TRACKS, 600, $sformatf("phase step %0d after lrst_n", step));
+        end
+        note($sformatf("phase step %0d: lanes from %0d/16 cycle, frame %0d", step, base16,
+                       track_frame_offset[0]));
+      end
+    endtask
+
+    // Lane phases move slowly, as with temperature, while the lanes run
+    task automatic drift_lanes(real target_ps, real step_ps);
+      bit moving;
+      moving = 1'b1;
+      while (moving) begin
+        moving = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (phase_ps[lane] < target_ps - step_ps) begin
+            phase_ps[lane] += step_ps;
+            moving = 1'b1;
+          end else if (phase_ps[lane] > target_ps + step_ps) begin
+            phase_ps[lane] -= step_ps;
+            moving = 1'b1;
+          end else begin
+            phase_ps[lane] = target_ps;
+          end
+        end
+        wait_cycles(4);
+      end
+    endtask
+
+    task automatic read_kept(output bit [31:0] kept0, output bit [31:0] kept1);
+      reg_read(ADDR_KEEP_OFFSET0, kept0);
+      reg_read(ADDR_KEEP_OFFSET1, kept1);
+    endtask
+
+    task automatic check_kept(bit [31:0] kept0, bit [31:0] kept1, string context_name);
+      bit [31:0] now0;
+      bit [31:0] now1;
+      read_kept(now0, now1);
+      if (now0 != kept0 || now1 != kept1) begin
+        fail($sformatf("%s: kept offsets %h %h, were %h %h", context_name, now1, now0, kept1, kept0));
+      end
+    endtask
+
+    // Both halves of one weight word
+    task automatic read_table_word(int partition, int bank, int address, output bit [63:0] word,
+                                   output bit slverr);
+      bit low_error;
+      bit high_error;
+      apb_read(weight_apb_address(partition, bank, address, 0), word[31:0], low_error);
+      apb_read(weight_apb_address(partition, bank, address, 1), word[63:32], high_error);
+      slverr = low_error || high_error;
+    endtask
+
+    // A high-half write still crossing into cclk when crst_n asserts
+    task automatic write_pending_at_core_reset(int partition, int address);
+      bit [31:0] rdata;
+      bit slverr;
+      bit completed;
+      bit [63:0] old_word;
+      bit [63:0] word;
+      bit [63:0] after;
+      old_word = table_word[partition][0][address];
+      word = random_weight_word(24);
+      reg_write(weight_apb_address(partition, 0, address, 0), word[31:0]);
+      fork
+        apb_transfer(1'b1, weight_apb_address(partition, 0, address, 1), word[63:32], 4'hF, rdata,
+                     slverr, completed);
+        begin
+          repeat (2) @(posedge pclk);
+          #2;
+          assert_core_reset();
+          wait_cycles(8);
+          release_core_reset();
+        end
+      join
+      if (!completed || !slverr) begin
+        fail($sformatf("write pending at crst_n ended with completed %0d, slverr %0d", completed,
+                       slverr));
+      end
+      wait_core_ready();
+      read_table_word(partition, 0, address, after, slverr);
+      if (slverr || (after != old_word && after != word)) begin
+        fail($sformatf("word after a dropped write is %h, neither %h nor %h", after, old_word, word));
+      end
+      table_word[partition][0][address] = after;
+      table_known[partition][0][address] = 1'b1;
+    endtask
+
+    // Resets of one domain alone in mid-traffic
+    task automatic run_resets();
+      int tracks [$];
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      bit [31:0] rdata;
+      bit [63:0] word;
+      bit [63:0] old_word;
+      bit slverr;
+      bit completed;
+      longint invalid_before;
+      longint switches_before;
+      all_tracks(tracks);
+      load_bins(tracks, 2, 3, 24);
+      set_lanes(1'b1);
+      start_random_servo(260, 380, -4, 4);
+      wait_locked(ALL_TRACKS, 1500, "resets");
+      check_common_frame(ALL_TRACKS, "resets");
+      keep_reference(ALL_TRACKS);
+      read_kept(kept0, kept1);
+
+      // lrst_n alone, then an access in the first pclk cycle after it
+      pulse_lane_reset(22);
+      apb_read(ADDR_LANE_ALIGNED, rdata, slverr);
+      if (slverr) begin
+        fail("LANE_ALIGNED read right after lrst_n ended with apb_slverr");
+      end
+      wait_locked(ALL_TRACKS, 800, "after lrst_n");
+      check_kept(kept0, kept1, "after lrst_n");
+
+      // crst_n alone, then an access in the first pclk cycle after it
+      pulse_core_reset(8);
+      apb_read(ADDR_KEEP_OFFSET0, rdata, slverr);
+      if (!slverr && rdata != kept0) begin
+        fail($sformatf("KEEP_OFFSET0 right after crst_n reads %h, kept %h", rdata, kept0));
+      end
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "after crst_n");
+      check_kept(kept0, kept1, "after crst_n");
+
+      // prst_n alone leaves the datapath running
+      invalid_before = invalid_sum(ALL_TRACKS);
+      switches_before = switch_count;
+      pulse_apb_reset(6);
+      apb_read(ADDR_ID, rdata, slverr);
+      if (slverr || rdata != ID_VALUE) begin
+        fail($sformatf("ID right after prst_n reads %h, slverr %0d", rdata, slverr));
+      end
+      wait_core_ready();
+      wait_cycles(200);
+      if (invalid_sum(ALL_TRACKS) != invalid_before) begin
+        fail("prst_n alone interrupted the outputs");
+      end
+      if (switch_count < switches_before + 4) begin
+        fail("prst_n alone stopped the servo path");
+      end
+      check_kept(kept0, kept1, "after prst_n");
+
+      // A request pending at prst_n is abandoned, and the next ones work
+      fork
+        apb_transfer(1'b0, ADDR_KEEP_OFFSET1, '0, 4'h0, rdata, slverr, completed);
+        begin
+          repeat (2) @(posedge pclk);
+          #2;
+          prst_level = 1'b0;
+          ->reset_change;
+          held_low_valid = 1'b0;
+          repeat (5) @(posedge pclk);
+          #4.3;
+          prst_level = 1'b1;
+          ->reset_change;
+        end
+      join
+      wait_core_ready();
+      check_kept(kept0, kept1, "after a request dropped by prst_n");
+
+      // Requests pending at crst_n, for both parities of the toggle pair
+      write_pending_at_core_reset(1, 5);
+      reg_read(ADDR_LANE_ALIGNED, rdata);
+      write_pending_at_core_reset(2, 6);
+      read_table_word(3, 1, 7, word, slverr);
+      word = random_weight_word(24);
+      write_table_word(3, 1, 7, word);
+      read_table_word(3, 1, 7, old_word, slverr);
+      if (old_word != word) begin
+        fail($sformatf("weight word reads %h after writing %h", old_word, word));
+      end
+      wait_locked(ALL_TRACKS, 800, "after the pending writes");
+
+      // A held low half never reaches a word across a reset
+      for (int which = 0; which < 2; which++) begin
+        old_word = table_word[0][1][9];
+        read_table_word(0, 1, 9, word, slverr);
+        old_word = word;
+        reg_write(weight_apb_address(0, 1, 9, 0), ~old_word[31:0]);
+        reg_read(ADDR_STATUS, rdata);
+        if (!rdata[1]) begin
+          fail("STATUS.low_held is low after a low-half write");
+        end
+        if (which == 0) begin
+          pulse_apb_reset(5);
+          wait_core_ready();
+        end else begin
+          pulse_core_reset(8);
+          wait_core_ready();
+        end
+        reg_read(ADDR_STATUS, rdata);
+        if (rdata[1]) begin
+          fail("STATUS.low_held is still high after a reset");
+        end
+        apb_write_word(weight_apb_address(0, 1, 9, 1), ~old_word[63:32], slverr);
+        if (!slverr) begin
+          fail("a high half after a reset was accepted with no low half held");
+        end
+        read_table_word(0, 1, 9, word, slverr);
+        if (word != old_word) begin
+          fail($sformatf("word %h after a refused high half, was %h", word, old_word));
+        end
+      end
+      wait_locked(ALL_TRACKS, 800, "after the held-half checks");
+
+      // prst_n, then crst_n and lrst_n, after the lanes drift by part of a cycle
+      invalid_before = invalid_sum(ALL_TRACKS);
+      drift_lanes(0.6 * period * 1000.0, 8.0);
+      if (invalid_sum(ALL_TRACKS) != invalid_before) begin
+        fail("a drifting lane lost a sample");
+      end
+      pulse_apb_reset(5);
+      pulse_core_reset(10);
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "after prst_n, crst_n and a drift");
+      check_kept(kept0, kept1, "after the drift");
+      drift_lanes(-0.6 * period * 1000.0, 8.0);
+      pulse_apb_reset(5);
+      pulse_lane_reset(20);
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "after prst_n, lrst_n and a drift");
+      check_kept(kept0, kept1, "after the second drift");
+      note($sformatf("resets: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
+    endtask
+
+    // lclk[0] stopped and one lane clock started late
+    task automatic run_lane_stop();
+      localparam int LATE_LANE = 5;
+      int tracks [$];
+      bit [31:0] rdata;
+      bit [TRACKS-1:0] others;
+      longint invalid_before;
+      longint switches_before;
+      all_tracks(tracks);
+      load_bins(tracks, 2, 3, 24);
+      start_random_servo(260, 380, -4, 4);
+
+      // The late lane is absent while the others align
+      set_lanes(1'b1);
+      lane_running[LATE_LANE] = 1'b0;
+      full_reset();
+      wait_core_ready();
+      others = ALL_TRACKS & ~lane_tracks(LATE_LANE);
+      wait_locked(others, 1500, "without the late lane");
+      check_common_frame(others, "without the late lane");
+      keep_reference(others);
+      invalid_before = invalid_sum(others);
+      lane_running[LATE_LANE] = 1'b1;
+      wait_locked(ALL_TRACKS, 800, "late lane");
+      check_common_frame(ALL_TRACKS, "late lane");
+      if (invalid_sum(others) != invalid_before) begin
+        fail("a late lane disturbed the others");
+      end
+      keep_reference(ALL_TRACKS);
+
+      // lclk[0] stops: the other 30 tracks and the servo run on
+      others = ALL_TRACKS & ~lane_tracks(0);
+      invalid_before = invalid_sum(others);
+      switches_before = switch_count;
+      lane_running[0] = 1'b0;
+      wait_cycles(400);
+      if (locked[0] || locked[1]) begin
+        fail("tracks 0 and 1 stay valid with lclk[0] stopped");
+      end
+      if (invalid_sum(others) != invalid_before) begin
+        fail("stopping lclk[0] disturbed the other lanes");
+      end
+      if (switch_count < switches_before + 10) begin
+        fail("the servo stalled with lclk[0] stopped");
+      end
+      reg_read(ADDR_LANE_ALIGNED, rdata);
+      if (rdata[15:0] != 16'hFFFE) begin
+        fail($sformatf("LANE_ALIGNED %h with lclk[0] stopped", rdata));
+      end
+      reg_read(ADDR_LANE_ERR, rdata);
+      if (!rdata[0]) begin
+        fail("LANE_ERR bit 0 not set after lclk[0] stopped");
+      end
+      reg_write(ADDR_LANE_ERR, 32'h0000_FFFF);
+      reg_read(ADDR_LANE_ERR, rdata);
+      if (rdata[15:1] != 0) begin
+        fail($sformatf("LANE_ERR %h after clearing", rdata));
+      end
+
+      // crst_n while lclk[0] is absent: frame and servo come back without it
+      pulse_core_reset(8);
+      wait_core_ready();
+      switches_before = switch_count;
+      wait_locked(others, 800, "crst_n with lclk[0] stopped");
+      wait_cycles(200);
+      if (switch_count < switches_before + 4) begin
+        fail("the servo did not restart with lclk[0] stopped");
+      end
+
+      // lclk[0] returns at its old phase and keeps its latency
+      lane_running[0] = 1'b1;
+      wait_locked(ALL_TRACKS, 800, "lclk[0] restarted");
+
+      // frame_ref missing for a while, then back in phase
+      invalid_before = invalid_sum(ALL_TRACKS);
+      @(posedge cclk);
+      frame_ref_on = 1'b0;
+      wait_cycles(40);
+      reg_read(ADDR_FRAME_STATUS, rdata);
+      if (rdata[1:0] != 2'b01) begin
+        fail($sformatf("FRAME_STATUS %h with frame_ref missing", rdata));
+      end
+      frame_ref_on = 1'b1;
+      wait_cycles(40);
+      reg_read(ADDR_FRAME_STATUS, rdata);
+      if (rdata[1:0] != 2'b00) begin
+        fail($sformatf("FRAME_STATUS %h after frame_ref returned in phase", rdata));
+      end
+      if (invalid_sum(ALL_TRACKS) != invalid_before) begin
+        fail("a missing frame_ref interrupted the outputs");
+      end
+    endtask
+
+    // Servo positions at the ends of the table
+    task automatic servo_case(int offset, int tilt, string name);
+      longint checked_before [2];
+      checked_before[0] = checked_count[0];
+      checked_before[1] = checked_count[31];
+      servo_list_offset.push_back(offset);
+      servo_list_tilt.push_back(tilt);
+      note($sformatf("servo case %s: offset %0d, tilt %0d", name, offset, tilt));
+      wait_transfers(1);
+      wait_cycles(48);
+      if (checked_count[0] == checked_before[0] || checked_count[31] == checked_before[1]) begin
+        fail($sformatf("servo case %s: tracks 0 and 31 were not checked", name));
+      end
+    endtask
+
+    task automatic run_servo_edges();
+      int tracks [$];
+      int edge_tracks [$];
+      all_tracks(tracks);
+      load_bins(tracks, 27, 31, 64);
+      edge_tracks = '{0, 1, 30, 31};
+      load_bins(edge_tracks, 0, 4, 64);
+      set_lanes(1'b1);
+      servo_mode = SERVO_LIST;
+      servo_list_offset.push_back(28 * 128 + 64);
+      servo_list_tilt.push_back(0);
+      wait_locked(ALL_TRACKS, 1500, "servo_edges");
+      servo_case(29 * 128 + 37, 0, "bin 29");
+      servo_case(29 * 128, 0, "bin 29 fraction 0");
+      servo_case(30 * 128 + 100, 0, "bin 30");
+      servo_case(30 * 128 + 127, 0, "bin 30 fraction 127");
+      servo_case(3968, 0, "position 3968");
+      servo_case(3969, 0, "position 3969");
+      servo_case(4095, 0, "offset 4095");
+      servo_case(4095, 511, "offset 4095 tilt 511");
+      servo_case(4095, -512, "offset 4095 tilt -512");
+      servo_case(3800, 511, "bin 29 tilt 511");
+      servo_case(3800, -512, "bin 29 tilt -512");
+      servo_case(0, 511, "offset 0 tilt 511");
+      servo_case(0, -512, "offset 0 tilt -512");
+      servo_case(200, 511, "offset 200 tilt 511");
+      servo_case(200, -512, "offset 200 tilt -512");
+      for (int step = 0; step < 16; step++) begin
+        servo_list_offset.push_back(random_range(3456, 4095));
+        servo_list_tilt.push_back(random_range(-512, 511));
+        wait_transfers(1);
+        wait_cycles(24);
+      end
+    endtask
+
+    // Capture logs against the buffer contents
+    typedef struct {
+      int        partition;
+      int        word;
+      bit [31:0] value;
+      longint    start_cycle;
+      longint    end_cycle;
+    } buffer_read_t;
+
+    bit [31:0] buffer_word [PARTITIONS][256];
+    bit        buffer_known [PARTITIONS][256];
+    int        capture_first [PARTITIONS];
+
+    function automatic bit [31:0] logged_word(int partition, int entry);
+      return capture_word(capture_log[partition][entry].readers, capture_log[partition][entry].out);
+    endfunction
+
+    task automatic start_capture_log(int partition, int local_track);
+      capture_log[partition].delete();
+      capture_track[partition] = local_track;
+      capture_logging[partition] = 1'b1;
+      capture_first[partition] = -1;
+    endtask
+
+    // Word 0 is the first logged sample that leaves after the arm
+    task automatic find_capture_start(int partition, longint arm_start, longint arm_end);
+      bit [31:0] word;
+      reg_read(capture_apb_address(partition, 0), word);
+      capture_first[partition] = -1;
+      for (int entry = 0; entry < capture_log[partition].size(); entry++) begin
+        if (capture_log[partition][entry].out_cycle >= arm_start - 8 &&
+            capture_log[partition][entry].out_cycle <= arm_end + 24 &&
+            capture_log[partition][entry].index >= 0 && logged_word(partition, entry) == word) begin
+          capture_first[partition] = entry;
+          break;
+        end
+      end
+      if (capture_first[partition] < 0) begin
+        fail($sformatf("capture word 0 of partition %0d (%h) is no sample that left after the arm%s",
+                       partition, word, capture_neighbours(word)));
+      end
+    endtask
+
+    // Where the readers of a wrong capture word came from
+    function automatic string capture_neighbours(bit [31:0] word);
+      string text;
+      text = "";
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < RING; slot++) begin
+          if (ring_even[lane][slot] == word[25:8]) begin
+            text = {text, $sformatf("; its readers are track %0d sample %0d", 2 * lane,
+                                    ring_index[lane][slot])};
+          end
+          if (ring_odd[lane][slot] == word[25:8]) begin
+            text = {text, $sformatf("; its readers are track %0d sample %0d", 2 * lane + 1,
+                                    ring_index[lane][slot])};
+          end
+        end
+      end
+      return text;
+    endfunction
+
+    task automatic check_capture_words(int partition, int words [$]);
+      bit [31:0] word;
+      int entry;
+      if (capture_first[partition] < 0) begin
+        return;
+      end
+      foreach (words[position]) begin
+        entry = capture_first[partition] + words[position];
+        reg_read(capture_apb_address(partition, words[position]), word);
+        if (entry >= capture_log[partition].size()) begin
+          fail($sformatf("capture word %0d of partition %0d lies past the logged outputs",
+                         words[position], partition));
+        end else if (word != logged_word(partition, entry)) begin
+          fail($sformatf("capture word %0d of partition %0d is %h, expected %h (sample %0d)%s",
+                         words[position], partition, word, logged_word(partition, entry),
+                         capture_log[partition][entry].index, capture_neighbours(word)));
+        end else begin
+          buffer_word[partition][words[position]] = word;
+          buffer_known[partition][words[position]] = 1'b1;
+        end
+      end
+    endtask
+
+    task automatic wait_capture_done(bit [3:0] partitions, bit [3:0] gaps, int limit_cycles);
+      bit [31:0] status;
+      longint start;
+      start = cycle;
+      forever begin
+        reg_read(ADDR_CAP_STATUS, status);
+        if ((status[7:4] & partitions) == partitions) begin
+          break;
+        end
+        if (cycle - start > limit_cycles) begin
+          fail($sformatf("capture not done after %0d cycles, CAP_STATUS %h", limit_cycles, status));
+          return;
+        end
+        wait_cycles(64);
+      end
+      if ((status[3:0] & partitions) != 0 || (status[11:8] & partitions) != gaps) begin
+        fail($sformatf("CAP_STATUS %h after the capture, expected gap bits %b", status, gaps));
+      end
+    endtask
+
+    function automatic void stop_capture_logs();
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        capture_logging[partition] = 1'b0;
+      end
+    endfunction
+
+    function automatic void set_lanes(bit running);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_running[lane] = running;
+      end
+    endfunction
+
+    function automatic void word_range(ref int words [$], input int first, input int last);
+      for (int word = first; word <= last; word++) begin
+        words.push_back(word);
+      end
+    endfunction
+
+    // One track per partition, captured, read back and checked against the outputs
+    task automatic run_capture();
+      int tracks [$];
+      int words [$];
+      int selected [PARTITIONS];
+      bit [31:0] control;
+      bit [31:0] rdata;
+      longint arm_start;
+      longint arm_end;
+      longint rearm_start;
+      longint rearm_end;
+      all_tracks(tracks);
+      load_bins(tracks, 6, 7, 24);
+      set_lanes(1'b1);
+      start_random_servo(780, 890, -8, 8);
+      wait_locked(ALL_TRACKS, 1500, "capture");
+      keep_reference(ALL_TRACKS);
+
+      // All four partitions at once
+      selected = '{3, 6, 1, 7};
+      control = '0;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        start_capture_log(partition, selected[partition]);
+        control[4*partition +: 3] = 3'(selected[partition]);
+      end
+      arm_start = cycle;
+      reg_write(ADDR_CAP_CTRL, control | 32'h000F_0000);
+      arm_end = cycle;
+      reg_read(ADDR_CAP_STATUS, rdata);
+      if (rdata[3:0] != 4'hF || rdata[7:4] != 4'h0) begin
+        fail($sformatf("CAP_STATUS %h right after arming", rdata));
+      end
+
+      // The track field of a busy partition holds
+      reg_write(ADDR_CAP_CTRL, ~control & 32'h0000_7777);
+      reg_read(ADDR_CAP_CTRL, rdata);
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (rdata[4*partition +: 3] != 3'(selected[partition])) begin
+          fail($sformatf("CAP_CTRL track of busy partition %0d changed to %0d", partition,
+                         rdata[4*partition +: 3]));
+        end
+      end
+      wait_capture_done(4'hF, 4'h0, 1600);
+      stop_capture_logs();
+
+      // Lanes are stopped during the read-back only to keep the run short
+      set_lanes(1'b0);
+      word_range(words, 0, 255);
+      find_capture_start(0, arm_start, arm_end);
+      check_capture_words(0, words);
+      words.delete();
+      word_range(words, 1, 15);
+      word_range(words, 120, 135);
+      word_range(words, 240, 255);
+      for (int partition = 1; partition < PARTITIONS; partition++) begin
+        find_capture_start(partition, arm_start, arm_end);
+        check_capture_words(partition, words);
+      end
+      set_lanes(1'b1);
+      wait_locked(ALL_TRACKS, 1000, "lanes restarted after the read-back");
+
+      // A restart of a busy partition, and gaps from a lane reset
+      start_capture_log(1, 2);
+      start_capture_log(2, 4);
+      arm_start = cycle;
+      reg_write(ADDR_CAP_CTRL, 32'h0006_0420);
+      arm_end = cycle;
+      wait_cycles(400);
+      start_capture_log(2, 4);
+      rearm_start = cycle;
+      reg_write(ADDR_CAP_CTRL, 32'h0004_0420);
+      rearm_end = cycle;
+      wait_cycles(160);
+      pulse_lane_reset(20);
+      wait_capture_done(4'b0110, 4'b0110, 2400);
+      stop_capture_logs();
+      set_lanes(1'b0);
+      words.delete();
+      word_range(words, 1, 255);
+      find_capture_start(1, arm_start, arm_end);
+      check_capture_words(1, words);
+      words.delete();
+      word_range(words, 1, 7);
+      word_range(words, 30, 60);
+      word_range(words, 250, 255);
+      find_capture_start(2, rearm_start, rearm_end);
+      check_capture_words(2, words);
+    endtask
+
+    // APB accesses against reloads, capture writes and the register rules
+    task automatic run_apb_collide();
+      int tracks [$];
+      int words [$];
+      buffer_read_t reads [$];
+      buffer_read_t read_record;
+      bit [31:0] rdata;
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      bit [31:0] changed;
+      bit [31:0] control;
+      bit [63:0] word;
+      bit [63:0] old_word;
+      bit slverr;
+      bit completed;
+      int track;
+      int partition;
+      int bank;
+      int address;
+      int lane;
+      int offset;
+      int new_offset;
+      int delta;
+      int entry;
+      longint start;
+      longint arm_start;
+      longint arm_end;
+      longint invalid_before;
+      bit [15:0] unmapped [$];
+      bit [15:0] read_only [$];
+      all_tracks(tracks);
+      load_bins(tracks, 10, 11, 24);
+
+      // Lanes away from the cycle edges, so a new measurement repeats the old one
+      place_lanes(20, 24, 1'b0);
+      set_lanes(1'b1);
+      start_random_servo(1290, 1400, -8, 8);
+      wait_locked(ALL_TRACKS, 1500, "apb_collide");
+      keep_reference(ALL_TRACKS);
+
+      // Weight-bank reads while reloads read the same banks
+      for (int step = 0; step < 32; step++) begin
+        partition = step % 4;
+        bank = (step / 4) % 2;
+        address = bank_address(random_range(0, 7), 5);
+        read_table_word(partition, bank, address, word, slverr);
+        if (slverr || word != table_word[partition][bank][address]) begin
+          fail($sformatf("bank %0d/%0d word %0d reads %h, expected %h", partition, bank, address,
+                         word, table_word[partition][bank][address]));
+        end
+      end
+
+      // Writes to words that the running reloads read
+      for (int step = 0; step < 16; step++) begin
+        track = random_range(0, 31);
+        bank = random_range(0, 1);
+        write_table_word(track / 8, bank, bank_address(track % 8, 5), random_weight_word(24));
+      end
+      wait_transfers(4);
+
+      // Strobes, unmapped and read-only locations
+      reg_read(ADDR_KEEP_CTRL, rdata);
+      apb_transfer(1'b1, ADDR_KEEP_CTRL, ~rdata & 32'h0000_0013, 4'b0111, changed, slverr, completed);
+      if (!slverr) begin
+        fail("a write with strobes 0111 was accepted");
+      end
+      reg_read(ADDR_KEEP_CTRL, changed);
+      if (changed != rdata) begin
+        fail($sformatf("KEEP_CTRL %h after a refused write, was %h", changed, rdata));
+      end
+      apb_transfer(1'b1, weight_apb_address(0, 0, 3, 0), 32'h1234_5678, 4'b1110, changed, slverr,
+                   completed);
+      reg_read(ADDR_STATUS, rdata);
+      if (!slverr || rdata[1]) begin
+        fail("a low half with partial strobes was accepted or held");
+      end
+      unmapped = '{16'h0008, 16'h000C, 16'h0014, 16'h003C, 16'h0048, 16'h00FC, 16'h0100, 16'h0FFC,
+                   16'h4000, 16'h8004, 16'hFFFC};
+      foreach (unmapped[position]) begin
+        apb_read(unmapped[position], rdata, slverr);
+        if (!slverr) begin
+          fail($sformatf("read of unmapped %h accepted", unmapped[position]));
+        end
+        apb_write_word(unmapped[position], 32'hFFFF_FFFF, slverr);
+        if (!slverr) begin
+          fail($sformatf("write of unmapped %h accepted", unmapped[position]));
+        end
+      end
+      read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FRAME_STATUS, ADDR_LANE_ALIGNED, ADDR_LANE_PHASE0,
+                    ADDR_LANE_PHASE1, ADDR_CAP_STATUS, 16'h1000, 16'h1C08};
+      foreach (read_only[position]) begin
+        apb_write_word(read_only[position], 32'h0000_0000, slverr);
+        if (!slverr) begin
+          fail($sformatf("write of read-only %h accepted", read_only[position]));
+        end
+      end
+      reg_read(16'h0003, rdata);
+      if (rdata != ID_VALUE) begin
+        fail($sformatf("ID at 0003 reads %h", rdata));
+      end
+      reg_read(ADDR_LANE_ALIGNED, rdata);
+      if (rdata[15:0] != 16'hFFFF) begin
+        fail($sformatf("LANE_ALIGNED %h with every lane aligned", rdata));
+      end
+      reg_read(ADDR_LANE_PHASE0, rdata);
+      reg_read(ADDR_LANE_PHASE1, changed);
+      for (lane = 0; lane < LANES; lane++) begin
+        if (!(lane < 8 ? rdata[4*lane + 2] : changed[4*(lane - 8) + 2])) begin
+          fail($sformatf("LANE_PHASE shows lane %0d unmeasured", lane));
+        end
+      end
+      read_table_word(1, 0, 40, old_word, slverr);
+      apb_write_word(weight_apb_address(1, 0, 40, 1), 32'hA5A5_A5A5, slverr);
+      read_table_word(1, 0, 40, word, slverr);
+      if (word != old_word) begin
+        fail("a high half with no low half held changed the word");
+      end
+
+      // A new kept offset waits for the lane's next alignment
+      read_kept(kept0, kept1);
+      lane = -1;
+      for (int candidate = 1; candidate < LANES && lane < 0; candidate++) begin
+        offset = int'(candidate < 8 ? kept0[4*candidate +: 3] : kept1[4*(candidate - 8) +: 3]);
+        if (offset != 4) begin
+          lane = candidate;
+        end
+      end
+      for (int candidate = 0; candidate < LANES; candidate++) begin
+        if (!(candidate < 8 ? kept0[4*candidate + 3] : kept1[4*(candidate - 8) + 3])) begin
+          fail($sformatf("lane %0d has no valid kept offset", candidate));
+        end
+      end
+      if (lane < 0) begin
+        fail("every lane has offset 4, no lane to move");
+        lane = 1;
+        offset = 3;
+      end
+      new_offset = offset >= 5 ? offset - 4 : offset + 4;
+      delta = offset >= 5 ? -1 : 1;
+      changed = lane < 8 ? kept0 : kept1;
+      changed[4*(lane % 8) +: 4] = 4'(8 + new_offset);
+      invalid_before = invalid_sum(lane_tracks(lane));
+      reg_write(lane < 8 ? ADDR_KEEP_OFFSET0 : ADDR_KEEP_OFFSET1, changed);
+      wait_cycles(200);
+      if (invalid_sum(lane_tracks(lane)) != invalid_before) begin
+        fail($sformatf("lane %0d dropped alignment when its kept offset was rewritten", lane));
+      end
+      for (int odd = 0; odd < 2; odd++) begin
+        reference_offset[2*lane + odd] += delta;
+      end
+      latency_max_allowed = real'(LATENCY_MAX_CYCLES) + 4.0;
+      latency_min_allowed = 8.0;
+      pulse_lane_reset(20);
+      wait_locked(ALL_TRACKS, 800, $sformatf("lane %0d with offset %0d", lane, new_offset));
+      reg_write(lane < 8 ? ADDR_KEEP_OFFSET0 : ADDR_KEEP_OFFSET1, lane < 8 ? kept0 : kept1);
+      for (int odd = 0; odd < 2; odd++) begin
+        reference_offset[2*lane + odd] -= delta;
+      end
+      pulse_lane_reset(20);
+      wait_locked(ALL_TRACKS, 800, $sformatf("lane %0d back at offset %0d", lane, offset));
+      latency_max_allowed = real'(LATENCY_MAX_CYCLES);
+      latency_min_allowed = 12.0;
+
+      // Offset 0 clears valid: the lane aligns again from the kept window
+      changed = lane < 8 ? kept0 : kept1;
+      changed[4*(lane % 8) +: 4] = 4'h0;
+      invalid_before = invalid_sum(lane_tracks(lane));
+      reg_write(lane < 8 ? ADDR_KEEP_OFFSET0 : ADDR_KEEP_OFFSET1, changed);
+      wait_cycles(40);
+      if (invalid_sum(lane_tracks(lane)) == invalid_before) begin
+        fail($sformatf("lane %0d stayed aligned after its kept offset was cleared", lane));
+      end
+      wait_locked(ALL_TRACKS, 800, $sformatf("lane %0d after its offset was cleared", lane));
+      check_kept(kept0, kept1, "after clearing one offset");
+
+      // remeasure: every lane measures again
+      reg_read(ADDR_KEEP_CTRL, rdata);
+      start = cycle;
+      invalid_before = invalid_sum(ALL_TRACKS);
+      reg_write(ADDR_KEEP_CTRL, rdata | 32'h0001_0000);
+      compare_reference = 1'b0;
+      wait_cycles(40);
+      if (invalid_sum(ALL_TRACKS) == invalid_before) begin
+        fail("remeasure left the lanes aligned");
+      end
+      wait_locked(ALL_TRACKS, 1500, "after remeasure");
+      note($sformatf("remeasure: tracks valid again %0d frames after the write", (cycle - start) / 4));
+      check_common_frame(ALL_TRACKS, "after remeasure");
+      keep_reference(ALL_TRACKS);
+      compare_reference = 1'b1;
+      reg_read(ADDR_KEEP_CTRL, changed);
+      if (changed[16]) begin
+        fail("KEEP_CTRL.remeasure reads 1");
+      end
+
+      // Capture writes against reads of the same buffer, in every partition
+      for (partition = 0; partition < PARTITIONS; partition++) begin
+        start_capture_log(partition, 2);
+      end
+      arm_start = cycle;
+      reg_write(ADDR_CAP_CTRL, 32'h000F_2222);
+      arm_end = cycle;
+      wait_capture_done(4'hF, 4'h0, 1600);
+      stop_capture_logs();
+      set_lanes(1'b0);
+      word_range(words, 1, 47);
+      for (partition = 0; partition < PARTITIONS; partition++) begin
+        find_capture_start(partition, arm_start, arm_end);
+        check_capture_words(partition, words);
+      end
+      set_lanes(1'b1);
+      wait_locked(ALL_TRACKS, 1000, "lanes restarted after the read-back");
+      for (partition = 0; partition < PARTITIONS; partition++) begin
+        start_capture_log(partition, 2);
+      end
+      arm_start = cycle;
+      reg_write(ADDR_CAP_CTRL, 32'h000F_2222);
+      arm_end = cycle;
+      for (int step = 0; step < 16; step++) begin
+        read_record.partition = step % PARTITIONS;
+        read_record.word = int'((cycle - arm_start) / 4) + random_range(1, 8);
+        if (read_record.word > 255) begin
+          break;
+        end
+        read_record.start_cycle = cycle;
+        reg_read(capture_apb_address(read_record.partition, read_record.word), read_record.value);
+        read_record.end_cycle = cycle;
+        reads.push_back(read_record);
+      end
+      wait_capture_done(4'hF, 4'h0, 1600);
+      stop_capture_logs();
+      for (partition = 0; partition < PARTITIONS; partition++) begin
+        find_capture_start(partition, arm_start, arm_end);
+      end
+
+      // A read after the word's write must see it, one before it the old word
+      foreach (reads[position]) begin
+        partition = reads[position].partition;
+        entry = capture_first[partition] + reads[position].word;
+        if (capture_first[partition] < 0 || entry >= capture_log[partition].size()) begin
+          continue;
+        end
+        word = {32'h0, logged_word(partition, entry)};
+        if (capture_log[partition][entry].out_cycle + 6 < reads[position].start_cycle) begin
+          if (reads[position].value != word[31:0]) begin
+            fail($sformatf("capture word %0d/%0d read after its write returned %h, expected %h",
+                           partition, reads[position].word, reads[position].value, word[31:0]));
+          end
+        end else if (!buffer_known[partition][reads[position].word]) begin
+          continue;
+        end else if (capture_log[partition][entry].out_cycle - 6 > reads[position].end_cycle) begin
+          if (reads[position].value != buffer_word[partition][reads[position].word]) begin
+            fail($sformatf("capture word %0d/%0d read ahead of its write returned %h, expected %h",
+                           partition, reads[position].word, reads[position].value,
+                           buffer_word[partition][reads[position].word]));
+          end
+        end else if (reads[position].value != word[31:0] &&
+                     reads[position].value != buffer_word[partition][reads[position].word]) begin
+          fail($sformatf("capture word %0d/%0d read during its write returned %h, neither old %h nor new %h",
+                         partition, reads[position].word, reads[position].value,
+                         buffer_word[partition][reads[position].word], word[31:0]));
+        end
+      end
+      note($sformatf("apb_collide: %0d buffer reads during the capture", reads.size()));
+    endtask
+
+  endclass
+
+  //--------------------------------------------------------------------------
+  // Main sequence and watchdog
+  //--------------------------------------------------------------------------
+
+  initial begin : main
+    bench_sequence procedures;
+    int seed;
+    procedures = new();
+    crst_n = 1'b0;
+    prst_n = 1'b0;
+    lrst_n = 1'b0;
+    crst_level = 1'b0;
+    prst_level = 1'b0;
+    lrst_level = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_cycle = 0;
+    frame_ref = 1'b0;
+    servo_valid = 1'b0;
+    servo_offset = '0;
+    servo_tilt = '0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    apb_strb = '0;
+    apb_prot = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    period = 0.892857;
+    void'($value$plusargs("period_ns=%f", period));
+    finished = 1'b0;
+    error_count = 0;
+    origin = 5.0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    apb_trace = $test$plusargs("trace_apb");
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    checks_on = 1'b0;
+    tags_checked = 1'b0;
+    tag_check_from = 0;
+    latency_min_allowed = 12.0;
+    latency_max_allowed = real'(LATENCY_MAX_CYCLES);
+    latency_worst = 0.0;
+    latency_best = 1000.0;
+    compare_reference = 1'b1;
+    lrst_deadline = -1;
+    servo_mode = SERVO_IDLE;
+    servo_accepted = 1'b0;
+    servo_ready_seen = 1'b0;
+    ready_rise_allowed = 1'b0;
+    transfer_count = 0;
+    switch_count = 0;
+    servo_latency_worst = 0;
+    frame_ref_on = 1'b1;
+    window_on = 1'b0;
+    inflight_valid = 1'b0;
+    held_low_valid = 1'b0;
+    unknown_unused = 0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      capture_logging[partition] = 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int address = 0; address < 128; address++) begin
+          table_known[partition][bank][address] = 1'b0;
+          table_word[partition][bank][address] = '0;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RING; slot++) begin
+        ring_index[lane][slot] = -1;
+        ring_rise_seen[lane][slot] = 1'b0;
+        ring_fall_seen[lane][slot] = 1'b0;
+      end
+    end
+    for (int track = 0; track < TRACKS; track++) begin
+      locked[track] = 1'b0;
+      informative[track] = 0;
+      reference_valid[track] = 1'b0;
+      run_length[track] = 0;
+      run_number[track] = 0;
+      valid_count[track] = 0;
+      invalid_count[track] = 0;
+      lock_count[track] = 0;
+      checked_count[track] = 0;
+    end
+    clear_weights();
+    // Lanes start once a run has loaded its tables, which keeps the runs short
+    procedures.place_lanes(0, 24, 1'b1);
+    procedures.set_lanes(1'b0);
+    note($sformatf("test %s, seed %0d", test_name, seed));
+    procedures.power_up();
+    case (test_name)
+      "workload":    procedures.run_workload();
+      "phases":      procedures.run_phases();
+      "resets":      procedures.run_resets();
+      "lane_stop":   procedures.run_lane_stop();
+      "servo_edges": procedures.run_servo_edges();
+      "apb_collide": procedures.run_apb_collide();
+      "capture":     procedures.run_capture();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d outputs checked, %0d alignments seen, %0d weight switches",
+                   checked_total(), locks_total(), switch_count));
+    if (unknown_unused > 0) begin
+      note($sformatf("%0d outputs unknown from an upper weight word unused at fraction 0",
+                     unknown_unused));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+  initial begin : watchdog
+    #100000;
+    fail("watchdog: the run did not finish within 100 us");
+    $finish;
+  end
+
+endmodule
