@@ -109,3 +109,26 @@ covers the finding.
      - The held low half has a valid bit that either reset clears. A high
        half without it writes nothing and ends with ``apb_slverr``.
      - ``resets``
+   * - O1
+     - Counting one pointer change per frame never completes the measurement
+       of a lane whose write slot flips between slot 3 and slot 0, so that lane
+       never aligns (about 1% of phases per lane).
+     - serious
+     - The measurement requires each change to follow the one before by 3
+       to 5 cycles, and accepts one slot or two adjacent slots.
+     - ``phases``
+   * - O2
+     - Two-stage synchronizers on the lane pointers and the APB request give
+       70 years per lane at SS and 4 years for the block.
+     - serious
+     - Three stages on those crossings (about 1e6 years for the block), one
+       cycle more latency (21.2 cycles worst).
+     - synchronizer analysis
+   * - O3
+     - Synthesis merged the reset synchronizers' scan bypass into one complex
+       gate with a consensus term, so the raw reset pins reached functional
+       logic with ``test_mode`` at 0.
+     - moderate
+     - The bypass is built from instantiated gates whose reset path is cut by
+       a constant when ``test_mode`` is 0.
+     - crossings check of the first routed layout (not run yet)
