@@ -37,7 +37,7 @@ module stc_capture_tap
     if (!reset_n) begin
       cap_valid <= 1'b0;
     end else begin
-      cap_valid <= enable && out_valid[combiner] && out_tag[combiner] == tag && samples_track == track;
+      cap_valid <= enable && (combiner ? out_valid[1] && out_tag[1] == tag : out_valid[0] && out_tag[0] == tag) && samples_track == track;
     end
   end
 
