@@ -1,0 +1,41 @@
+# Tool commands behind the project's own checks in checks.mk
+
+SIM := poppy
+SIM_RUN = timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(CHECK_THREADS)
+CHECK_PNR_RUN = timeout $(CHECK_TIMEOUT) $(PNR) -exit -no_init -threads $(CHECK_THREADS)
+
+# Four-state reset simulation of the RTL files $(1), log $(2)
+define run_reset_x
+	$(SIM_RUN) $(1) -y model/cells +libext+.sv tests/reset_x_tb.sv --top reset_x_tb > $(2) 2>&1
+endef
+
+# Netlist of database $(1), written to $(2)
+define run_netlist
+	IN_ODB=$(1) OUT_NETLIST=$(2) $(CHECK_PNR_RUN) scripts/write_netlist.tcl > $(2:.v=.log) 2>&1
+endef
+
+# Scan chains of level $(1) from database $(2) into folder $(3), with fault script $(4) if given
+define run_scan_trace
+	LEVEL=$(1) ODB=$(2) OUT=$(3) $(if $(4),FAULT=$(4)) \
+		$(CHECK_PNR_RUN) scripts/scan_chains.tcl > $(3)/trace.log 2>&1
+endef
+
+# Scan shift simulation of the netlist in folder $(2), level $(1)
+define run_scan_shift
+	$(SIM_RUN) $(if $(filter hayle_stc,$(1)),-DTOP_LEVEL) -I $(2) \
+		$(2)/netlist.v $(2)/physical_cells.v $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv \
+		$(if $(filter hayle_stc,$(1)),$(SRAM_MODELS) tests/scan_shift_partition.sv) \
+		tests/scan_shift_tb.sv --top scan_shift_tb > $(2)/shift.log 2>&1
+endef
+
+# Clock figures of level $(1): a database $(2), or flat netlists $(3); log $(4)
+define run_clock_figures
+	LEVEL=$(1) $(if $(2),ODB=$(2),LEFS="$(CHECK_LEFS)" NETLISTS="$(3)") \
+		$(CHECK_PNR_RUN) scripts/clock_figures.tcl > $(4) 2>&1
+endef
+
+# Flat timing of mode $(1) at corner $(2), from netlists $(3) and parasitics $(4); log $(5)
+define run_flat_timing
+	MODE=$(1) CORNER=$(2) LEFS="$(CHECK_LEFS)" NETLISTS="$(3)" SPEFS="$(4)" REPORT=$(5:.log=.rpt) \
+		$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
+endef
