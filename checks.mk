@@ -1,1 +1,138 @@
 # Own checks of the targets that the sign-off command does not measure
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 3
+CHECK_TIMEOUT := 1800
+
+# The layout checks read this stage's database; the routed one replaces it once it exists
+LAYOUT_STAGE ?= place
+layout_db = $(BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).odb
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
+SRAM_MODELS := model/macros/fakeram7_128x64.sv model/macros/fakeram7_256x32.sv
+
+# A planted fault is caught when its check fails and the log holds the expected message
+define expect_caught
+	if $(2); then echo "fault $(1): NOT caught, the check passed"; exit 1; fi; \
+	if grep -Eq "$(4)" $(3); then echo "fault $(1): caught"; else echo "fault $(1): NOT caught, no '$(4)' in $(3)"; exit 1; fi
+endef
+
+.PHONY: checks test-checks
+checks: check-reset-x check-scan check-slvt check-clocks check-flat-timing
+test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks
+
+# Four-state reset simulation of the RTL of both levels
+RESET_X_FILES := $(call design_files,hayle_stc)
+
+.PHONY: check-reset-x test-check-reset-x
+check-reset-x:
+	mkdir -p $(CHECKS)/reset_x
+	$(call run_reset_x,$(RESET_X_FILES),$(CHECKS)/reset_x/sim.log) \
+		|| { grep -m 10 ERROR $(CHECKS)/reset_x/sim.log; exit 1; }
+	grep '^reset X check passed' $(CHECKS)/reset_x/sim.log
+
+# Each patch removes a reset from a copy of the RTL and names the output that must turn unknown
+test-check-reset-x:
+	for patch in tests/cases/reset_x_faults/*.patch; do \
+		copy=$(CHECKS)/reset_x_faults/$$(basename $$patch .patch); \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch; \
+		$(call expect_caught,$$(basename $$patch .patch),$(call run_reset_x,$(subst rtl/,$$copy/rtl/,$(RESET_X_FILES)),$$copy/sim.log),$$copy/sim.log,$$(sed -n 's/^Expect: //p' $$patch)); \
+	done
+
+# Simulation models of the standard cells, from the functions in their Liberty files. The clock
+# gate has none there, so its model comes from model/cells.
+CELL_MODELS := $(CHECKS)/cells/cells.v
+CELL_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT, \
+	$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+$(CELL_MODELS):
+	test -n "$(CELL_LIBS)"
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+		> $(@D)/models.log 2>&1
+
+# Scan shift through every chain, on the netlist of the layout database. The chains are traced
+# first, and a fault script then damages only the netlist, so that the simulation must see it.
+.PHONY: check-scan test-check-scan $(addprefix check-scan-,$(LEVELS))
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+$(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CELL_MODELS)
+	rm -rf $(CHECKS)/scan/$*
+	mkdir -p $(CHECKS)/scan/$*
+	$(call run_scan_trace,$*,$(call layout_db,$*),$(CHECKS)/scan/$*) \
+		|| { grep '^FAIL' $(CHECKS)/scan/$*/trace.log; exit 1; }
+	$(call run_scan_shift,$*,$(CHECKS)/scan/$*) \
+		|| { grep -m 10 ERROR $(CHECKS)/scan/$*/shift.log; exit 1; }
+	grep '^scan shift passed' $(CHECKS)/scan/$*/shift.log
+
+SCAN_FAULTS := stc_channel:scan_enable_cut hayle_stc:scan_enable_cut hayle_stc:partition_chains_crossed
+scan_fault_folder = $(CHECKS)/scan_faults/$(1)_$(2)
+
+define scan_fault
+	rm -rf $(call scan_fault_folder,$(1),$(2)) && mkdir -p $(call scan_fault_folder,$(1),$(2)); \
+	$(call run_scan_trace,$(1),$(call layout_db,$(1)),$(call scan_fault_folder,$(1),$(2)),tests/cases/scan_faults/$(2).tcl) || exit 1; \
+	$(call expect_caught,$(1):$(2),$(call run_scan_shift,$(1),$(call scan_fault_folder,$(1),$(2))),$(call scan_fault_folder,$(1),$(2))/shift.log,$$(sed -n 's/^# Expect: //p' tests/cases/scan_faults/$(2).tcl))
+endef
+
+test-check-scan: $(CELL_MODELS)
+	$(foreach entry,$(SCAN_FAULTS),$(call scan_fault,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry)))) ;)
+
+# SLVT share of each level's layout
+.PHONY: check-slvt test-check-slvt
+check-slvt:
+	for level in $(LEVELS); do timeout 300 tclsh scripts/check_slvt.tcl $(BUILD)/$$level/$(LAYOUT_STAGE)/$$level.def; done
+
+test-check-slvt:
+	for case in tests/cases/slvt_share/*.def tests/cases/slvt_share/*.v; do \
+		mkdir -p $(CHECKS)/slvt; log=$(CHECKS)/slvt/$$(basename $$case).log; \
+		$(call expect_caught,$$case,timeout 300 tclsh scripts/check_slvt.tcl $$case > $$log,$$log,^FAIL); \
+	done
+
+# Clock insertion and skew at SS: the partition on its database, the top flat with the partition's
+# netlist in all four copies. On routed layouts give the extracted parasitics, for example
+# CLOCK_SPEFS_hayle_stc="=TOP.spef u_chan0=PARTITION.spef ...".
+CLOCK_SPEFS_stc_channel ?=
+CLOCK_SPEFS_hayle_stc ?=
+
+.PHONY: check-clocks test-check-clocks check-clocks-stc_channel check-clocks-hayle_stc
+check-clocks: check-clocks-stc_channel check-clocks-hayle_stc
+
+check-clocks-stc_channel:
+	mkdir -p $(CHECKS)/clocks
+	SPEFS="$(CLOCK_SPEFS_stc_channel)" $(call run_clock_figures,stc_channel,$(call layout_db,stc_channel),,$(CHECKS)/clocks/stc_channel.log) \
+		|| { grep '^FAIL' $(CHECKS)/clocks/stc_channel.log; exit 1; }
+	grep '^ok' $(CHECKS)/clocks/stc_channel.log
+
+check-clocks-hayle_stc:
+	mkdir -p $(CHECKS)/clocks
+	$(foreach level,$(LEVELS),$(call run_netlist,$(call layout_db,$(level)),$(CHECKS)/clocks/$(level).v);)
+	SPEFS="$(CLOCK_SPEFS_hayle_stc)" $(call run_clock_figures,hayle_stc,,$(CHECKS)/clocks/stc_channel.v $(CHECKS)/clocks/hayle_stc.v,$(CHECKS)/clocks/hayle_stc.log) \
+		|| { grep '^FAIL' $(CHECKS)/clocks/hayle_stc.log; exit 1; }
+	grep '^ok' $(CHECKS)/clocks/hayle_stc.log
+
+# The placed partition has no clock tree, which the check must report as a failure
+test-check-clocks:
+	mkdir -p $(CHECKS)/clock_faults
+	$(call expect_caught,placed_partition,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/place/stc_channel.odb,,$(CHECKS)/clock_faults/placed.log),$(CHECKS)/clock_faults/placed.log,no clock tree)
+
+# Flat setup and hold of the routed top with its partitions, in every mode and corner, from the
+# final netlists and parasitics that the sign-off run of each level writes
+SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_NETLISTS := $(SIGNOFF_OUT)/stc_channel/layout/final.v $(SIGNOFF_OUT)/hayle_stc/layout/final.v
+flat_spefs = =$(SIGNOFF_OUT)/hayle_stc/parasitics/$(1).spef \
+	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/stc_channel/parasitics/$(1).spef)
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+
+$(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
+	mkdir -p $(CHECKS)/flat
+	$(call run_flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_NETLISTS),$(call flat_spefs,$(word 2,$(subst -, ,$*))),$(CHECKS)/flat/$*.log) \
+		|| { grep '^FAIL' $(CHECKS)/flat/$*.log; exit 1; }
+	grep '^ok' $(CHECKS)/flat/$*.log
