@@ -149,7 +149,10 @@
       "+test=lane_stop",
       "+test=servo_edges",
       "+test=apb_collide",
-      "+test=capture"
+      "+test=capture",
+      "+test=slot_edges",
+      "+test=keep_rules",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

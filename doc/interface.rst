@@ -409,7 +409,9 @@ Each SRAM serves one port at a time, and the order is fixed.
    * - ``KEEP_OFFSET`` write for an aligned lane
      - A new offset with ``valid`` set is used at the lane's next alignment,
        and the lane keeps its running offset until then. Writing 0 clears
-       ``valid``, and the lane drops alignment and aligns again.
+       ``valid``, and the lane drops alignment, measures again and takes a
+       new offset from the kept window. A lane that has drifted across the
+       window end can therefore come back one output frame later.
 
 Resets alone
 ------------
@@ -455,11 +457,13 @@ Test
      - Description
    * - ``test_mode``
      - in
-     - 0 in functional use. 1 in scan: resets come straight from the pins
-       and clock gates are open.
+     - 0 in functional use. 1 in scan: every reset synchronizer passes its
+       pin straight through. A reset then acts only on an edge of its clock,
+       so that clock must run while the reset is held.
    * - ``scan_en``
      - in
-     - Shift enable of all chains, 0 in functional use.
+     - Shift enable of all chains, 0 in functional use. It also opens every
+       clock gate, so that all flops shift.
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in, out
      - 40 chains. Chains ``8p`` to ``8p+7`` lie in partition ``p`` (four ``cclk``

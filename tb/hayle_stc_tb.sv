@@ -145,6 +145,7 @@ module hayle_stc_tb;
 
   int       phase16 [LANES];
   real      phase_ps [LANES];
+  int       edge_jitter_ps [LANES];
   real      duty [LANES];
   bit       lane_running [LANES];
   longint   ring_index [LANES][RING];
@@ -161,6 +162,19 @@ module hayle_stc_tb;
 
   function automatic real lane_fall_time(int lane, longint index);
     return lane_rise_time(lane, index) + duty[lane] * 4.0 * period;
+  endfunction
+
+  // Edge jitter of 2 ps or more, so that rounding to the 1 ps step keeps its sign
+  function automatic real edge_jitter(int lane);
+    int picoseconds;
+    if (edge_jitter_ps[lane] < 2) begin
+      return 0.0;
+    end
+    picoseconds = random_range(2, edge_jitter_ps[lane]);
+    if (random32() % 2 == 0) begin
+      picoseconds = -picoseconds;
+    end
+    return real'(picoseconds) / 1000.0;
   endfunction
 
   // Data changes halfway between edges, so it is stable 400 ps either side
@@ -181,7 +195,7 @@ module hayle_stc_tb;
           #(period * 8.0);
         end
       end
-      rise = lane_rise_time(lane, index);
+      rise = lane_rise_time(lane, index) + edge_jitter(lane);
       previous_fall = lane_fall_time(lane, index - 1);
       if ((previous_fall + rise) / 2.0 < $realtime + 0.002) begin
         index++;
@@ -199,7 +213,7 @@ module hayle_stc_tb;
       lane_clock[lane] = 1'b1;
       ring_rise[lane][slot] = $realtime;
       ring_rise_seen[lane][slot] = 1'b1;
-      fall = lane_fall_time(lane, index);
+      fall = lane_fall_time(lane, index) + edge_jitter(lane);
       wait_until((rise + fall) / 2.0);
       lane_word[lane] = ring_odd[lane][slot];
       wait_until(fall);
@@ -2264,6 +2278,241 @@ module hayle_stc_tb;
       note($sformatf("apb_collide: %0d buffer reads during the capture", reads.size()));
     endtask
 
+    //--------------------------------------------------------------------------
+    // Kept offsets and the read window
+    //--------------------------------------------------------------------------
+
+    // Bench cycle n is slot (n - 2) mod 4, because frame_ref is high in cycles
+    // 4k. A lane edge in the middle of cycle c is written in the middle of
+    // cycle c + 4 and seen two and a half cycles later, in slot c + 1.
+    function automatic int mid_cycle_phase(int slot);
+      return 16 * ((slot + 3) % 4) + 8;
+    endfunction
+
+    // A lane edge right on the cclk edge that starts cycle c is seen in slot c
+    // or c + 1, and the later one counts
+    function automatic int edge_phase(int later_slot);
+      return 16 * ((later_slot + 3) % 4);
+    endfunction
+
+    function automatic void set_lane_phase(int lane, int phase, int jitter_ps);
+      phase16[lane] = phase;
+      phase_ps[lane] = 0.0;
+      edge_jitter_ps[lane] = jitter_ps;
+      duty[lane] = random_range(450, 550) / 1000.0;
+    endfunction
+
+    function automatic int lane_field(bit [31:0] low_lanes, bit [31:0] high_lanes, int lane);
+      return int'(lane < 8 ? low_lanes[4*lane +: 4] : high_lanes[4*(lane - 8) +: 4]);
+    endfunction
+
+    // Every lane measured in its expected slot, with the offset that the
+    // window end and that slot give
+    task automatic check_window(int expected_slot [LANES], int expected_end, bit expected_no_gap,
+                                string context_name);
+      bit [31:0] phase0;
+      bit [31:0] phase1;
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      bit [31:0] control;
+      int phase;
+      int kept;
+      int window_end;
+      int offset;
+      reg_read(ADDR_KEEP_CTRL, control);
+      reg_read(ADDR_LANE_PHASE0, phase0);
+      reg_read(ADDR_LANE_PHASE1, phase1);
+      read_kept(kept0, kept1);
+      window_end = int'(control[1:0]);
+      if (window_end != expected_end || !control[4] || control[8] != expected_no_gap) begin
+        fail($sformatf("%s: KEEP_CTRL %h, expected window end %0d, window_valid 1, no_gap %0d",
+                       context_name, control, expected_end, expected_no_gap));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        phase = lane_field(phase0, phase1, lane);
+        kept = lane_field(kept0, kept1, lane);
+        offset = ((2 - window_end + 4) % 4) + 1 + ((window_end - (phase % 4) + 4) % 4);
+        if (phase != 4 + expected_slot[lane]) begin
+          fail($sformatf("%s: lane %0d LANE_PHASE field %h, expected measured in slot %0d",
+                         context_name, lane, phase, expected_slot[lane]));
+        end
+        if (kept != 8 + offset) begin
+          fail($sformatf("%s: lane %0d KEEP_OFFSET field %h, expected valid with offset %0d",
+                         context_name, lane, kept, offset));
+        end
+      end
+    endtask
+
+    // Lanes on cclk edges with per-edge jitter, and all lanes in one slot
+    task automatic run_slot_edges();
+      int tracks [$];
+      int expected_slot [LANES];
+      int later_slot;
+      string context_name;
+      all_tracks(tracks);
+      load_bins(tracks, 14, 15, 24);
+      set_lanes(1'b1);
+      start_random_servo(1805, 1910, -8, 8);
+      for (int step = 0; step < 3; step++) begin
+        later_slot = step == 0 ? 3 : step == 1 ? 1 : 0;
+        context_name = step == 0 ? "middle of slot 3" : step == 1 ? "edge of slots 0 and 1" :
+                       "edge of slots 3 and 0";
+        lrst_level = 1'b0;
+        ->reset_change;
+        prst_level = 1'b0;
+        ->reset_change;
+        assert_core_reset();
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (step == 0) begin
+            set_lane_phase(lane, mid_cycle_phase(later_slot) + random_range(-4, 4), 0);
+          end else begin
+            set_lane_phase(lane, edge_phase(later_slot), 5);
+          end
+          expected_slot[lane] = later_slot;
+        end
+        for (int track = 0; track < TRACKS; track++) begin
+          reference_valid[track] = 1'b0;
+        end
+        wait_cycles(50);
+        prst_level = 1'b1;
+        ->reset_change;
+        #(random_range(1, 800) / 1000.0);
+        release_core_reset();
+        #(random_range(1, 800) / 1000.0);
+        lrst_level = 1'b1;
+        ->reset_change;
+        wait_core_ready();
+        wait_locked(ALL_TRACKS, 1500, context_name);
+        check_common_frame(ALL_TRACKS, context_name);
+        keep_reference(ALL_TRACKS);
+        check_window(expected_slot, later_slot, 1'b0, context_name);
+        pulse_core_reset(random_range(5, 9));
+        wait_locked(ALL_TRACKS, 800, {context_name, ", after crst_n"});
+        pulse_lane_reset(random_range(18, 26));
+        wait_locked(ALL_TRACKS, 800, {context_name, ", after lrst_n"});
+        check_window(expected_slot, later_slot, 1'b0, {context_name, ", after the resets"});
+        note($sformatf("%s: frame %0d, latency %0.2f to %0.2f cycles", context_name,
+                       track_frame_offset[0], latency_best, latency_worst));
+      end
+    endtask
+
+    // Firmware writes to the kept offsets and the window end
+    task automatic run_keep_rules();
+      localparam int DRIFT_LANE = 1;
+      int tracks [$];
+      int expected_slot [LANES];
+      bit [31:0] kept0;
+      longint invalid_before [8];
+      longint drift_invalid;
+      int field;
+      all_tracks(tracks);
+      load_bins(tracks, 12, 13, 24);
+      start_random_servo(1545, 1655, -8, 8);
+
+      // All lanes in slot 2, so the window ends there and every offset is 1
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, mid_cycle_phase(2) + random_range(-4, 4), 0);
+        expected_slot[lane] = 2;
+      end
+      set_lanes(1'b1);
+      wait_locked(ALL_TRACKS, 1500, "lanes in slot 2");
+      check_common_frame(ALL_TRACKS, "lanes in slot 2");
+      keep_reference(ALL_TRACKS);
+      check_window(expected_slot, 2, 1'b0, "lanes in slot 2");
+
+      // One lane drifts a whole cycle later and keeps its offset and latency
+      drift_invalid = invalid_sum(lane_tracks(DRIFT_LANE));
+      while (phase_ps[DRIFT_LANE] < period * 1000.0) begin
+        phase_ps[DRIFT_LANE] += 8.0;
+        wait_cycles(4);
+      end
+      phase_ps[DRIFT_LANE] = period * 1000.0;
+      wait_cycles(40);
+      if (invalid_sum(lane_tracks(DRIFT_LANE)) != drift_invalid || !locked[2 * DRIFT_LANE]) begin
+        fail($sformatf("lane %0d lost a sample while drifting one cycle", DRIFT_LANE));
+      end
+
+      // Valid with offset 0 clears valid on lanes 0 to 7. The drifted lane
+      // then measures slot 3, takes offset 4 and leaves one frame later.
+      for (int lane = 0; lane < 8; lane++) begin
+        invalid_before[lane] = invalid_sum(lane_tracks(lane));
+      end
+      for (int odd = 0; odd < 2; odd++) begin
+        reference_offset[2 * DRIFT_LANE + odd] += 1;
+      end
+      expected_slot[DRIFT_LANE] = 3;
+      reg_write(ADDR_KEEP_OFFSET0, 32'h8888_8888);
+      reg_read(ADDR_KEEP_OFFSET0, kept0);
+      for (int lane = 0; lane < 8; lane++) begin
+        field = int'(kept0[4*lane +: 4]);
+        if (field == 8) begin
+          fail($sformatf("lane %0d reads valid with offset 0 after a write of valid and offset 0", lane));
+        end
+      end
+      wait_cycles(40);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (invalid_sum(lane_tracks(lane)) == invalid_before[lane]) begin
+          fail($sformatf("lane %0d stayed aligned after a write of valid and offset 0", lane));
+        end
+      end
+      wait_locked(ALL_TRACKS, 1500, "after a write of valid and offset 0");
+      check_window(expected_slot, 2, 1'b0, "after a write of valid and offset 0");
+
+      // Lanes over all four slots leave no gap, so the window end that
+      // remeasure wrote stays
+      set_lanes(1'b0);
+      wait_cycles(40);
+      reg_write(ADDR_KEEP_CTRL, 32'h0001_0000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected_slot[lane] = lane % 4;
+        set_lane_phase(lane, mid_cycle_phase(expected_slot[lane]) + random_range(-4, 4), 0);
+      end
+      for (int track = 0; track < TRACKS; track++) begin
+        reference_valid[track] = 1'b0;
+      end
+      set_lanes(1'b1);
+      wait_locked(ALL_TRACKS, 1500, "lanes over all four slots");
+      check_window(expected_slot, 0, 1'b1, "lanes over all four slots");
+      keep_reference(ALL_TRACKS);
+      pulse_core_reset(random_range(5, 9));
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "no gap, after crst_n");
+      check_window(expected_slot, 0, 1'b1, "no gap, after crst_n");
+      note($sformatf("keep_rules: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
+    endtask
+
+    // Scan mode with the shift off: resets come straight from the pins
+    task automatic run_test_mode();
+      int tracks [$];
+      longint switches_before;
+      all_tracks(tracks);
+      load_bins(tracks, 16, 17, 24);
+
+      // The lane clocks run through the reset, because lrst_n now resets the
+      // write pointers only on lclk edges
+      set_lanes(1'b1);
+      test_mode = 1'b1;
+      full_reset();
+      wait_core_ready();
+      start_random_servo(2060, 2165, -8, 8);
+      wait_locked(ALL_TRACKS, 1500, "test_mode");
+      check_common_frame(ALL_TRACKS, "test_mode");
+      keep_reference(ALL_TRACKS);
+      switches_before = switch_count;
+      pulse_core_reset(random_range(5, 9));
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "test_mode, after crst_n");
+      pulse_lane_reset(random_range(18, 26));
+      wait_locked(ALL_TRACKS, 800, "test_mode, after lrst_n");
+      wait_cycles(200);
+      if (switch_count < switches_before + 4) begin
+        fail("the servo stalled in test_mode");
+      end
+      if (scan_out !== '0) begin
+        fail($sformatf("scan_out %h in RTL", scan_out));
+      end
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
@@ -2338,6 +2587,7 @@ module hayle_stc_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      edge_jitter_ps[lane] = 0;
       for (int slot = 0; slot < RING; slot++) begin
         ring_index[lane][slot] = -1;
         ring_rise_seen[lane][slot] = 1'b0;
@@ -2369,6 +2619,9 @@ module hayle_stc_tb;
       "servo_edges": procedures.run_servo_edges();
       "apb_collide": procedures.run_apb_collide();
       "capture":     procedures.run_capture();
+      "slot_edges":  procedures.run_slot_edges();
+      "keep_rules":  procedures.run_keep_rules();
+      "test_mode":   procedures.run_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d outputs checked, %0d alignments seen, %0d weight switches",
