@@ -38,4 +38,15 @@ with ideal clocks and counts for nothing.
      - not run
      - 2,755 um2 cells, 33,667 um2 die
 
-Records: 001 (first placement of both levels).
+   * - 002
+     - stc_channel
+     - sign-off (whole run)
+     - +52.7
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 2,296 um2 cells, 3,424 um2 outline
+
+Records: 001 (first placement of both levels), 002 (first whole sign-off of
+the routed partition).
