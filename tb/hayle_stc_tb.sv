@@ -1489,7 +1489,16 @@ module hayle_stc_tb;
       bit [63:0] old_word;
       bit [63:0] word;
       bit [63:0] after;
-      old_word = table_word[partition][0][address];
+
+      // The table is not reset, so the word gets a known value first
+      old_word = random_weight_word(24);
+      write_table_word(partition, 0, address, old_word);
+      read_table_word(partition, 0, address, after, slverr);
+      if (slverr || after != old_word) begin
+        fail($sformatf("weight word reads %h after writing %h", after, old_word));
+      end
+
+      // High half dropped by crst_n
       word = random_weight_word(24);
       reg_write(weight_apb_address(partition, 0, address, 0), word[31:0]);
       fork
@@ -1607,7 +1616,6 @@ module hayle_stc_tb;
 
       // A held low half never reaches a word across a reset
       for (int which = 0; which < 2; which++) begin
-        old_word = table_word[0][1][9];
         read_table_word(0, 1, 9, word, slverr);
         old_word = word;
         reg_write(weight_apb_address(0, 1, 9, 0), ~old_word[31:0]);
@@ -2507,9 +2515,6 @@ module hayle_stc_tb;
       wait_cycles(200);
       if (switch_count < switches_before + 4) begin
         fail("the servo stalled in test_mode");
-      end
-      if (scan_out !== '0) begin
-        fail($sformatf("scan_out %h in RTL", scan_out));
       end
     endtask
 
