@@ -33,15 +33,17 @@ define save_stage
 endef
 
 # Timing of a saved step: SS and FF with the flow SDC, and SS in the functional mode as the
-# sign-off reads it, with scan_en and test_mode held at 0
+# sign-off reads it, with scan_en and test_mode held at 0. The third argument names the parasitics
+# (placement, global_routing or extracted); stages behind the tree also get the clock figures.
 report = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 	RUN_LOG_NAME_STEM=report_$(2)_$(3) REPORT_ODB=$(CURDIR)/$(BUILD)/$(1)/$(2)/$(1).odb \
-	REPORT_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc CORNERS=$(4) > $(BUILD)/$(1)/$(2)/timing_$(3).rpt 2>&1
+	REPORT_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc REPORT_PARASITICS=$(5) \
+	REPORT_TREE=$(if $(filter floorplan place,$(2)),0,1) CORNERS=$(4) > $(BUILD)/$(1)/$(2)/timing_$(3).rpt 2>&1
 
 define run_report
-	$(call report,$(1),$(2),slow,slow)
-	$(call report,$(1),$(2),fast,fast)
-	env -u STC_TEST_PINS_FREE $(call report,$(1),$(2),slow_func,slow)
+	$(call report,$(1),$(2),slow,slow,$(3))
+	$(call report,$(1),$(2),fast,fast,$(3))
+	env -u STC_TEST_PINS_FREE $(call report,$(1),$(2),slow_func,slow,$(3))
 endef
 
 define run_floorplan
@@ -55,23 +57,67 @@ endef
 define run_place
 	$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place/flow.log 2>&1
 	$(call save_stage,$(1),place,3_place,3_place)
-	$(call run_report,$(1),place)
+	$(call run_report,$(1),place,placement)
 endef
 
-# Abstract of the placed partition: LEF, and one Liberty view per corner written alone
-# The views are timed in the functional mode, from its constraints without the driving cells,
-# which name the slow library and would add the clock port's driver to every arc
-define run_abstract
-	cp $(call results,$(1))/3_place.odb $(call results,$(1))/3_9_abstract.odb
+# Clock trees, then timing repair against the tree in the hook after it
+define run_cts
+	$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts/flow.log 2>&1
+	$(call save_stage,$(1),cts,4_cts,4_cts)
+	$(call run_report,$(1),cts,placement)
+endef
+
+# Global route with repair on its parasitics; an overflow stops the stage
+define run_grt
+	$(call orfs,$(1)) do-grt > $(BUILD)/$(1)/grt/flow.log 2>&1
+	$(call save_stage,$(1),grt,5_1_grt,5_1_grt)
+	$(call run_report,$(1),grt,global_routing)
+endef
+
+define run_route
+	$(call orfs,$(1)) do-5_2_route > $(BUILD)/$(1)/route/flow.log 2>&1
+	cp $(call results,$(1))/5_1_grt.sdc $(call results,$(1))/5_2_route.sdc
+	$(call save_stage,$(1),route,5_2_route,5_2_route)
+	cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/route/
+	$(call run_report,$(1),route,extracted)
+endef
+
+# Repair on extracted parasitics and incremental routing, on the routed database
+define run_eco
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(CURDIR)/$(BUILD)/$(1)/route/$(1).odb ECO_SDC=$(CURDIR)/$(BUILD)/$(1)/route/$(1).sdc \
+		ECO_OUT=$(CURDIR)/$(BUILD)/$(1)/eco > $(BUILD)/$(1)/eco/flow.log 2>&1
+	IN_ODB=$(BUILD)/$(1)/eco/$(1).odb OUT_DEF=$(BUILD)/$(1)/eco/$(1).def \
+		$(PNR_RUN) flow/scripts/write_def.tcl > $(BUILD)/$(1)/eco/write_def.log 2>&1
+	$(call run_report,$(1),eco,extracted)
+endef
+
+# Density fill, final report and the GDS merged by KLayout, from the database after the ECO
+define run_final
+	cp $(BUILD)/$(1)/eco/$(1).odb $(call results,$(1))/5_3_fillcell.odb
+	$(call orfs,$(1)) do-5_route do-5_route.sdc do-finish do-gds > $(BUILD)/$(1)/final/flow.log 2>&1
+	$(call save_stage,$(1),final,6_final,6_final)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cp $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef $(BUILD)/$(1)/final/
+	$(call run_report,$(1),final,extracted)
+endef
+
+# Views of the routed partition: LEF, a Liberty view per corner each written in a session of its
+# own, and the GDS. The views are timed in the functional mode, from its constraints without the
+# driving cells, which name the slow library and would add the clock port's driver to every arc.
+define run_views
+	cp $(call results,$(1))/6_final.odb $(call results,$(1))/6_9_views.odb
+	cp $(call results,$(1))/6_final.spef $(call results,$(1))/6_9_views.spef
 	env -u STC_TEST_PINS_FREE $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-		RUN_LOG_NAME_STEM=abstract_sdc MODE_ODB=$(CURDIR)/$(call results,$(1))/3_place.odb \
-		MODE_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc MODE_OUT=$(CURDIR)/$(BUILD)/$(1)/abstract/func.sdc \
-		> $(BUILD)/$(1)/abstract/func_sdc.log 2>&1
-	grep -v '^set_driving_cell' $(BUILD)/$(1)/abstract/func.sdc > $(call results,$(1))/3_9_abstract.sdc
-	$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=slow \
-		> $(BUILD)/$(1)/abstract/slow.log 2>&1
-	$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_9_abstract CORNERS=fast \
-		> $(BUILD)/$(1)/abstract/fast.log 2>&1
-	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib \
-		$(call results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/abstract/
+		RUN_LOG_NAME_STEM=views_sdc MODE_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
+		MODE_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc MODE_OUT=$(CURDIR)/$(BUILD)/$(1)/views/func.sdc \
+		> $(BUILD)/$(1)/views/func_sdc.log 2>&1
+	grep -v '^set_driving_cell' $(BUILD)/$(1)/views/func.sdc > $(call results,$(1))/6_9_views.sdc
+	for corner in slow typical fast; do \
+		$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+			> $(BUILD)/$(1)/views/$$corner.log 2>&1; \
+		cp $(call results,$(1))/$(1)_$$corner.lib $(BUILD)/$(1)/views/; \
+	done
+	cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/views/
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
 endef
