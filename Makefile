@@ -15,11 +15,12 @@ RTL_hayle_stc := $(filter rtl/%,$(call design_files,hayle_stc))
 
 # Layout scripts that a level's settings name, and those that every level sources
 COMMON_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_swap.tcl write_def.tcl report_stage.tcl mode_sdc.tcl)
+ECO_SCRIPTS := flow/scripts/eco.tcl
 level_scripts = $(sort $(addprefix flow/scripts/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1)/config.mk)) $(COMMON_SCRIPTS))
 
-# The top reads the channel as a hardened block
+# The top reads the channel as a hardened block, by the views of its routed layout
 BLACKBOXES_hayle_stc := stc_channel
-PARTITION_VIEWS := $(BUILD)/stc_channel/abstract
+PARTITION_VIEWS := $(BUILD)/stc_channel/views
 
 include tools/tools.mk
 
@@ -36,11 +37,16 @@ define level_keys
 KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$(1))
 KEY_$(1)_floorplan := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(call sdc_sources,$(1)),$$(KEY_$(1)_synth) $(2))
 KEY_$(1)_place := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_floorplan))
-KEY_$(1)_abstract := $$(call key,tools/tools.mk flow/$(1)/config.mk,$$(KEY_$(1)_place))
+KEY_$(1)_cts := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_place))
+KEY_$(1)_grt := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_cts))
+KEY_$(1)_route := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_grt))
+KEY_$(1)_eco := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_route))
+KEY_$(1)_final := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_eco))
+KEY_$(1)_views := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_final))
 endef
 
 $(eval $(call level_keys,stc_channel,))
-$(eval $(call level_keys,hayle_stc,$(KEY_stc_channel_abstract)))
+$(eval $(call level_keys,hayle_stc,$(KEY_stc_channel_views)))
 
 stamp = $(BUILD)/$(1)/$(2)/$(KEY_$(1)_$(2)).done
 
@@ -57,15 +63,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),synth,$(BUILD)/$(level)/flow.sdc)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,$(call stamp,$(level),floorplan))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,$(call stamp,$(level),place))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),grt,$(call stamp,$(level),cts))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,$(call stamp,$(level),grt))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),eco,$(call stamp,$(level),route))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,$(call stamp,$(level),eco))))
 $(eval $(call stage_rule,stc_channel,floorplan,$(call stamp,stc_channel,synth)))
-$(eval $(call stage_rule,hayle_stc,floorplan,$(call stamp,hayle_stc,synth) $(call stamp,stc_channel,abstract)))
-$(eval $(call stage_rule,stc_channel,abstract,$(call stamp,stc_channel,place)))
+$(eval $(call stage_rule,hayle_stc,floorplan,$(call stamp,hayle_stc,synth) $(call stamp,stc_channel,views)))
+$(eval $(call stage_rule,stc_channel,views,$(call stamp,stc_channel,final)))
 
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,$(level)) ; \
 	mkdir -p $$(@D) && cat $$^ > $$@))
 
-.PHONY: synth floorplan place
-synth floorplan place: %: $(foreach level,$(LEVELS),$(level)-%)
+.PHONY: synth floorplan place cts grt route eco final
+synth floorplan place cts grt route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -76,7 +87,7 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: pictures
 pictures:
-	for def in $(BUILD)/*/floorplan/*.def $(BUILD)/*/place/*.def; do \
+	for def in $(wildcard $(addprefix $(BUILD)/*/,$(addsuffix /*.def,floorplan place cts final))); do \
 		QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$$def PNG=$${def%.def}.png \
 			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
 	done

@@ -4,9 +4,9 @@ include = "signoff/hayle_stc.limits.toml"
 design = "designs/hayle_stc.json"
 
 [files]
-synth = "build/hayle_stc/synth/synth.v"
-def = "build/hayle_stc/final/final.def"
-gds = "build/hayle_stc/final/final.gds"
+synth = "build/hayle_stc/synth/hayle_stc.v"
+def = "build/hayle_stc/final/hayle_stc.def"
+gds = "build/hayle_stc/final/hayle_stc.gds"
 
 [[mode]]
 name = "func"

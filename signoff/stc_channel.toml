@@ -4,9 +4,9 @@ include = "signoff/stc_channel.limits.toml"
 design = "designs/stc_channel.json"
 
 [files]
-synth = "build/stc_channel/synth/synth.v"
-def = "build/stc_channel/final/final.def"
-gds = "build/stc_channel/final/final.gds"
+synth = "build/stc_channel/synth/stc_channel.v"
+def = "build/stc_channel/final/stc_channel.def"
+gds = "build/stc_channel/final/stc_channel.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ export DESIGN_NAME = hayle_stc
 export DESIGN_NICKNAME = hayle_stc
 export PLATFORM = asap7
 FLOW_SCRIPTS = $(dir $(DESIGN_CONFIG))../scripts
-PARTITION_VIEWS = $(LEVEL_BUILD)/../stc_channel/abstract
+PARTITION_VIEWS = $(LEVEL_BUILD)/../stc_channel/views
 
 # Synthesis (the netlist comes from build/hayle_stc/synth)
 export VERILOG_FILES = $(sort $(wildcard $(dir $(DESIGN_CONFIG))../../rtl/*.sv))
@@ -17,6 +17,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLD
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_VIEWS)/stc_channel.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/stc_channel.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # The platform sets its own list after this file, so ours must override it.
@@ -28,6 +29,7 @@ export CHANNEL_WIDTH = 11.664
 export SOUTH_GAP = 1.08
 export STRIP_ROWS = 176
 export MACRO_HALO = 2.16
+export BANK_GAP = 0.48
 export GROUP_EDGE_ROWS = 16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -37,7 +39,7 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement
@@ -45,3 +47,21 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = cclk:7 pclk:1
 export SCAN_FIRST_CHAIN = 32
+
+# Clock tree
+# The core clock trunk is built by hand from the west pin to one tap per slice, and the tree
+# builder grows the leaves from the taps. Clock nets that reach no register (the trunk and the
+# upper levels of the leaves) are routed on M6 and M7 from MIN_CLK_ROUTING_LAYER up.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TAP_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_HOP = 60
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_size 16 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(LEVEL_BUILD)/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

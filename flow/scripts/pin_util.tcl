@@ -29,6 +29,15 @@ proc free_track { position } {
   return 1
 }
 
+# Pins of PIN_LENGTH (um) into the die where it is set, else the layer's least
+proc pin_size { edge } {
+  if { ![info exists ::env(PIN_LENGTH)] } { return {} }
+  if { $edge in {north south} } {
+    return [list -pin_size [list 0.024 $::env(PIN_LENGTH)]]
+  }
+  return [list -pin_size [list $::env(PIN_LENGTH) 0.024]]
+}
+
 # Spreads the pins evenly between from and to (um) along the edge, in the order given,
 # each on the free track nearest its share of the span
 proc place_pin_row { pins edge layer from to } {
@@ -55,7 +64,7 @@ proc place_pin_row { pins edge layer from to } {
       west { set location [list [expr { double([$die xMin]) / $dbu }] $along] }
       east { set location [list [expr { double([$die xMax]) / $dbu }] $along] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary {*}[pin_size $edge]
     incr index
   }
 }

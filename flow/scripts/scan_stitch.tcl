@@ -35,6 +35,23 @@ proc output_net { iterm } {
   return $net
 }
 
+# Buffer beside a port, from net_in to net_out (a new net if empty); returns the output net.
+# Timing repair would take it out again where the port has slack, so it is kept by dont_touch.
+proc port_buffer { bterm net_in net_out name } {
+  set block [$bterm getBlock]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set pin [$bterm getBBox]
+  $inst setLocation [$pin xMin] [$pin yMin]
+  $inst setPlacementStatus PLACED
+  if { $net_out eq "" } {
+    set net_out [odb::dbNet_create $block "${name}_out"]
+  }
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
+  $inst setDoNotTouch 1
+  return $net_out
+}
+
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { return $iterm }
@@ -84,11 +101,19 @@ foreach spec $::env(SCAN_CHAINS) {
     set rising [lmap inst $members { if { [string match SDFH* [[$inst getMaster] getName]] } { set inst } else { continue } }]
     set order [concat [loop_order $falling] [loop_order $rising]]
 
-    # Chain input: the port's net, or the net behind its input buffer
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Chain input: the net behind the port's input buffer. A port that the RTL leaves unread has
+    # none, and gets one here, because every switching port must meet a buffer first.
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$bterm getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      $bterm connect $previous
+    }
     set loads [lmap iterm [$previous getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
     if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       set previous [output_net [[[lindex $loads 0] getInst] findITerm Y]]
+    } else {
+      set previous [port_buffer $bterm $previous "" scan_in_${chain}_buffer]
     }
     foreach inst $order {
       [$inst findITerm SI] connect $previous
@@ -108,7 +133,9 @@ foreach spec $::env(SCAN_CHAINS) {
     } else {
       set tie_net $port_net
       $bterm disconnect
-      $bterm connect $previous
+      set port_net [odb::dbNet_create $block "scan_out_$chain"]
+      $bterm connect $port_net
+      port_buffer $bterm $previous $port_net scan_out_${chain}_buffer
     }
     set tie [driver_of $tie_net]
     if { $tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]] \

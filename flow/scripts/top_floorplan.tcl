@@ -44,11 +44,14 @@ foreach inst [$block getInsts] {
 }
 for { set slice 0 } { $slice < [llength $partitions] } { incr slice } {
   set x0 [expr { $slice * $pitch }]
-  set y $die_top
+  # The lower bank stands BANK_GAP below the upper one, because the upper bank's first pins sit
+  # so close to its bottom edge that a wire into them would touch the lower bank's obstruction.
+  # The gap is a whole number of M4 tracks, so that the lower bank's pins stay on them.
+  set y [expr { $die_top + $::env(BANK_GAP) }]
   foreach bank [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } \
       $srams($slice,fakeram7_128x64)] {
     lassign [size_of $bank] bank_width bank_height
-    set y [expr { $y - $bank_height }]
+    set y [expr { $y - $bank_height - $::env(BANK_GAP) }]
     place_macro -macro_name [$bank getName] -location [list [on_grid [expr { $x0 + $edge_rows + $halo }]] $y] \
       -orientation MY -exact
   }

@@ -27,6 +27,10 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/channel_pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/channel_pdn.tcl
 export PIN_LAYER = M5
+# The abstract closes M5 around every pin, so the top reaches a pin only by a via from M6. A pin of
+# the least length (84 nm) holds such a via on one edge of the partition and not on the other,
+# because the height is no multiple of the M6 track pitch (64 nm). A pin of 240 nm always does.
+export PIN_LENGTH = 0.24
 export GROUP_EDGE_ROWS = 16
 export STRAP_PITCH = 5.4
 export STRAP_OFFSET = 1.2
@@ -41,3 +45,19 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = cclk:4 lclk[0]:1 lclk[1]:1 lclk[2]:1 lclk[3]:1
 export SCAN_FIRST_CHAIN = 0
+
+# Clock tree
+# One tree per clock from its own pin: cclk from the north edge, each lclk from the south edge to
+# its lane's capture flops and FIFO entries. The skew bound keeps the tree builder from spending
+# skew on data paths, which the lane capture window and the top's 100 ps budget cannot afford.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_size 16 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(LEVEL_BUILD)/flow.sdc
+
+# Flat timing at the top reads hold inside a partition a few ps worse than the partition alone
+export HOLD_SLACK_MARGIN = 15
+
+# Views, one session per corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

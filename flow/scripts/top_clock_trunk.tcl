@@ -1,0 +1,94 @@
+# Core clock trunk of the top, built by hand before the tree builder grows the leaves
+
+# We run a chain of strong buffers from the west pin to the middle of the die and split it twice,
+# evenly, into one tap per slice. The trunk nets reach no register, so the router keeps them on
+# the clock layers, M6 and M7.
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr { double([$die xMax]) / $dbu }]
+set die_top [expr { double([$die yMax]) / $dbu }]
+set trunk_buffer [$db findMaster $::env(TRUNK_BUFFER)]
+set tap_buffer [$db findMaster $::env(TAP_BUFFER)]
+
+proc add_buffer { name master x y input_net } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Trunk line in the strip's bottom rows, just above the partitions' clock pins
+set strip_bottom [expr { $die_top - $::env(STRIP_ROWS) * 0.27 }]
+set trunk_y [expr { $strip_bottom + 0.54 }]
+set slices 4
+set pitch [expr { $die_width / $slices }]
+set middle [expr { $die_width / 2 }]
+
+# Root at the pin, then repeaters on the way to the middle of the die
+set clock_net [[$block findBTerm cclk] getNet]
+set sinks [lmap iterm [$clock_net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+set pin [[lindex [$clock_net getBTerms] 0] getBBox]
+set net [add_buffer cclk_trunk_root $trunk_buffer 1.0 [expr { double([$pin yMin]) / $dbu }] $clock_net]
+set hops [expr { int(ceil($middle / $::env(TRUNK_HOP))) }]
+for { set hop 1 } { $hop < $hops } { incr hop } {
+  set net [add_buffer cclk_trunk_$hop $trunk_buffer [expr { $middle * $hop / $hops }] $trunk_y $net]
+}
+set centre [add_buffer cclk_trunk_centre $trunk_buffer $middle $trunk_y $net]
+
+# Two even splits: the middle feeds the middle of each half, and each of those its two slices
+set taps {}
+foreach half {0 1} {
+  set half_net [add_buffer cclk_trunk_half$half $trunk_buffer [expr { $pitch * (2 * $half + 1) }] $trunk_y $centre]
+  foreach slice [list [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
+    lappend taps [add_buffer cclk_tap_$slice $tap_buffer [expr { $pitch * ($slice + 0.5) }] $trunk_y $half_net]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match cclk_t* [$inst getName]] } { $inst setDoNotTouch 1 }
+}
+
+# Sinks to the tap of the slice under which they lie
+set srams {}
+set registers {}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set slice [expr { min($slices - 1, int($x / $dbu / $pitch)) }]
+  set master [[$iterm getInst] getMaster]
+  $iterm disconnect
+  if { [string match fakeram* [$master getName]] } {
+    lappend srams $iterm
+    continue
+  }
+  $iterm connect [lindex $taps $slice]
+  if { [$master isSequential] } {
+    lappend registers [list [[$iterm getInst] getName] $x $y]
+  }
+}
+global_connect
+
+# SRAM clock pins stay off until the tree is built, because the tree builder would give them a
+# macro tree of their own, clocked well apart from the registers that drive them. Each later gets
+# a copy of the leaf buffer of the nearest register.
+set ::sram_clock_pins {}
+foreach iterm $srams {
+  lassign [$iterm getAvgXY] found x y
+  set nearest [lindex [lsort -real -index 1 [lmap register $registers {
+    list [lindex $register 0] [expr { abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) }]
+  }]] 0 0]
+  lappend ::sram_clock_pins [list $iterm $nearest]
+}
+
+# The tree builder grows the leaves from the taps and builds the APB clock's tree as usual
+set pclk_net [[$block findBTerm pclk] getNet]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat [lmap net $taps { $net getName }] \
+  [$pclk_net getName]]]]
+puts "Clock: trunk with $hops hops to the middle, taps [lmap net $taps { $net getName }]"
