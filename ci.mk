@@ -1,1 +1,79 @@
 # Continuous integration: sign-off function checks, the partition through placement, equivalence, early sign-off
+
+include tools/equivalence.mk
+
+comma := ,
+CI := $(BUILD)/ci
+CI_STEPS := ci-function ci-place ci-placed ci-floorplan ci-equivalence ci-early
+
+# Mutants count on every landing once the bench passes, and coverage from RTL freeze on
+CI_MUTANTS ?= 1
+CI_COVERAGE ?= 0
+CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
+
+# Steps in order, up to the first failure, with their times in steps.txt
+.PHONY: ci
+ci:
+	mkdir -p $(CI)
+	: > $(CI)/steps.txt
+	status=0; \
+	for step in $(CI_STEPS); do \
+		if [ $$status -ne 0 ]; then echo "skipped $$step" >> $(CI)/steps.txt; continue; fi; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; status=1; fi; \
+		echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
+	done; \
+	exit $$status
+
+# Sign-off checks that need only the sources
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function
+	signoff run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function
+
+# The partition through global placement, and the top through synthesis
+.PHONY: ci-place
+ci-place: stc_channel-place hayle_stc-synth
+
+# Placed partition against its functional constraints, with scan_en held at 0 as sign-off holds it,
+# then the same check once with each planted fault
+placed_check = env -u STC_TEST_PINS_FREE \
+	PLACED=$(CURDIR)/$(BUILD)/stc_channel/place/stc_channel.odb SDC=$(CURDIR)/$(BUILD)/stc_channel/flow.sdc \
+	$(call orfs,stc_channel) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+.PHONY: ci-placed
+ci-placed: stc_channel-place
+	rm -rf $(CI)/placed
+	mkdir -p $(CI)/placed/faults
+	OUT=$(CURDIR)/$(CI)/placed $(placed_check) > $(CI)/placed/check.log 2>&1 \
+		|| { grep -E '^(FAIL|placed check)' $(CI)/placed/check.log; exit 1; }
+	grep '^placed check' $(CI)/placed/check.log
+	scripts/test_check_placed.sh $(CURDIR)/$(CI)/placed/faults $(placed_check)
+
+# Floorplan and scan targets on the partition's floorplan and placed DEFs
+CI_LEFS = $(filter-out %/stc_channel.lef,$(PICTURE_LEFS))
+floorplan_check = LEVEL=stc_channel LEFS="$(CI_LEFS)" CONFIG=flow/stc_channel/config.mk \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: ci-floorplan
+ci-floorplan: stc_channel-place
+	rm -rf $(CI)/floorplan
+	mkdir -p $(CI)/floorplan
+	PART=utilization DEF=$(BUILD)/stc_channel/floorplan/stc_channel.def $(floorplan_check) \
+		> $(CI)/floorplan/utilization.log 2>&1 || { grep '^FAIL' $(CI)/floorplan/utilization.log; exit 1; }
+	PART=layout DEF=$(BUILD)/stc_channel/place/stc_channel.def $(floorplan_check) \
+		> $(CI)/floorplan/layout.log 2>&1 || { grep '^FAIL' $(CI)/floorplan/layout.log; exit 1; }
+	grep -h '^floorplan check' $(CI)/floorplan/utilization.log $(CI)/floorplan/layout.log
+
+# Placed partition's netlist against its RTL
+.PHONY: ci-equivalence
+ci-equivalence: stc_channel-place
+	$(call run_equivalence,stc_channel,$(CI)/equivalence/stc_channel)
+
+# Constraints and taps of each level on what CI built of it
+.PHONY: ci-early
+ci-early: stc_channel-place hayle_stc-synth
+	signoff run signoff/stc_channel.toml --early $(BUILD)/stc_channel/place/stc_channel.def -j $(THREADS) \
+		--out $(CI)/stc_channel_early
+	signoff run signoff/hayle_stc.toml --early $(BUILD)/hayle_stc/synth/hayle_stc.v -j $(THREADS) \
+		--out $(CI)/hayle_stc_early

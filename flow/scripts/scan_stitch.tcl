@@ -152,3 +152,6 @@ foreach spec $::env(SCAN_CHAINS) {
 dict for { port insts } $domains {
   utl::error FLW 802 "Scan: [llength $insts] flops on $port belong to no chain."
 }
+
+# The port buffers are new cells, so their supply pins join the grid nets here
+global_connect
