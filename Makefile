@@ -92,6 +92,14 @@ pictures:
 			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
 	done
 
+# Every level from a clean checkout to GDS, the sign-off command on each, partition first, and
+# the own checks on the routed layouts. Its failures are the next work.
+.PHONY: signoff
+signoff: stc_channel-views hayle_stc-final
+	signoff run signoff/stc_channel.toml
+	signoff run signoff/hayle_stc.toml
+	$(MAKE) checks LAYOUT_STAGE=final
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -354,3 +354,29 @@ Power
 The static IR-drop limit of 3% per rail is split between the levels,
 because their drops add: 1% inside a partition and 2% in the top, each with
 3 mW per SRAM. Sign-off judges each level against its share.
+
+Clocks
+------
+
+``cclk`` enters at the west pin of the strip. A hand-built trunk of
+``BUFx16f`` buffers runs in the strip's bottom rows, just above the
+partitions' clock pins, from the pin to the middle of the die, and splits
+there twice, evenly, into one tap for each slice. Every ``cclk`` sink of the
+top and the ``cclk`` pin of the partition below each slice hang on that
+slice's tap, and the tree builder grows the leaves from the four taps with a
+skew bound of 30 ps. Because the trunk nets reach no register, the router
+keeps them on the clock layers, M6 and M7. The SRAM clock pins stay off the
+tree while it is built, because the tree builder would otherwise give the
+macros a tree of their own, clocked apart from the registers that feed them;
+each then gets a copy of the leaf buffer of the nearest register.
+
+Inside a partition ``cclk`` comes from the middle of the north edge, and each
+``lclk`` from its south pin drives only its lane's capture flops and FIFO
+entries, close to the lane's data pins, so the lane data and clock paths stay
+short and matched. After the tree the constraints are read again with the
+tree built, so that port budgets count from the real mean arrival, and
+timing is repaired.
+
+``pclk`` has an ordinary tree in the west end of the strip. Every flop that
+shifts in scan sits on one chain of its own clock, and the falling-edge
+capture flops come first in a lane's chain.
