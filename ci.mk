@@ -8,7 +8,7 @@ CI_STEPS := ci-function ci-place ci-placed ci-floorplan ci-equivalence ci-early
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
-CI_COVERAGE ?= 0
+CI_COVERAGE ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
 
 # Steps in order, up to the first failure, with their times in steps.txt

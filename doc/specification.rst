@@ -304,9 +304,10 @@ estimate and no function was cut.
 Floorplan
 ---------
 
-The die is 354.24 x 95.04 um (3.73 to 1). The four partitions stand in a
-row along the south edge, west to east, 1.08 um above the die edge, with
-channels of 11.664 um. The north strip is 176 rows (47.52 um) tall and
+The outline is frozen with the RTL (see RTL freeze below): the die is
+355.968 x 95.04 um (3.75 to 1) and a partition 77.328 x 44.28 um. The four
+partitions stand in a row along the south edge, west to east, 1.08 um above
+the die edge, with channels of 11.664 um. The north strip is 176 rows (47.52 um) tall and
 holds all 12 SRAMs and the shared logic.
 
 .. list-table::
@@ -315,21 +316,24 @@ holds all 12 SRAMs and the shared logic.
 
    * - Item
      - Derivation
-   * - Partition outline, 76.896 x 44.28 um
+   * - Partition outline, 77.328 x 44.28 um
      - 1,975 um2 of cells (flops at their scan twins' area) at 58%, as a
-       wide rectangle on the site and M5 track grids
+       wide rectangle on the site and M5 track grids, widened by one grid
+       step for the 240 nm lane pins that the top's router can reach
    * - Channel, 11.664 um
      - the widest multiple of the 0.432 um grid under the specification's
        12 um
    * - Strip, 47.52 um
      - two stacked 128x64 banks (43.2 um) with their 2 um halos, on whole
        rows
-   * - Die width, 354.24 um
+   * - Die width, 355.968 um
      - four partitions, three channels, and one channel width past
        ``u_chan3`` so that the last slice is as wide as the others
 
 Above each partition sits its SRAM group: the even and the odd bank stacked
-in FN with their pins facing east, 16 rows in from the group's west edge
+in FN with their pins facing east (0.48 um apart, because M4 spacing fails
+where they abut and a wider gap takes the lower bank's pins off the M4
+tracks), 16 rows in from the group's west edge
 (room for the output registers of the partition's first combiner), and the
 capture buffer in N with its pins facing west at the group's east end. The
 slice logic lies between them, about 41 um wide. Macros are flush with the
@@ -380,3 +384,11 @@ timing is repaired.
 ``pclk`` has an ordinary tree in the west end of the strip. Every flop that
 shifts in scan sits on one chain of its own clock, and the falling-edge
 capture flops come first in a lane's chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Capture tap: cap_valid stays known while
+the capture selection is unknown" (6f9ae7d), with the outline above. From
+then on coverage runs in CI, and a change of the RTL needs a reason from a
+report, a review finding or a failing test.
