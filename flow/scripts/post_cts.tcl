@@ -17,7 +17,7 @@ if { [info exists ::sram_clock_pins] } {
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    set net [odb::dbNet_create $block sram_clock_$index]
+    set net [odb::dbNet_create $block sram_clock_${index}_out]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     $pin connect $net

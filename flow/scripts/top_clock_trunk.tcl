@@ -20,7 +20,7 @@ proc add_buffer { name master x y input_net } {
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
