@@ -4,8 +4,9 @@ SYNTH := gatesyn
 PNR := /usr/local/bin/laypnr
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 
-# Flow scripts of OpenROAD-flow-scripts, driven by the router
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Flow scripts of OpenROAD-flow-scripts, driven by the router. Its goals run one after another
+# (-j1), because a parallel top-level make would start a step before the one it reads.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
 	LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) \
