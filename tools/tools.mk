@@ -103,9 +103,10 @@ define run_final
 	$(call run_report,$(1),final,extracted)
 endef
 
-# Views of the routed partition: LEF, a Liberty view per corner each written in a session of its
+# Views of a routed level: LEF, a Liberty view per corner each written in a session of its
 # own, and the GDS. The views are timed in the functional mode, from its constraints without the
 # driving cells, which name the slow library and would add the clock port's driver to every arc.
+# The routed netlist and its parasitics go beside them.
 define run_views
 	cp $(call results,$(1))/6_final.odb $(call results,$(1))/6_9_views.odb
 	cp $(call results,$(1))/6_final.spef $(call results,$(1))/6_9_views.spef
@@ -121,4 +122,6 @@ define run_views
 	done
 	cp $(call results,$(1))/$(1).lef $(BUILD)/$(1)/views/
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/views/$(1).gds
+	cp $(BUILD)/$(1)/final/6_final.v $(BUILD)/$(1)/views/$(1).v
+	cp $(BUILD)/$(1)/final/6_final.spef $(BUILD)/$(1)/views/$(1).spef
 endef
