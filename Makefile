@@ -70,13 +70,13 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),eco,$(call stamp,$(l
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,$(call stamp,$(level),eco))))
 $(eval $(call stage_rule,stc_channel,floorplan,$(call stamp,stc_channel,synth)))
 $(eval $(call stage_rule,hayle_stc,floorplan,$(call stamp,hayle_stc,synth) $(call stamp,stc_channel,views)))
-$(eval $(call stage_rule,stc_channel,views,$(call stamp,stc_channel,final)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),views,$(call stamp,$(level),final))))
 
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,$(level)) ; \
 	mkdir -p $$(@D) && cat $$^ > $$@))
 
-.PHONY: synth floorplan place cts grt route eco final
-synth floorplan place cts grt route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
+.PHONY: synth floorplan place cts grt route eco final views
+synth floorplan place cts grt route eco final views: %: $(foreach level,$(LEVELS),$(level)-%)
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

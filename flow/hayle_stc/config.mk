@@ -17,6 +17,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLD
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(PARTITION_VIEWS)/stc_channel.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/stc_channel_typical.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/stc_channel.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
