@@ -152,7 +152,8 @@
       "+test=capture",
       "+test=slot_edges",
       "+test=keep_rules",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=acceptance"
     ],
     "timescale": "1ns/1ps"
   },

@@ -395,6 +395,32 @@ module hayle_stc_tb;
   longint unknown_unused;
   longint lrst_deadline;
 
+  // Acceptance figures
+  localparam int     SWITCH_SLOTS = 4;
+  localparam int     SWITCH_AFTER = 3;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  bit          acceptance_on;
+  int          latency_samples_reference;
+  int          latency_samples_low;
+  int          latency_samples_high;
+  longint      latency_samples_runs;
+  longint      latency_samples_outputs;
+  longint      switches_counted;
+  longint      switches_evaluated;
+  longint      switch_spread_worst;
+  longint      switch_tracks_pinned;
+  longint      switch_tracks_bracketed;
+  bit          switch_open [SWITCH_SLOTS];
+  longint      switch_first_frame [SWITCH_SLOTS];
+  longint      switch_frame [SWITCH_SLOTS];
+  weight_set_t switch_old [SWITCH_SLOTS][TRACKS];
+  weight_set_t switch_new [SWITCH_SLOTS][TRACKS];
+  longint      switch_last_old [SWITCH_SLOTS][TRACKS];
+  longint      switch_first_new [SWITCH_SLOTS][TRACKS];
+  int          switch_slot_next;
+  int          switch_waiting;
+
   // Capture logs: the valid outputs of one track per partition
   typedef struct {
     longint   index;
@@ -509,6 +535,9 @@ module hayle_stc_tb;
                      frame_offset, reference_offset[track]));
     end
     backfill_log(track);
+    if (acceptance_on) begin
+      accept_run_latency(track, frame_offset);
+    end
   endfunction
 
   function automatic void check_latency(int track, longint out_cycle, longint index);
@@ -563,6 +592,9 @@ module hayle_stc_tb;
           fail($sformatf("track %0d at cycle %0d (sample %0d, history %0d): got %0d, expected %0d",
                          track, out_cycle, index, run_length[track], $signed(data),
                          $signed(value)));
+        end
+        if (acceptance_on && !active_unknown[track] && known) begin
+          measure_output(track, frame, index, data);
         end
       end
       log_output(track, out_cycle, index, data);
@@ -660,6 +692,195 @@ module hayle_stc_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // Acceptance figures
+  //--------------------------------------------------------------------------
+
+  // The latency in samples of an output is its output frame m (the frame whose
+  // tag-0 sample appears in cycle 4m) minus the number n of the ADC sample that
+  // gives it its newest reader samples x_r[n], where the ADC array takes sample
+  // n of every track at the start of cycle 4n and each lane forwards it after
+  // a delay of its own.
+  function automatic void accept_run_latency(int track, int samples);
+    if (latency_samples_runs == 0) begin
+      latency_samples_reference = samples;
+      latency_samples_low = samples;
+      latency_samples_high = samples;
+    end
+    latency_samples_runs++;
+    if (samples < latency_samples_low) begin
+      latency_samples_low = samples;
+    end
+    if (samples > latency_samples_high) begin
+      latency_samples_high = samples;
+    end
+    if (samples != latency_samples_reference) begin
+      fail($sformatf("acceptance: track %0d presents sample n in output frame n + %0d, the first aligned track in n + %0d",
+                     track, samples, latency_samples_reference));
+    end
+  endfunction
+
+  // Outputs from zero weights fit every sample and show no latency
+  function automatic void measure_output(int track, longint frame, longint index, bit [7:0] data);
+    if (!weights_zero(track) && output_matches(track, index, data, 1'b0)) begin
+      latency_samples_outputs++;
+    end
+    classify_switch(track, frame, index, data);
+  endfunction
+
+  // A record opens when a transfer is accepted. Until its switch, the weights
+  // in use are those of the switch still pending, if any, else the active ones.
+  function automatic void open_switch(longint out_cycle);
+    int slot;
+    bit single;
+    slot = switch_slot_next;
+    switch_slot_next = (slot + 1) % SWITCH_SLOTS;
+    if (switch_open[slot]) begin
+      fail("acceptance: more weight switches in flight than the bench follows");
+    end
+    switch_open[slot] = 1'b1;
+    switch_frame[slot] = -1;
+    switch_first_frame[slot] = pending_frame >= 0 ? pending_frame : out_cycle >> 2;
+    single = 1'b1;
+    for (int track = 0; track < TRACKS; track++) begin
+      if (pending_frame >= 0) begin
+        single &= pending_set[track].size() == 1;
+        switch_old[slot][track] = pending_set[track][0];
+      end else begin
+        single &= active_set[track].size() == 1;
+        switch_old[slot][track] = active_set[track][0];
+      end
+      single &= transfer_set[track].size() == 1;
+      switch_new[slot][track] = transfer_set[track][0];
+      switch_last_old[slot][track] = -1;
+      switch_first_new[slot][track] = NEVER;
+    end
+
+    // Several candidates come only from an APB write racing a reload
+    if (!single) begin
+      switch_open[slot] = 1'b0;
+      switch_waiting = -1;
+      return;
+    end
+    switch_waiting = slot;
+  endfunction
+
+  function automatic void set_switch_frame(longint frame);
+    if (switch_waiting >= 0) begin
+      switch_frame[switch_waiting] = frame;
+      switch_waiting = -1;
+    end
+  endfunction
+
+  // A core reset clears the weights, and a switch across it cannot be judged
+  function automatic void drop_switches();
+    for (int slot = 0; slot < SWITCH_SLOTS; slot++) begin
+      switch_open[slot] = 1'b0;
+    end
+    switch_waiting = -1;
+  endfunction
+
+  // An output shows the old or the new weights only where the two differ
+  function automatic void classify_switch(int track, longint frame, longint index, bit [7:0] data);
+    bit [7:0] old_value;
+    bit [7:0] new_value;
+    for (int slot = 0; slot < SWITCH_SLOTS; slot++) begin
+      if (!switch_open[slot] || frame < switch_first_frame[slot]) begin
+        continue;
+      end
+      if (switch_frame[slot] >= 0 && frame > switch_frame[slot] + SWITCH_AFTER) begin
+        continue;
+      end
+      if (!expected_output(track, index, run_length[track], switch_old[slot][track], old_value) ||
+          !expected_output(track, index, run_length[track], switch_new[slot][track], new_value) ||
+          old_value == new_value) begin
+        continue;
+      end
+      if (data == old_value && frame > switch_last_old[slot][track]) begin
+        switch_last_old[slot][track] = frame;
+      end
+      if (data == new_value && frame < switch_first_new[slot][track]) begin
+        switch_first_new[slot][track] = frame;
+      end
+    end
+  endfunction
+
+  // Each track's switch is placed at the frame nearest the interface's frame
+  // that its outputs allow. A spread is then reported only where the outputs
+  // show one.
+  function automatic void evaluate_switch(int slot);
+    longint named;
+    longint last_old;
+    longint first_new;
+    longint estimate;
+    longint earliest;
+    longint latest;
+    int     earliest_track;
+    int     latest_track;
+    int     seen;
+    named = switch_frame[slot];
+    earliest = named;
+    latest = named;
+    earliest_track = 0;
+    latest_track = 0;
+    seen = 0;
+    for (int track = 0; track < TRACKS; track++) begin
+      last_old = switch_last_old[slot][track];
+      first_new = switch_first_new[slot][track];
+      if (last_old >= 0 && first_new != NEVER) begin
+        seen++;
+        if (first_new == last_old + 1) begin
+          switch_tracks_pinned++;
+        end else begin
+          switch_tracks_bracketed++;
+        end
+        if (last_old >= first_new) begin
+          fail($sformatf("acceptance: track %0d used the old weights in output frame %0d, after the new ones in frame %0d",
+                         track, last_old, first_new));
+        end
+      end
+      estimate = named;
+      if (estimate <= last_old) begin
+        estimate = last_old + 1;
+      end
+      if (estimate > first_new) begin
+        estimate = first_new;
+      end
+      if (estimate < earliest) begin
+        earliest = estimate;
+        earliest_track = track;
+      end
+      if (estimate > latest) begin
+        latest = estimate;
+        latest_track = track;
+      end
+    end
+    switches_evaluated++;
+    if (seen == TRACKS) begin
+      switches_counted++;
+    end
+    if (latest - earliest > switch_spread_worst) begin
+      switch_spread_worst = latest - earliest;
+    end
+    if (latest != earliest) begin
+      fail($sformatf("acceptance: one weight switch reaches track %0d in output frame %0d and track %0d in frame %0d",
+                     earliest_track, earliest, latest_track, latest));
+    end else if (earliest != named) begin
+      fail($sformatf("acceptance: every track switched in output frame %0d, the interface names frame %0d",
+                     earliest, named));
+    end
+  endfunction
+
+  function automatic void close_switches(longint out_cycle);
+    for (int slot = 0; slot < SWITCH_SLOTS; slot++) begin
+      if (switch_open[slot] && switch_frame[slot] >= 0 &&
+          (out_cycle >> 2) > switch_frame[slot] + SWITCH_AFTER) begin
+        evaluate_switch(slot);
+        switch_open[slot] = 1'b0;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Servo
   //--------------------------------------------------------------------------
 
@@ -731,6 +952,9 @@ module hayle_stc_tb;
         end
         transfer_pending = 1'b0;
         switch_count++;
+        if (acceptance_on) begin
+          set_switch_frame(pending_frame);
+        end
       end else if (ready_rise_allowed) begin
         ready_rise_allowed = 1'b0;
         if (out_cycle % 4 != 2) begin
@@ -753,6 +977,9 @@ module hayle_stc_tb;
       servo_accepted = 1'b1;
       transfer_count++;
       record_transfer(out_cycle + 1, int'(servo_offset), int'($signed(servo_tilt)));
+      if (acceptance_on) begin
+        open_switch(out_cycle);
+      end
     end
   endfunction
 
@@ -841,6 +1068,7 @@ module hayle_stc_tb;
     if (window_on) begin
       window_cycles++;
     end
+    close_switches(out_cycle);
   endfunction
 
   initial begin : core_clock
@@ -1032,6 +1260,7 @@ module hayle_stc_tb;
   class bench_sequence;
 
     function new();
+      upper_band = 1'b0;
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         capture_first[partition] = -1;
         for (int word = 0; word < 256; word++) begin
@@ -1156,6 +1385,7 @@ module hayle_stc_tb;
       pending_frame = -1;
       tags_checked = 1'b0;
       held_low_valid = 1'b0;
+      drop_switches();
     endtask
 
     task automatic release_core_reset();
@@ -2518,6 +2748,181 @@ module hayle_stc_tb;
       end
     endtask
 
+    //--------------------------------------------------------------------------
+    // Acceptance
+    //--------------------------------------------------------------------------
+
+    localparam int ACCEPTANCE_BIN = 18;
+    localparam int PLACEMENTS = 6;
+
+    bit upper_band;
+
+    // Transfers alternate between low and high fractions of one bin, so that
+    // the weights before and after a switch differ on every track
+    task automatic push_servo_transfers(int count);
+      int base;
+      base = 128 * ACCEPTANCE_BIN;
+      for (int transfer = 0; transfer < count; transfer++) begin
+        upper_band = !upper_band;
+        if (upper_band) begin
+          servo_list_offset.push_back(random_range(base + 88, base + 116));
+        end else begin
+          servo_list_offset.push_back(random_range(base + 8, base + 36));
+        end
+        servo_list_tilt.push_back(random_range(-8, 8));
+      end
+    endtask
+
+    task automatic run_switches(int count);
+      push_servo_transfers(count);
+      wait_transfers(count);
+
+      // The last switch is judged once its frame and the ones after it are out
+      wait_cycles(4 * (SWITCH_AFTER + 3));
+    endtask
+
+    function automatic string placement_name(int placement);
+      case (placement)
+        0: return "lanes together";
+        1: return "lanes a sixteenth apart";
+        2: return "lanes an eighth apart, reversed";
+        3: return "lanes on cclk edges";
+        4: return "lanes at random";
+        default: return "lanes in two groups";
+      endcase
+    endfunction
+
+    // The lanes keep one common delay against the frame, as the PLL gives
+    // them, and only their placement against each other changes. Every
+    // placement stays within the two cycles that the interface allows
+    // between the lanes of one sample. A common delay that takes the latest
+    // lane across the start of cycle 4n + 2, which is slot 0, moves every
+    // track by one sample. The lane alignment allows that, and the phases run
+    // covers it.
+    function automatic void place_acceptance_lanes(int placement);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, 40, 0);
+        case (placement)
+          0: begin
+            phase_ps[lane] = real'(random_range(-20, 20));
+          end
+          1: begin
+            phase16[lane] = 40 + lane;
+          end
+          2: begin
+            phase16[lane] = 62 - 2 * lane;
+          end
+          3: begin
+            phase16[lane] = lane % 2 == 0 ? 48 : 64;
+            edge_jitter_ps[lane] = 5;
+          end
+          4: begin
+            phase16[lane] = random_range(34, 62);
+            phase_ps[lane] = real'(random_range(-30, 30));
+            edge_jitter_ps[lane] = 3;
+          end
+          default: begin
+            phase16[lane] = lane < 8 ? 33 : 63;
+            edge_jitter_ps[lane] = 4;
+          end
+        endcase
+      end
+    endfunction
+
+    // All three resets together, with the lanes moved while they are held.
+    // The one transfer after the release gives the tracks weights to align on.
+    task automatic reset_all_placed(int placement);
+      lrst_level = 1'b0;
+      ->reset_change;
+      prst_level = 1'b0;
+      ->reset_change;
+      assert_core_reset();
+      place_acceptance_lanes(placement);
+      for (int track = 0; track < TRACKS; track++) begin
+        reference_valid[track] = 1'b0;
+      end
+      wait_cycles(50);
+      prst_level = 1'b1;
+      ->reset_change;
+      #(random_range(1, 800) / 1000.0);
+      release_core_reset();
+      #(random_range(1, 800) / 1000.0);
+      lrst_level = 1'b1;
+      ->reset_change;
+      push_servo_transfers(1);
+      wait_core_ready();
+    endtask
+
+    // All 16 lanes through resets of each domain and several lane placements.
+    // Every track must keep one latency in samples, and every weight switch
+    // must reach all tracks in one frame.
+    task automatic run_acceptance();
+      int tracks [$];
+      string name;
+      longint invalid_before;
+      longint target;
+      all_tracks(tracks);
+      load_bins(tracks, ACCEPTANCE_BIN, ACCEPTANCE_BIN + 1, 24);
+      set_lanes(1'b1);
+      servo_mode = SERVO_LIST;
+      acceptance_on = 1'b1;
+      for (int placement = 0; placement < PLACEMENTS; placement++) begin
+        name = placement_name(placement);
+        reset_all_placed(placement);
+        wait_locked(ALL_TRACKS, 1500, name);
+        check_common_frame(ALL_TRACKS, name);
+        keep_reference(ALL_TRACKS);
+        run_switches(8);
+
+        // Each domain alone, in an order that turns with the placement
+        for (int step = 0; step < 3; step++) begin
+          case ((placement + step) % 3)
+            0: begin
+              pulse_core_reset(random_range(5, 9));
+              push_servo_transfers(1);
+              wait_core_ready();
+              wait_locked(ALL_TRACKS, 800, {name, ", after crst_n"});
+            end
+            1: begin
+              pulse_lane_reset(random_range(18, 26));
+              wait_locked(ALL_TRACKS, 800, {name, ", after lrst_n"});
+            end
+            default: begin
+              invalid_before = invalid_sum(ALL_TRACKS);
+              target = switch_count + 6;
+              push_servo_transfers(6);
+              pulse_apb_reset(random_range(4, 8));
+              wait_core_ready();
+              wait_transfers(int'(target - switch_count));
+              if (invalid_sum(ALL_TRACKS) != invalid_before) begin
+                fail($sformatf("%s: prst_n alone interrupted the outputs", name));
+              end
+            end
+          endcase
+          check_common_frame(ALL_TRACKS, name);
+          run_switches(4);
+        end
+        note($sformatf("%s: sample n leaves in output frame n + %0d, %0d switches on all tracks so far", name,
+                       track_frame_offset[0], switches_counted));
+      end
+      acceptance_on = 1'b0;
+
+      if (latency_samples_runs == 0 || latency_samples_outputs == 0) begin
+        fail("acceptance: no latency was measured");
+      end
+      if (switches_counted < 20 * PLACEMENTS) begin
+        fail($sformatf("acceptance: only %0d weight switches were seen on all 32 tracks", switches_counted));
+      end
+      note($sformatf("acceptance: the latency came from %0d alignments and %0d outputs", latency_samples_runs,
+                     latency_samples_outputs));
+      note($sformatf("acceptance: %0d switches judged, %0d track switches seen in one frame and %0d within a range",
+                     switches_evaluated, switch_tracks_pinned, switch_tracks_bracketed));
+      $display("FIGURE acceptance_latency_samples %0d", latency_samples_low);
+      $display("FIGURE acceptance_latency_spread %0d", latency_samples_high - latency_samples_low);
+      $display("FIGURE acceptance_switches %0d", switches_counted);
+      $display("FIGURE acceptance_switch_spread %0d", switch_spread_worst);
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
@@ -2582,6 +2987,23 @@ module hayle_stc_tb;
     inflight_valid = 1'b0;
     held_low_valid = 1'b0;
     unknown_unused = 0;
+    acceptance_on = 1'b0;
+    latency_samples_reference = 0;
+    latency_samples_low = 0;
+    latency_samples_high = 0;
+    latency_samples_runs = 0;
+    latency_samples_outputs = 0;
+    switches_counted = 0;
+    switches_evaluated = 0;
+    switch_spread_worst = 0;
+    switch_tracks_pinned = 0;
+    switch_tracks_bracketed = 0;
+    switch_slot_next = 0;
+    switch_waiting = -1;
+    for (int slot = 0; slot < SWITCH_SLOTS; slot++) begin
+      switch_open[slot] = 1'b0;
+      switch_frame[slot] = -1;
+    end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       capture_logging[partition] = 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
@@ -2627,6 +3049,7 @@ module hayle_stc_tb;
       "slot_edges":  procedures.run_slot_edges();
       "keep_rules":  procedures.run_keep_rules();
       "test_mode":   procedures.run_test_mode();
+      "acceptance":  procedures.run_acceptance();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d outputs checked, %0d alignments seen, %0d weight switches",
