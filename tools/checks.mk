@@ -39,3 +39,6 @@ define run_flat_timing
 	MODE=$(1) CORNER=$(2) LEFS="$(CHECK_LEFS)" NETLISTS="$(3)" SPEFS="$(4)" REPORT=$(5:.log=.rpt) \
 		$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 endef
+
+# Acceptance run of the testbench on a clean copy and on each planted fault
+run_acceptance_faults = scripts/test_acceptance.sh timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(CHECK_THREADS)
