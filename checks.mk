@@ -24,7 +24,7 @@ endef
 
 .PHONY: checks test-checks
 checks: check-reset-x check-scan check-slvt check-clocks check-flat-timing
-test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks
+test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks test-check-acceptance
 
 # Four-state reset simulation of the RTL of both levels
 RESET_X_FILES := $(call design_files,hayle_stc)
@@ -55,6 +55,11 @@ $(CELL_MODELS):
 	mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 		> $(@D)/models.log 2>&1
+
+# The testbench's acceptance run must fail on each planted fault and pass without one
+.PHONY: test-check-acceptance
+test-check-acceptance:
+	$(run_acceptance_faults)
 
 # Scan shift through every chain, on the netlist of the layout database. The chains are traced
 # first, and a fault script then damages only the netlist, so that the simulation must see it.
