@@ -215,7 +215,9 @@ APB
      - Description
    * - ``apb_sel``, ``apb_enable``, ``apb_write``
      - in
-     - APB4 control.
+     - APB4 control. ``apb_enable`` is not read, because every transfer is
+       decoded from ``apb_sel`` in its setup phase and the access phase always
+       follows.
    * - ``apb_addr[15:0]``
      - in
      - Byte address. Bits 1 and 0 are ignored.

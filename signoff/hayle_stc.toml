@@ -61,6 +61,12 @@ name = ["apb_rdata*", "apb_ready", "apb_slverr"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
+# APB inputs that the slave never needs
+[[allow]]
+what = "unread_input"
+names = ["apb_enable", "apb_addr[0]", "apb_addr[1]", "apb_prot"]
+reason = "every transfer is decoded from apb_sel in its setup phase, and APB always follows it with the access phase, so apb_enable carries nothing new; registers are word-aligned and the protection type is ignored (Interface of Hayle-STC, APB)"
+
 # Macros
 [[macro]]
 name = "fakeram7_128x64"
@@ -103,6 +109,13 @@ scheme = "reset"
 from = ["crst_n", "prst_n"]
 modes = ["func"]
 reason = "core and APB resets from the pins, each released through reset synchronizers in cclk and pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["lrst_n"]
+to = ["u_chan*.lrst_n"]
+modes = ["func"]
+reason = "raw lane reset, taken straight to the channel partitions, whose own sign-off checks that it reaches only the reset synchronizers of each lane's lclk and of cclk"
 
 [[crossing]]
 scheme = "other"
