@@ -149,6 +149,14 @@ lane pin, the latency of a track depends on its lane's phase and lies between
 spread over the whole frame). How the window is found and
 kept is described in the specification (lane alignment).
 
+Counted in samples, an ADC sample ``n`` (taken at the start of cycle ``4n`` of
+the frame grid) leaves in output frame ``n + 4`` when the latest lane of the
+drive brings it before the start of cycle ``4n + 2``, and in frame ``n + 5``
+when it comes later. The count is therefore set by the drive's common lane
+delay, and stays the same through every reset for as long as that delay
+holds. The testbench's acceptance run keeps the lanes two to four cycles
+after the frame grid and reads 5 on every track.
+
 Servo
 -----
 
