@@ -36,7 +36,7 @@ endef
 
 # Flat timing of mode $(1) at corner $(2), from netlists $(3) and parasitics $(4); log $(5)
 define run_flat_timing
-	MODE=$(1) CORNER=$(2) LEFS="$(CHECK_LEFS)" NETLISTS="$(3)" SPEFS="$(4)" REPORT=$(5:.log=.rpt) \
+	env -u STC_TEST_PINS_FREE FAULT_TCL=$(6) MODE=$(1) CORNER=$(2) LEFS="$(CHECK_LEFS)" NETLISTS="$(3)" SPEFS="$(4)" REPORT=$(5:.log=.rpt) \
 		$(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(5) 2>&1
 endef
 
