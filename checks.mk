@@ -24,7 +24,7 @@ endef
 
 .PHONY: checks test-checks
 checks: check-reset-x check-scan check-slvt check-clocks check-flat-timing
-test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks test-check-acceptance
+test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks test-check-acceptance test-check-flat-timing
 
 # Four-state reset simulation of the RTL of both levels
 RESET_X_FILES := $(call design_files,hayle_stc)
@@ -129,8 +129,9 @@ test-check-clocks:
 # final netlists and parasitics that the sign-off run of each level writes
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_NETLISTS := $(SIGNOFF_OUT)/stc_channel/layout/final.v $(SIGNOFF_OUT)/hayle_stc/layout/final.v
-flat_spefs = =$(SIGNOFF_OUT)/hayle_stc/parasitics/$(1).spef \
-	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/stc_channel/parasitics/$(1).spef)
+spef_corner = $(if $(filter slow,$(1)),SS,FF)
+flat_spefs = =$(SIGNOFF_OUT)/hayle_stc/parasitics/$(call spef_corner,$(1)).spef \
+	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/stc_channel/parasitics/$(call spef_corner,$(1)).spef)
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -141,3 +142,10 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 	$(call run_flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_NETLISTS),$(call flat_spefs,$(word 2,$(subst -, ,$*))),$(CHECKS)/flat/$*.log) \
 		|| { grep '^FAIL' $(CHECKS)/flat/$*.log; exit 1; }
 	grep '^ok' $(CHECKS)/flat/$*.log
+
+# A partition copy made slow, and one copy's parasitics missing, must each fail the check
+.PHONY: test-check-flat-timing
+test-check-flat-timing:
+	mkdir -p $(CHECKS)/flat_faults
+	$(call expect_caught,slow_partition_copy,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
+	$(call expect_caught,missing_parasitics,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst stc_channel/parasitics/SS.spef,stc_channel/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)

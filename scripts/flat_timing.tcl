@@ -29,7 +29,7 @@ foreach netlist $::env(NETLISTS) {
   }
   read_verilog $netlist
 }
-link_design hayle_stc
+link_design -hier hayle_stc
 
 # Parasitics of each level, the partitions' under their instances
 set trial [expr { $::env(SPEFS) eq "none" }]
@@ -86,6 +86,11 @@ read_sdc constraints/stc_channel.sdc
 foreach command [concat $guarded {get_ports get_clocks all_inputs all_outputs source at_mean_arrival}] {
   rename $command {}
   rename partition_$command $command
+}
+
+# A planted fault from tests/cases, for the check's own test
+if { [info exists ::env(FAULT_TCL)] && $::env(FAULT_TCL) ne "" } {
+  source $::env(FAULT_TCL)
 }
 
 # Setup and hold
