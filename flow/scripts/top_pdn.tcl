@@ -1,5 +1,5 @@
 # Top grid: rails and M5/M6 straps in the strip, an M8/M9 mesh over the whole die that drops
-# through sparse M7 straps to M6, and from there to the partitions' M5 pins and the SRAMs' M4 pins
+# through M7 straps to M6, and from there to the partitions' M5 pins and the SRAMs' M4 pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -13,9 +13,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # The M6 pairs stand clear of the partitions' pin rows (1.08 um above a multiple of 5.4 on the
 # south edge, 2.08 on the north edge), because a strap over a pin row leaves the pins no via from
 # M6 and the partitions' abstract closes M5 around them.
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 9.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+#
+# Each SRAM draws about 3 mW from its M4 pins, and most of its static drop lies in M6 and M7 on
+# the way up to the mesh (with M6 and M7 pitches of 5.4 and 21.6 um it read 3.3% against the top's
+# 2%). Wider M6 straps and M7 and M8 at half that pitch shorten and widen that path.
+add_pdn_stripe -grid top -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 9.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
