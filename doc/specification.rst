@@ -359,6 +359,16 @@ The static IR-drop limit of 3% per rail is split between the levels,
 because their drops add: 1% inside a partition and 2% in the top, each with
 3 mW per SRAM. Sign-off judges each level against its share.
 
+In the top, the supplies enter on M9 straps 1.6 um wide at a 21.6 um pitch,
+and an M8 mesh at half that pitch spreads them. From there M7 straps at a
+10.8 um pitch reach down to M6 pairs (0.416 um each) at a 5.4 um pitch, and
+those feed the partitions' M5 pins and the M5 straps over the strip. Each
+SRAM draws its 3 mW through its own M4 pins and the M5 straps that cross
+them. The SRAMs set the drop, because each draws 3 mW through a few pins.
+With M7 at 21.6 um and M6 at 0.288 um the drop at
+the first SRAM was 3.27% (run 004), of which M6 and M7 gave 1.3 and 1.1
+points. Halving their path and widening M6 took it to 1.82% (run 005).
+
 Clocks
 ------
 

@@ -48,5 +48,44 @@ with ideal clocks and counts for nothing.
      - 0
      - 2,296 um2 cells, 3,424 um2 outline
 
-Records: 001 (first placement of both levels), 002 (first whole sign-off of
-the routed partition).
+   * - 003
+     - hayle_stc
+     - sign-off (whole run)
+     - passed (figure not kept)
+     - 0
+     - passed (figure not kept)
+     - 0
+     - 0
+     - netlist checks stopped on clashing names
+   * - 004
+     - stc_channel
+     - sign-off (whole run)
+     - +59.4
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 2,296 um2 cells, 3,424 um2 outline
+   * - 004
+     - hayle_stc
+     - sign-off (whole run)
+     - +28.3
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 3,196 um2 cells, 33,831 um2 die
+   * - 005
+     - hayle_stc
+     - sign-off (whole run)
+     - +42.6
+     - 0
+     - +12.4 (FF)
+     - 1 track
+     - 0
+     - 3,118 um2 cells, 33,831 um2 die
+
+From run 002 on, slack and hold are the sign-off command's. Records: 001
+(first placement of both levels), 002 (first whole sign-off of the routed
+partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
+top IR drop over its share), 005 (top grid rebuilt, sign-off passes).
