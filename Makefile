@@ -76,7 +76,12 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,
 	mkdir -p $$(@D) && cat $$^ > $$@))
 
 .PHONY: synth floorplan place cts grt route eco final views
-synth floorplan place cts grt route eco final views: %: $(foreach level,$(LEVELS),$(level)-%)
+synth floorplan place cts grt route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
+
+# Hand-off views of both levels, with the top's constraints beside them
+views: $(foreach level,$(LEVELS),$(level)-views)
+	cp constraints/hayle_stc.sdc constraints/hayle_stc_func.sdc constraints/hayle_stc_shift.sdc \
+		$(BUILD)/hayle_stc/views/
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -7,8 +7,9 @@ copies of the hardened partition ``stc_channel``. The chip sees only the top.
 Hand-off views
 --------------
 
-``make views`` builds the views below from a clean checkout. None of them is
-kept in the repository.
+``make views`` builds the views below from a clean checkout, under
+``build/hayle_stc/views`` (and ``build/stc_channel/views`` for the partition).
+None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,12 @@ kept in the repository.
    * - SPEF
      - extracted parasitics of each level
    * - SDC
-     - ``constraints/hayle_stc_func.sdc`` and ``constraints/hayle_stc_shift.sdc``,
-       each read ahead of ``constraints/hayle_stc.sdc``
+     - ``func.sdc``, the functional constraints as the router wrote them from
+       the routed top, with every port budget resolved to a number; and the
+       source constraints ``hayle_stc_func.sdc`` and ``hayle_stc_shift.sdc``,
+       each read ahead of ``hayle_stc.sdc``. The source files count port
+       budgets from the mean clock arrival at the port registers through the
+       sign-off command's SDC helper, so they need that command installed.
 
 Pins
 ----
