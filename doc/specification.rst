@@ -402,3 +402,130 @@ The RTL is frozen at the commit "Capture tap: cap_valid stays known while
 the capture selection is unknown" (6f9ae7d), with the outline above. From
 then on coverage runs in CI, and a change of the RTL needs a reason from a
 report, a review finding or a failing test.
+
+Verification
+------------
+
+The testbench ``hayle_stc_tb`` drives the top's pins and checks every output
+against the reference model in ``stc_model_pkg``. Each of the 16 lanes runs on
+its own phase, set in sixteenths of a ``cclk`` cycle with an optional offset in
+picoseconds and edge jitter, and the testbench has its own APB master and
+servo source. A run is selected with ``+test=NAME`` and starts with all three
+resets low together. The channel partition is tested where it stands, in all
+four copies, by every run except ``acceptance``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - All 16 lanes with back-to-back servo transfers and weights from
+       APB-loaded tables. Prints the throughput, the worst lane latency and
+       the servo latency, and marks the window for power.
+   * - ``phases``
+     - 16 lane placements over every sixteenth of a cycle, with exact
+       coincidence on ``cclk`` edges and 4 ps of jitter, each followed by two
+       pulses of ``crst_n`` and two of ``lrst_n``. The frame and the latency
+       in samples must not move.
+   * - ``resets``
+     - Each domain's reset alone in mid-traffic, with an access in the first
+       ``pclk`` cycle after it. Requests pending at ``crst_n`` for both toggle
+       parities and at ``prst_n``, a held low half across both resets, and
+       lanes that drift by 0.6 cycle between resets.
+   * - ``lane_stop``
+     - A lane clock started late, ``lclk[0]`` stopped and restarted while the
+       other 30 tracks and the servo run on, ``crst_n`` without it, and
+       ``frame_ref`` missing and back in phase. Then lane clocks that start
+       2.2 cycles after ``lrst_n`` ends, and lane clocks that stop while they
+       measure after ``crst_n``.
+   * - ``servo_edges``
+     - Positions in bins 29 to 31, offset 4095 and tilts of +511 and -512 on
+       tracks 0 and 31, then random positions in the upper bins.
+   * - ``apb_collide``
+     - Weight-bank reads and writes while reloads read the same banks,
+       refused accesses, kept-offset writes and ``remeasure`` on aligned
+       lanes, and capture writes against reads of the same buffer.
+   * - ``capture``
+     - Captures in all four partitions at once, the track field of a busy
+       partition, a restart of a busy partition and gaps from a lane reset.
+   * - ``slot_edges``
+     - Lanes in the middle of slot 3 and on the edges between slots 0 and 1
+       and between slots 3 and 0 with per-edge jitter. Measured slots, window
+       end and kept offsets before and after ``crst_n`` and ``lrst_n``.
+   * - ``keep_rules``
+     - Firmware writes to the kept offsets and the window end, a lane that
+       drifts a whole cycle and keeps its offset, and lanes in all four slots
+       (``no_gap``).
+   * - ``test_mode``
+     - ``test_mode`` high with the shift off, so that every reset comes
+       straight from its pin.
+   * - ``acceptance``
+     - Six lane placements, each through resets of each domain alone. One
+       latency in samples on all 32 tracks, and every weight switch on all
+       tracks in one frame. Top only.
+
+In every cycle of every run the testbench checks the output tags, each valid
+sample against the model with the weights in use, that ``out_data`` is 0 while
+``out_valid`` is low, each track's latency in cycles and in samples, the servo
+latency and the frame in which ``servo_ready`` rises, and every APB answer. It
+also holds the design to the rules below, which follow from the lane
+alignment described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - ``out_valid`` stays low for 48 cycles after ``crst_n`` or ``lrst_n``
+       ends.
+     - A measurement takes 16 write transitions at least 3 cycles apart.
+   * - ``lrst_n`` alone leaves ``LANE_ERR`` clear.
+     - The lane reset drops alignment at once, before a check can fail.
+   * - A lane that has not finished a measurement since ``crst_n`` reads 0 in
+       its ``LANE_PHASE`` field.
+     - ``crst_n`` clears the status registers, and only a finished
+       measurement writes the field.
+   * - After ``crst_n`` alone, lanes whose rising edges fall in one ``cclk``
+       cycle and that keep one offset send their first samples in one output
+       frame.
+     - They see the same transitions, measure alike and load in the same
+       slot.
+   * - A lane clock that starts before the third ``cclk`` edge after
+       ``lrst_n`` ends aligns without a lane error.
+     - The pointer synchronizer first samples the pointer at that edge, and
+       the lane's first edge has cleared it by then.
+
+At the last run of the bench and mutant checks, the partition's runs catch
+all 30 mutants of its draw over all modules and all 20 in control logic. The
+rules above were added for seven that had survived: the first stage of a
+pointer synchronizer without its reset, a lane's ``cclk`` reset released one
+cycle early or not clearing the alignment logic, ``read_valid`` inverted, a
+measurement that ended after 12 transitions, a measured slot taken before the
+last transition, and a lane state that passed through an unused code after
+reset. At the top 29 of 30 and 19 of 20 are caught, and two survive because
+they change nothing at the top's pins. One keeps a track's shadow weights
+through ``crst_n`` (``stc_weights``, partition 1, track 2). The top raises
+``w_switch`` only after the reload has rewritten all eight shadow sets of the
+partition, so the stale set never reaches an active set, and only a bench of
+the partition alone could see it. The other loads ``sram_wdata`` in
+``stc_core_regs`` in every cycle except the first cycle of a command. The APB
+side holds ``req_wdata`` from the request until the acknowledge, and both
+uses of ``sram_wdata`` fall in that time (a register write in the cycle after
+the start, and a bank write at its grant), so the value used is the same.
+
+We found two weaknesses on the way. A stopped lane keeps its write pointer
+until its next edge, because a lane reset without a clock cannot clear it. If
+the clock comes back later than the third ``cclk`` edge after ``lrst_n`` ends,
+the synchronizer passes the old pointer once, the lane fails one measurement
+and sets ``LANE_ERR``, and then it aligns as usual without marking a stale
+sample valid. Firmware that brings up a late lane should clear ``LANE_ERR``
+once the lane is aligned, and the testbench checks only the clean case.
+Second, three of the rules catch their mutants only in narrow timing. The
+missing first-stage reset and the early release show only when a lane's first
+edge falls between the second and third ``cclk`` edges after ``lrst_n`` ends,
+which ``lane_stop`` sets up on purpose. The inverted ``read_valid`` and the
+unused state code show only when ``crst_n`` ends in one slot of four, which
+the runs with repeated core resets reach.

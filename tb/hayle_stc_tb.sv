@@ -148,6 +148,7 @@ module hayle_stc_tb;
   int       edge_jitter_ps [LANES];
   real      duty [LANES];
   bit       lane_running [LANES];
+  real      lane_start_time [LANES];
   longint   ring_index [LANES][RING];
   readers_t ring_even [LANES][RING];
   readers_t ring_odd [LANES][RING];
@@ -197,7 +198,7 @@ module hayle_stc_tb;
       end
       rise = lane_rise_time(lane, index) + edge_jitter(lane);
       previous_fall = lane_fall_time(lane, index - 1);
-      if ((previous_fall + rise) / 2.0 < $realtime + 0.002) begin
+      if ((previous_fall + rise) / 2.0 < $realtime + 0.002 || rise < lane_start_time[lane]) begin
         index++;
         continue;
       end
@@ -394,6 +395,19 @@ module hayle_stc_tb;
   real    latency_best;
   longint unknown_unused;
   longint lrst_deadline;
+  longint quiet_until;
+  longint first_valid [TRACKS];
+
+  // No lane can be aligned this soon after a reset ends, because its
+  // measurement takes 16 write transitions at least 3 cycles apart
+  localparam int QUIET_CYCLES = 48;
+
+  function automatic void watch_restart();
+    quiet_until = cycle + QUIET_CYCLES;
+    for (int track = 0; track < TRACKS; track++) begin
+      first_valid[track] = -1;
+    end
+  endfunction
 
   // Acceptance figures
   localparam int     SWITCH_SLOTS = 4;
@@ -570,6 +584,9 @@ module hayle_stc_tb;
     frame = out_cycle >> 2;
     promote_weights(frame);
     valid_count[track]++;
+    if (first_valid[track] < 0) begin
+      first_valid[track] = out_cycle;
+    end
     if (lrst_deadline >= 0 && out_cycle > lrst_deadline) begin
       fail($sformatf("track %0d valid at cycle %0d, after the lane reset took effect", track,
                      out_cycle));
@@ -1022,6 +1039,10 @@ module hayle_stc_tb;
     if (core_in_reset && out_cycle > core_reset_cycle + 3 && pending_frame < 0) begin
       clear_weights();
     end
+    if (out_cycle <= quiet_until && out_valid !== 8'h00) begin
+      fail($sformatf("out_valid %b in cycle %0d, within %0d cycles of the end of a reset", out_valid,
+                     out_cycle, QUIET_CYCLES));
+    end
     expected_tag = slot_tag(int'(out_cycle % 4));
     for (int combiner = 0; combiner < COMBINERS; combiner++) begin
       if ($isunknown(out_valid[combiner])) begin
@@ -1397,6 +1418,7 @@ module hayle_stc_tb;
       servo_ready_seen = 1'b0;
       tag_check_from = cycle + 16;
       tags_checked = 1'b1;
+      watch_restart();
     endtask
 
     task automatic pulse_core_reset(int hold_cycles);
@@ -1417,6 +1439,7 @@ module hayle_stc_tb;
       lrst_level = 1'b1;
       ->reset_change;
       lrst_deadline = -1;
+      watch_restart();
     endtask
 
     task automatic pulse_apb_reset(int hold_pclk);
@@ -1520,6 +1543,53 @@ module hayle_stc_tb;
         end else if (track_frame_offset[track] != track_frame_offset[first]) begin
           fail($sformatf("%s: track %0d leaves in frame %0d, track %0d in %0d", context_name,
                          track, track_frame_offset[track], first, track_frame_offset[first]));
+        end
+      end
+    endtask
+
+    // The cclk cycle in which a lane's rising edges fall, or -1 for a lane
+    // whose edges come within its jitter of a cclk edge
+    function automatic int edge_cycle(int lane);
+      real position;
+      real margin_ps;
+      position = real'(phase16[lane]) / 16.0 + phase_ps[lane] / (period * 1000.0);
+      margin_ps = (position - $floor(position)) * period * 1000.0;
+      if (margin_ps > period * 500.0) begin
+        margin_ps = period * 1000.0 - margin_ps;
+      end
+      if (margin_ps < real'(edge_jitter_ps[lane] + 5)) begin
+        return -1;
+      end
+      return ((int'($floor(position)) % 4) + 4) % 4;
+    endfunction
+
+    // After crst_n alone, lanes whose edges fall in one cclk cycle and that
+    // keep one offset measure alike, so their first outputs share a frame
+    task automatic check_common_start(bit [TRACKS-1:0] mask, string context_name);
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      int group [LANES];
+      int frame [LANES];
+      read_kept(kept0, kept1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        group[lane] = -1;
+        if (!mask[2 * lane] || !mask[2 * lane + 1] || !lane_running[lane] || edge_cycle(lane) < 0 ||
+            first_valid[2 * lane] < 0) begin
+          continue;
+        end
+        group[lane] = 16 * edge_cycle(lane) + lane_field(kept0, kept1, lane);
+        frame[lane] = int'(first_valid[2 * lane] >> 2);
+        if (first_valid[2 * lane + 1] >> 2 != first_valid[2 * lane] >> 2) begin
+          fail($sformatf("%s: tracks %0d and %0d of one lane start in frames %0d and %0d", context_name,
+                         2 * lane, 2 * lane + 1, first_valid[2 * lane] >> 2,
+                         first_valid[2 * lane + 1] >> 2));
+        end
+        for (int other = 0; other < lane; other++) begin
+          if (group[other] == group[lane] && frame[other] != frame[lane]) begin
+            fail($sformatf("%s: lanes %0d and %0d share a cycle and an offset, but start in frames %0d and %0d",
+                           context_name, other, lane, frame[other], frame[lane]));
+            break;
+          end
         end
       end
     endtask
@@ -1657,6 +1727,7 @@ module hayle_stc_tb;
           jitter_lanes(4);
           pulse_core_reset(random_range(5, 9));
           wait_locked(ALL_TRACKS, 600, $sformatf("phase step %0d after crst_n", step));
+          check_common_start(ALL_TRACKS, $sformatf("phase step %0d after crst_n", step));
           jitter_lanes(4);
           pulse_lane_reset(random_range(18, 26));
           wait_locked(ALL_TRACKS, 600, $sformatf("phase step %0d after lrst_n", step));
@@ -1776,7 +1847,13 @@ module hayle_stc_tb;
       keep_reference(ALL_TRACKS);
       read_kept(kept0, kept1);
 
-      // lrst_n alone, then an access in the first pclk cycle after it
+      // lrst_n alone, then an access in the first pclk cycle after it. The
+      // reset drops alignment without a lane error.
+      reg_write(ADDR_LANE_ERR, 32'h0000_FFFF);
+      reg_read(ADDR_LANE_ERR, rdata);
+      if (rdata != 0) begin
+        fail($sformatf("LANE_ERR %h with every lane aligned", rdata));
+      end
       pulse_lane_reset(22);
       apb_read(ADDR_LANE_ALIGNED, rdata, slverr);
       if (slverr) begin
@@ -1784,6 +1861,10 @@ module hayle_stc_tb;
       end
       wait_locked(ALL_TRACKS, 800, "after lrst_n");
       check_kept(kept0, kept1, "after lrst_n");
+      reg_read(ADDR_LANE_ERR, rdata);
+      if (rdata != 0) begin
+        fail($sformatf("LANE_ERR %h after lrst_n alone", rdata));
+      end
 
       // crst_n alone, then an access in the first pclk cycle after it
       pulse_core_reset(8);
@@ -1793,6 +1874,7 @@ module hayle_stc_tb;
       end
       wait_core_ready();
       wait_locked(ALL_TRACKS, 800, "after crst_n");
+      check_common_start(ALL_TRACKS, "after crst_n");
       check_kept(kept0, kept1, "after crst_n");
 
       // prst_n alone leaves the datapath running
@@ -1901,8 +1983,13 @@ module hayle_stc_tb;
       int tracks [$];
       bit [31:0] rdata;
       bit [TRACKS-1:0] others;
+      bit [TRACKS-1:0] stopped;
+      bit [31:0] phase0;
+      bit [31:0] phase1;
       longint invalid_before;
       longint switches_before;
+      longint release_cycle;
+      int expected;
       all_tracks(tracks);
       load_bins(tracks, 2, 3, 24);
       start_random_servo(260, 380, -4, 4);
@@ -1959,6 +2046,7 @@ module hayle_stc_tb;
       wait_core_ready();
       switches_before = switch_count;
       wait_locked(others, 800, "crst_n with lclk[0] stopped");
+      check_common_start(others, "crst_n with lclk[0] stopped");
       wait_cycles(200);
       if (switch_count < switches_before + 4) begin
         fail("the servo did not restart with lclk[0] stopped");
@@ -1986,6 +2074,78 @@ module hayle_stc_tb;
       if (invalid_sum(ALL_TRACKS) != invalid_before) begin
         fail("a missing frame_ref interrupted the outputs");
       end
+
+      // Every lane in the middle of one cycle, so that a release can be
+      // placed against their edges
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, mid_cycle_phase(3), 0);
+      end
+      full_reset();
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 1500, "lanes in slot 3");
+      keep_reference(ALL_TRACKS);
+
+      // Lanes 4p and 4p + 1 stop at whatever pointer they reached
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % 4 < 2) begin
+          lane_running[lane] = 1'b0;
+        end
+      end
+      wait_cycles(40);
+      reg_write(ADDR_LANE_ERR, 32'h0000_FFFF);
+
+      // lrst_n ends 0.3 cycle after a cclk edge, and the stopped lanes start
+      // 2.2 cycles later, between the second and third cclk edges after the
+      // release. Their cclk side has just left reset there, and the pointer
+      // they stopped at must not reach it.
+      release_cycle = (cycle + 44) / 4 * 4;
+      lrst_level = 1'b0;
+      ->reset_change;
+      lrst_deadline = cycle + 24;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % 4 < 2) begin
+          lane_start_time[lane] = grid_time(16 * release_cycle + 40) - 0.1;
+          lane_running[lane] = 1'b1;
+        end
+      end
+      wait_until(grid_time(16 * release_cycle) + 0.3 * period);
+      lrst_level = 1'b1;
+      ->reset_change;
+      lrst_deadline = -1;
+      watch_restart();
+      wait_locked(ALL_TRACKS, 1200, "lanes started as lrst_n ended");
+      reg_read(ADDR_LANE_ERR, rdata);
+      if (rdata != 0) begin
+        fail($sformatf("LANE_ERR %h after lane clocks started as lrst_n ended", rdata));
+      end
+
+      // Lanes 4p + 3 stop while they measure after crst_n. Their LANE_PHASE
+      // fields keep the reset value, and the others read measured in slot 3.
+      stopped = '0;
+      pulse_core_reset(8);
+      wait_cycles(30);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % 4 == 3) begin
+          lane_running[lane] = 1'b0;
+          stopped |= lane_tracks(lane);
+        end
+      end
+      wait_core_ready();
+      wait_cycles(100);
+      reg_read(ADDR_LANE_PHASE0, phase0);
+      reg_read(ADDR_LANE_PHASE1, phase1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected = lane % 4 == 3 ? 0 : 7;
+        if (lane_field(phase0, phase1, lane) != expected) begin
+          fail($sformatf("lane %0d LANE_PHASE field %h, expected %h", lane,
+                         lane_field(phase0, phase1, lane), expected));
+        end
+      end
+      check_common_start(ALL_TRACKS & ~stopped, "lanes stopped while measuring");
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_running[lane] = 1'b1;
+      end
+      wait_locked(ALL_TRACKS, 800, "lanes stopped while measuring");
     endtask
 
     // Servo positions at the ends of the table
@@ -2626,6 +2786,7 @@ module hayle_stc_tb;
         check_window(expected_slot, later_slot, 1'b0, context_name);
         pulse_core_reset(random_range(5, 9));
         wait_locked(ALL_TRACKS, 800, {context_name, ", after crst_n"});
+        check_common_start(ALL_TRACKS, {context_name, ", after crst_n"});
         pulse_lane_reset(random_range(18, 26));
         wait_locked(ALL_TRACKS, 800, {context_name, ", after lrst_n"});
         check_window(expected_slot, later_slot, 1'b0, {context_name, ", after the resets"});
@@ -2715,6 +2876,7 @@ module hayle_stc_tb;
       pulse_core_reset(random_range(5, 9));
       wait_core_ready();
       wait_locked(ALL_TRACKS, 800, "no gap, after crst_n");
+      check_common_start(ALL_TRACKS, "no gap, after crst_n");
       check_window(expected_slot, 0, 1'b1, "no gap, after crst_n");
       note($sformatf("keep_rules: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
     endtask
@@ -2740,6 +2902,7 @@ module hayle_stc_tb;
       pulse_core_reset(random_range(5, 9));
       wait_core_ready();
       wait_locked(ALL_TRACKS, 800, "test_mode, after crst_n");
+      check_common_start(ALL_TRACKS, "test_mode, after crst_n");
       pulse_lane_reset(random_range(18, 26));
       wait_locked(ALL_TRACKS, 800, "test_mode, after lrst_n");
       wait_cycles(200);
@@ -2882,6 +3045,7 @@ module hayle_stc_tb;
               push_servo_transfers(1);
               wait_core_ready();
               wait_locked(ALL_TRACKS, 800, {name, ", after crst_n"});
+              check_common_start(ALL_TRACKS, {name, ", after crst_n"});
             end
             1: begin
               pulse_lane_reset(random_range(18, 26));
@@ -2975,6 +3139,7 @@ module hayle_stc_tb;
     latency_best = 1000.0;
     compare_reference = 1'b1;
     lrst_deadline = -1;
+    quiet_until = -1;
     servo_mode = SERVO_IDLE;
     servo_accepted = 1'b0;
     servo_ready_seen = 1'b0;
@@ -3015,6 +3180,7 @@ module hayle_stc_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       edge_jitter_ps[lane] = 0;
+      lane_start_time[lane] = 0.0;
       for (int slot = 0; slot < RING; slot++) begin
         ring_index[lane][slot] = -1;
         ring_rise_seen[lane][slot] = 1'b0;
@@ -3031,6 +3197,7 @@ module hayle_stc_tb;
       invalid_count[track] = 0;
       lock_count[track] = 0;
       checked_count[track] = 0;
+      first_valid[track] = -1;
     end
     clear_weights();
     // Lanes start once a run has loaded its tables, which keeps the runs short
