@@ -27,6 +27,10 @@ include tools/tools.mk
 # Functional constraints in the order the design file lists them, with scan_en and test_mode
 # left free so that shift paths are repaired too. A scratch file stands in until they exist.
 export STC_TEST_PINS_FREE := 1
+
+# The sign-off command reads the modes as they stand, with the test pins held, so it never
+# inherits the flow's setting above
+SIGNOFF := env -u STC_TEST_PINS_FREE signoff
 design_sdc = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["flow"]["sdc"]))')
 sdc_sources = $(or $(wildcard $(call design_sdc,$(1))),$(BUILD)/$(1)/scratch.sdc)
 
@@ -101,8 +105,8 @@ pictures:
 # the own checks on the routed layouts. Its failures are the next work.
 .PHONY: signoff
 signoff: stc_channel-views hayle_stc-final
-	signoff run signoff/stc_channel.toml
-	signoff run signoff/hayle_stc.toml
+	$(SIGNOFF) run signoff/stc_channel.toml
+	$(SIGNOFF) run signoff/hayle_stc.toml
 	$(MAKE) checks LAYOUT_STAGE=final
 
 .PHONY: clean

@@ -28,8 +28,8 @@ ci:
 # Sign-off checks that need only the sources
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function
-	signoff run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function
+	$(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function
+	$(SIGNOFF) run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function
 
 # The partition through global placement, and the top through synthesis
 .PHONY: ci-place
@@ -73,7 +73,7 @@ ci-equivalence: stc_channel-place
 # Constraints and taps of each level on what CI built of it
 .PHONY: ci-early
 ci-early: stc_channel-place hayle_stc-synth
-	signoff run signoff/stc_channel.toml --early $(BUILD)/stc_channel/place/stc_channel.def -j $(THREADS) \
+	$(SIGNOFF) run signoff/stc_channel.toml --early $(BUILD)/stc_channel/place/stc_channel.def -j $(THREADS) \
 		--out $(CI)/stc_channel_early
-	signoff run signoff/hayle_stc.toml --early $(BUILD)/hayle_stc/synth/hayle_stc.v -j $(THREADS) \
+	$(SIGNOFF) run signoff/hayle_stc.toml --early $(BUILD)/hayle_stc/synth/hayle_stc.v -j $(THREADS) \
 		--out $(CI)/hayle_stc_early
