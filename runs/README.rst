@@ -84,8 +84,18 @@ with ideal clocks and counts for nothing.
      - 1 track
      - 0
      - 3,118 um2 cells, 33,831 um2 die
+   * - 006
+     - both
+     - release sign-off runs
+     - +59.4, +42.6
+     - 0
+     - +14.5, +12.4 (FF)
+     - (layouts of 004 and 005)
+     - 0
+     - unchanged
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
-top IR drop over its share), 005 (top grid rebuilt, sign-off passes).
+top IR drop over its share), 005 (top grid rebuilt, sign-off passes), 006 (release runs of both levels
+and a rebuild from a clean checkout).
