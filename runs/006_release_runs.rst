@@ -46,3 +46,22 @@ The Makefile exports the flow's setting that leaves ``scan_en`` and
 ``make signoff``, so its modes were read with the test pins unheld. The
 command is now called without that setting, from ``make signoff`` and from
 CI alike.
+
+With that change ``make signoff`` was run again in the fresh clone. It
+found every stage up to date, and gave::
+
+   SIGNOFF PASS stc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS hayle_stc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   reset X check passed: 719 samples, none unknown
+   scan shift passed: 8 chains
+   scan shift passed: 40 chains
+   ok   SLVT 1610 of 23525 cells (6.8%; LVT 3147, RVT 18768; 16 macros and blocks left out), limit 35%
+   ok   cclk insertion over 12575 registers 320 ps, limit 600 ps
+   ok   cclk skew over 12575 registers 43 ps, limit 100 ps
+   ok   flat timing func slow: setup 42.4 ps, hold 32.7 ps
+   ok   flat timing func fast: setup 217.1 ps, hold 12.4 ps
+
+The test command (``.ci/run``, with an empty HOME) passed all six steps in
+about 17 minutes on the working build, whose layout stages were up to date,
+so its placement step took a second rather than the minute or so of a
+fresh clone.
