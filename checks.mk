@@ -23,8 +23,8 @@ define expect_caught
 endef
 
 .PHONY: checks test-checks
-checks: check-reset-x check-scan check-slvt check-clocks check-flat-timing
-test-checks: test-check-reset-x test-check-scan test-check-slvt test-check-clocks test-check-acceptance test-check-flat-timing
+checks: check-reset-x check-floorplan check-scan check-slvt check-clocks check-flat-timing
+test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks test-check-acceptance test-check-flat-timing
 
 # Four-state reset simulation of the RTL of both levels
 RESET_X_FILES := $(call design_files,hayle_stc)
@@ -43,6 +43,22 @@ test-check-reset-x:
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch; \
 		$(call expect_caught,$$(basename $$patch .patch),$(call run_reset_x,$(subst rtl/,$$copy/rtl/,$(RESET_X_FILES)),$$copy/sim.log),$$copy/sim.log,$$(sed -n 's/^Expect: //p' $$patch)); \
 	done
+
+# Outline, macro places, pin sides and scan targets of both levels, on this stage's DEF. CI runs
+# the same check on the partition's floorplan and placement only.
+floorplan_layout = LEVEL=$(1) PART=layout LEFS="$(PICTURE_LEFS)" CONFIG=flow/$(1)/config.mk \
+	DEF=$(BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan:
+	mkdir -p $(CHECKS)/floorplan
+	$(foreach level,$(LEVELS),$(call floorplan_layout,$(level)) > $(CHECKS)/floorplan/$(level).log 2>&1 \
+		|| { grep '^FAIL' $(CHECKS)/floorplan/$(level).log; exit 1; };)
+	grep -h '^floorplan check' $(addprefix $(CHECKS)/floorplan/,$(addsuffix .log,$(LEVELS)))
+
+# A turned SRAM, a wide channel and a broken chain in the top must each fail the check
+test-check-floorplan:
+	scripts/test_check_floorplan.sh "$(PICTURE_LEFS)" $(BUILD)/hayle_stc/$(LAYOUT_STAGE)/hayle_stc.def
 
 # Simulation models of the standard cells, from the functions in their Liberty files. The clock
 # gate has none there, so its model comes from model/cells.

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had
-only the requirements and the plan, and a second set of cases came from a
-later reading of the plan. Each finding below was checked against the plan
-and held. The fixes are part of the specification and the interface page,
-and the last column names the testbench run (``+test=...``) or layout run that
-covers the finding.
+These are the faults found in the architecture plan before design work, and
+in a later reading of it. Each was checked against the plan and held. The
+fixes are part of the specification and the interface page. The last column
+names what covers each finding and where it ran: a testbench run
+(``+test=...``, every one of them passing in the sign-off runs 006 of both
+levels), a check on a layout run, or an analysis.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +71,18 @@ covers the finding.
      - moderate
      - A hand-built trunk on M6 and M7 budgeted at 250 ps, and port
        registers near the mean arrival.
-     - clock report of the first full layout (not run yet)
+     - clock figures (``make check-clocks``) on the routed layouts of run 006:
+       ``cclk`` insertion 320 ps and skew 43 ps over 12,575 registers,
+       against 600 ps and 100 ps
    * - R8
      - Two stacked 128x64 banks are 43.2 um, taller than the 42 um strip, and
        all SRAM pins are on one side edge.
      - moderate
      - A 48 um strip, the 128x64 stack in FN with pins east, the 256x32 in N
        with pins west, slice logic between them.
-     - floorplan check in CI
+     - floorplan check (``make check-floorplan``): SRAM orientations, the
+       strip and the west pins pass on the routed top of run 006 (78
+       items), and a turned SRAM fails it
    * - C1
      - Lanes 180 ps apart straddle a per-lane read point, so samples that
        arrived together leave one frame apart.
@@ -123,7 +127,7 @@ covers the finding.
      - serious
      - Three stages on those crossings (about 1e6 years for the block), one
        cycle more latency (21.2 cycles worst).
-     - synchronizer analysis
+     - Synchronizers, Results (tau fitted from a simulation at SS)
    * - O3
      - Synthesis merged the reset synchronizers' scan bypass into one complex
        gate with a consensus term, so the raw reset pins reached functional
@@ -131,4 +135,6 @@ covers the finding.
      - moderate
      - The bypass is built from instantiated gates whose reset path is cut by
        a constant when ``test_mode`` is 0.
-     - crossings check of the first routed layout (not run yet)
+     - sign-off crossings check, runs 004 to 006: passes on both levels
+       (7 and 9 items), and ``crst_n`` and ``prst_n`` reach registers
+       straight from the pins only in shift mode; ``test_mode``

@@ -99,3 +99,9 @@ From run 002 on, slack and hold are the sign-off command's. Records: 001
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
 top IR drop over its share), 005 (top grid rebuilt, sign-off passes), 006 (release runs of both levels
 and a rebuild from a clean checkout).
+
+``signoff/`` holds short excerpts of the sign-off command's output, one file a
+run and level, and ``signoff.csv`` the figures of the last recorded run. An
+excerpt keeps the command's own lines, with the build folder written as
+``build/`` (a link to a cache folder on the build machine) and nothing else
+changed. ``pictures/`` holds the layout picture of each level.

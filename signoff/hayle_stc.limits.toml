@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Ceiling: twice the planned size of about 13,500 cells
+cells = 27000
 
 [limits]
 ir_drop_pct = 2.0
@@ -96,3 +97,22 @@ max = 23
 [[goal]]
 figure = "bench_servo_latency_cycles"
 max = 24
+
+# One latency on every track and a common weight switch, across resets and lane phases
+[[goal]]
+figure = "bench_acceptance_latency_spread"
+max = 0
+
+[[goal]]
+figure = "bench_acceptance_switch_spread"
+max = 0
+
+[[goal]]
+figure = "bench_acceptance_switches"
+min = 1
+
+# Outline frozen with the RTL: 355.968 x 95.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 33831.0
+max = 33831.4

@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 44000
+# Ceiling: twice the planned size of about 9,500 cells
+cells = 19000
 
 [limits]
 ir_drop_pct = 1.0
@@ -33,3 +34,9 @@ name = ["lclk_*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.100]
+
+# Outline frozen with the RTL: 77.328 x 44.28 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3424.0
+max = 3424.2
