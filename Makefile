@@ -82,10 +82,29 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,
 .PHONY: synth floorplan place cts grt route eco final views
 synth floorplan place cts grt route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
 
-# Hand-off views of both levels, with the top's constraints beside them
+# Pin order of a routed level, from its DEF
+pin_lefs = $(filter-out %/stc_channel.lef,$(PICTURE_LEFS)) $(if $(filter hayle_stc,$(1)),$(PARTITION_VIEWS)/stc_channel.lef)
+define pin_order
+	LEFS="$(call pin_lefs,$(1))" DEF=$(BUILD)/$(1)/final/$(1).def OUT=$(BUILD)/$(1)/views/$(1)_pins.csv \
+		timeout 1200 openroad -exit -no_init -no_splash flow/scripts/write_pin_order.tcl > $(BUILD)/$(1)/views/pins.log 2>&1
+endef
+
+# Hand-off views of both levels, with the standalone constraints of each mode and the pin orders.
+# The standalone SDCs take their clock arrivals and parasitics from a sign-off run of the same
+# layouts, by default the one that make signoff writes.
+# The router's abstract obstructs the bounding box of all shapes, and the rails carry that 9 to 23 nm
+# past the top's south and north edges, where it leaves no way into the M5 pins because M6 above them
+# is obstructed too. The top's obstructions are therefore clipped to its outline. The partition's
+# abstract stays as the top was built against it.
+export SIGNOFF_RUN ?= $(BUILD)/signoff
+
 views: $(foreach level,$(LEVELS),$(level)-views)
-	cp constraints/hayle_stc.sdc constraints/hayle_stc_func.sdc constraints/hayle_stc_shift.sdc \
-		$(BUILD)/hayle_stc/views/
+	awk '/^ *SIZE /{w=$$2; h=$$4} /^  OBS/{obs=1} /^  END$$/{obs=0} obs && $$1=="RECT"{$$0=sprintf("     RECT  %.3f %.3f %.3f %.3f ;", ($$2<0?0:$$2), ($$3<0?0:$$3), ($$4>w?w:$$4), ($$5>h?h:$$5))} {print}' \
+		$(call results,hayle_stc)/hayle_stc.lef > $(BUILD)/hayle_stc/views/hayle_stc.lef
+	$(call pin_order,stc_channel)
+	$(call pin_order,hayle_stc)
+	BLOCKS="$(BLACKBOXES_stc_channel)" scripts/standalone_sdc.sh stc_channel $(BUILD)/stc_channel/views $(BUILD)/stc_channel/sdc
+	BLOCKS="$(BLACKBOXES_hayle_stc)" scripts/standalone_sdc.sh hayle_stc $(BUILD)/hayle_stc/views $(BUILD)/hayle_stc/sdc
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -107,6 +126,7 @@ pictures:
 signoff: stc_channel-views hayle_stc-final
 	$(SIGNOFF) run signoff/stc_channel.toml
 	$(SIGNOFF) run signoff/hayle_stc.toml
+	$(MAKE) views SIGNOFF_RUN=$(SIGNOFF_OUT)
 	$(MAKE) checks LAYOUT_STAGE=final
 
 .PHONY: clean

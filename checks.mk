@@ -23,8 +23,10 @@ define expect_caught
 endef
 
 .PHONY: checks test-checks
-checks: check-reset-x check-floorplan check-scan check-slvt check-clocks check-flat-timing
-test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks test-check-acceptance test-check-flat-timing
+checks: check-reset-x check-floorplan check-scan check-slvt check-clocks check-flat-timing \
+	check-views check-model-arcs check-standalone-sdc
+test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks \
+	test-check-acceptance test-check-flat-timing test-check-views test-check-model-arcs test-check-standalone-sdc
 
 # Four-state reset simulation of the RTL of both levels
 RESET_X_FILES := $(call design_files,hayle_stc)
@@ -165,3 +167,70 @@ test-check-flat-timing:
 	mkdir -p $(CHECKS)/flat_faults
 	$(call expect_caught,slow_partition_copy,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
 	$(call expect_caught,missing_parasitics,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst stc_channel/parasitics/SS.spef,stc_channel/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
+
+# Abstract and pin order of each level against its routed DEF and flow settings
+.PHONY: check-views test-check-views
+check-views:
+	mkdir -p $(CHECKS)/views
+	for level in $(LEVELS); do \
+		timeout 300 tclsh scripts/check_views.tcl $(BUILD)/$$level/views/$$level.lef \
+			$(BUILD)/$$level/views/$${level}_pins.csv $(BUILD)/$$level/final/$$level.def flow/$$level/config.mk \
+			> $(CHECKS)/views/$$level.log || { grep '^FAIL' $(CHECKS)/views/$$level.log; exit 1; }; \
+		grep '^ok' $(CHECKS)/views/$$level.log; \
+	done
+
+# Each fault edits the partition's abstract or pin order as the check reads them
+VIEWS_FAULTS := $(filter-out tests/cases/views_faults/model_%,$(wildcard tests/cases/views_faults/*.tcl))
+views_check = timeout 300 tclsh scripts/check_views.tcl $(BUILD)/stc_channel/views/stc_channel.lef \
+	$(BUILD)/stc_channel/views/stc_channel_pins.csv $(BUILD)/stc_channel/final/stc_channel.def flow/stc_channel/config.mk
+
+test-check-views:
+	mkdir -p $(CHECKS)/views_faults
+	for fault in $(VIEWS_FAULTS); do \
+		log=$(CHECKS)/views_faults/$$(basename $$fault .tcl).log; \
+		$(call expect_caught,$$fault,FAULT=$$fault $(views_check) > $$log,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+	done
+
+# Timing views of each level against the routed level at SS and FF, with the sign-off run's
+# parasitics; log and table at $(3).log and $(3).tsv, fault script $(4) if given
+MODEL_ARC_RUNS := $(foreach level,$(LEVELS),$(level)-slow $(level)-fast)
+model_arcs = env -u STC_TEST_PINS_FREE LEVEL=$(1) CORNER=$(2) MODEL=$(BUILD)/$(1)/views/$(1)_$(2).lib \
+	NETLIST=$(BUILD)/$(1)/final/6_final.v SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call spef_corner,$(2)).spef \
+	PARTITION_LIB=$(PARTITION_VIEWS)/stc_channel_$(2).lib \
+	LEFS="$(CHECK_LEFS) $(if $(filter hayle_stc,$(1)),$(PARTITION_VIEWS)/stc_channel.lef)" \
+	REPORT=$(3).tsv FAULT=$(4) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash \
+	-threads $(CHECK_THREADS) scripts/check_model_arcs.tcl > $(3).log 2>&1
+
+.PHONY: check-model-arcs test-check-model-arcs $(addprefix check-model-arcs-,$(MODEL_ARC_RUNS))
+check-model-arcs: $(addprefix check-model-arcs-,$(MODEL_ARC_RUNS))
+
+$(addprefix check-model-arcs-,$(MODEL_ARC_RUNS)): check-model-arcs-%:
+	mkdir -p $(CHECKS)/model_arcs
+	$(call model_arcs,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CHECKS)/model_arcs/$*) \
+		|| { grep '^FAIL' $(CHECKS)/model_arcs/$*.log; exit 1; }
+	grep '^ok' $(CHECKS)/model_arcs/$*.log
+
+# A view shifted by a driving cell's delay, and the fast view checked as the slow one, must each fail
+test-check-model-arcs:
+	mkdir -p $(CHECKS)/model_arc_faults
+	for fault in $(wildcard tests/cases/views_faults/model_*.tcl); do \
+		stem=$(CHECKS)/model_arc_faults/$$(basename $$fault .tcl); \
+		$(call expect_caught,$$fault,$(call model_arcs,stc_channel,slow,$$stem,$$fault),$$stem.log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+	done
+
+# Standalone SDC of each level and mode, read alone, against the sign-off run's slack per clock
+.PHONY: check-standalone-sdc test-check-standalone-sdc
+check-standalone-sdc:
+	mkdir -p $(CHECKS)/sdc
+	$(foreach level,$(LEVELS),SIGNOFF_RUN=$(SIGNOFF_OUT) tclsh scripts/sdc_correlation.tcl $(level) $(BUILD)/$(level)/views $(CHECKS)/sdc/$(level) \
+		> $(CHECKS)/sdc/$(level).log 2>&1 || { grep '^FAIL' $(CHECKS)/sdc/$(level).log; exit 1; };)
+	grep -h '^ok' $(addprefix $(CHECKS)/sdc/,$(addsuffix .log,$(LEVELS)))
+
+# A port budget 50 ps off and a lost exception in the partition's standalone SDC must each fail
+test-check-standalone-sdc:
+	mkdir -p $(CHECKS)/sdc_faults
+	for fault in tests/cases/standalone_sdc_faults/*.tcl; do \
+		name=$$(basename $$fault .tcl); log=$(CHECKS)/sdc_faults/$$name.log; \
+		$(call expect_caught,$$name,SIGNOFF_RUN=$(SIGNOFF_OUT) MODES="$$(sed -n 's/^# Mode: //p' $$fault)" FAULT=$$fault \
+			tclsh scripts/sdc_correlation.tcl stc_channel $(BUILD)/stc_channel/views $(CHECKS)/sdc_faults/$$name > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+	done

@@ -7,49 +7,387 @@ copies of the hardened partition ``stc_channel``. The chip sees only the top.
 Hand-off views
 --------------
 
-``make views`` builds the views below from a clean checkout, under
-``build/hayle_stc/views`` (and ``build/stc_channel/views`` for the partition).
-None of them is kept in the repository.
+``make views`` writes the views of both levels from their routed layouts into
+``build/hayle_stc/views`` and ``build/stc_channel/views``. None of them is kept
+in the repository. The layouts are those of run 007, which rebuilt the layouts of run 006 from a
+clean checkout with the same DEFs, and every figure on this page comes from
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 28 11 17 44
 
-   * - View
-     - Contents
-   * - GDS
-     - ``hayle_stc`` with the partitions and the SRAM abstracts merged
-   * - LEF
-     - abstract of ``hayle_stc`` (and of ``stc_channel`` for reference)
-   * - Liberty
-     - slow, typical and fast timing models, each written in its own
-       session from the functional constraints without driving cells
-   * - Netlist
-     - the routed Verilog netlist of each level
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - ``func.sdc``, the functional constraints as the router wrote them from
-       the routed top, with every port budget resolved to a number; and the
-       source constraints ``hayle_stc_func.sdc`` and ``hayle_stc_shift.sdc``,
-       each read ahead of ``hayle_stc.sdc``. The source files count port
-       budgets from the mean clock arrival at the port registers through the
-       sign-off command's SDC helper, so they need that command installed.
+   * - File
+     - Level
+     - Corners, modes
+     - How it is made
+   * - ``<level>.gds``
+     - both
+     -
+     - GDS of the final stage. The top's has the partition's GDS and the SRAM
+       abstracts merged in.
+   * - ``<level>.lef``
+     - both
+     -
+     - the router's abstract of the final database, the top's clipped to its
+       outline (see Abstracts)
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - both
+     - SS, TT, FF, functional mode
+     - ``write_timing_model`` on the routed database and the flow's own
+       extraction, in one session for each corner, from ``func.sdc`` without its
+       ``set_driving_cell`` lines
+   * - ``<level>.v``
+     - both
+     -
+     - routed netlist
+   * - ``<level>.spef``
+     - both
+     - every corner
+     - the flow's own extraction of the routed level (ASAP7 has one set of RC
+       rules)
+   * - ``func.sdc``
+     - both
+     - functional mode
+     - the functional constraints as the router reads them on the routed
+       level, with the port budgets counted from the clock edge at the pin.
+       The Liberty views are timed from it, and it is not meant for the chip.
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - both
+     - functional mode, shift mode
+     - standalone constraints of each mode (see Constraints), written by
+       ``scripts/standalone_sdc.sh`` from the routed layout and the sign-off
+       run of it
+   * - ``<level>_pins.csv``
+     - both
+     -
+     - pin order, written from the routed DEF by
+       ``flow/scripts/write_pin_order.tcl`` (see Pins)
+
+The source constraints in ``constraints/`` (each mode's file read ahead of the
+level's own) count the port budgets from the mean clock arrival at the port
+registers through the sign-off command's SDC helper, so they need that command
+installed. The standalone files carry the budgets as numbers instead.
+
+Constraints
+~~~~~~~~~~~
+
+Each standalone SDC can be read by a timing tool with nothing else. It holds
+the clocks, their uncertainty, the case analysis of its mode, every port
+budget as a plain number, the driving cells, the loads, the derates and every
+timing exception with the reason from the source constraints above it. It
+sources nothing and names no path. A port budget that the source constraints
+count from the mean clock arrival at the port registers is written with that
+arrival added: the ``-max`` delays with the late arrival at SS, and the
+``-min`` delays with the early arrival at FF. The header lists the register
+and arrival behind each clock's budgets.
+
+The files therefore hold setup at SS and hold at FF, which is how sign-off
+and the flat timing judge the block. At the other corner the clock arrives
+earlier or later (``cclk`` at the top about 431 ps late at SS against 268 ps
+at FF), so the budgets are off by that difference. Read at SS, the files show
+the top's hold from ``scan_in[0]`` into ``u_chan0`` at -54.8 ps where sign-off
+reads +32.7 ps, and read at FF they show the top's functional ``cclk`` setup
+163 ps worse than sign-off. Use them for setup at SS and hold at FF only.
+
+``scripts/sdc_correlation.tcl`` reads each written SDC alone with the routed
+netlist and the sign-off run's Liberty and parasitics, and compares the worst
+setup slack at SS and the worst hold slack at FF of every path group with the
+sign-off run's own reports. It fails on a difference over 5 ps, on a missing
+group or report, and on any command that differs from the constraints as
+sign-off read them other than the port budgets' numbers. ``make views`` keeps
+an SDC only if this passes, and ``make check-standalone-sdc`` runs it again
+on the views. The cases in ``tests/cases/standalone_sdc_faults`` (a budget
+50 ps late, an exception left out) make it fail. On the layouts of run 007:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 46 24
+
+   * - Level
+     - Mode
+     - Path groups compared (setup at SS, hold at FF)
+     - Largest difference
+   * - ``stc_channel``
+     - func
+     - ``cclk``, ``lclk_0`` to ``lclk_3``, asynchronous, path delay
+     - 0.0 ps
+   * - ``stc_channel``
+     - shift
+     - ``cclk``, ``lclk_0`` to ``lclk_3``, path delay
+     - 0.0 ps
+   * - ``hayle_stc``
+     - func
+     - ``cclk``, ``lclk_0`` to ``lclk_15``, ``pclk``, asynchronous, path
+       delay
+     - 0.0 ps
+   * - ``hayle_stc``
+     - shift
+     - ``cclk``, ``lclk_0`` to ``lclk_15``, ``pclk``, path delay
+     - 0.0 ps
+
+For example the top's functional ``cclk`` setup reads +42.6 ps and its hold
++12.4 ps from the standalone SDC, as in sign-off.
+
+Abstracts
+~~~~~~~~~
+
+Each abstract has every signal pin with its rectangle where the routed DEF has
+it, and VDD and VSS on the straps where the power grid puts its pins (M5 in the
+partition, M9 in the top), together with the ends of the rails and horizontal
+straps on the west and east edges. Every layer that the level uses (M1 to M5
+in the partition, M1 to M9 in the top, and the threshold-voltage layers) is
+obstructed over the whole outline. A chip router therefore reaches a pin only
+in the pin's own layer from outside the outline, or by a via from a layer that
+the abstract leaves open.
+
+The router's abstract draws each obstruction over the bounding box of all
+shapes, and the rails and straps stick out of the outline, so the obstructions
+of the top reach 9 nm past its south edge and 23 nm past its north edge. In a
+trial outside the repository we placed the top on the routing grid of a small
+test chip and routed three of its pins with OpenROAD's detailed router. With the
+abstract as the router writes it, the detailed router found no access point for
+``lane_d[0]``, because M5 is closed from the south and M6 above the pin is
+obstructed too. The views check below finds the same for every south and north
+pin (392 of them). With the obstructions clipped to the outline, ``lane_d[0]``,
+``out_data[0]`` and ``apb_wdata[0]`` routed without a violation.
+``make views`` therefore clips the top's obstructions to its outline. The
+partition's abstract overhangs by 23 nm at both edges and is left as the top was
+built against it, because the top reaches every partition pin by a via from M6,
+which that abstract leaves open.
+
+``scripts/check_views.tcl`` reads each level's abstract and pin order with its
+routed DEF and flow settings. It fails on a pin that is missing from the
+abstract, has no shape there or a shape away from the layout's, on a missing
+supply pin or supply strap on the grid's pin layer, on a routing layer up to the
+level's top routing layer without obstruction, on a pin that the abstract leaves
+no way into, and on a pin order that disagrees with the DEF. Both levels pass
+(256 signal pins and 946 pin shapes in the partition, 596 and 1118 in the top).
+The top's abstract as the router writes it fails, with 392 pins closed in. The
+cases in ``tests/cases/views_faults`` show the check failing on each kind of
+fault.
+
+Timing models
+~~~~~~~~~~~~~
+
+``scripts/check_model_arcs.tcl`` compares a few arcs of each interface in the
+slow and fast Liberty views with the routed level's own timing at the same
+corner. It times the routed netlist (``build/<level>/final/6_final.v``) with the
+parasitics that sign-off extracted in run 007 at SS or FF, the cell libraries of
+the corner and, for the top, the partition's view of that corner. The
+constraints are the functional ones, read as sign-off reads them (with
+``::clock_tree_built`` set and the sign-off command's SDC helper, which they
+source).
+
+The layout value follows the model's own definition. For a setup arc it is the
+largest, over every register that the pin reaches, of the data delay less the
+clock latency plus the setup time, and for a hold arc the largest of the clock
+latency less the data delay plus the hold time. Both delays count from the
+pins, so the driving cells in the constraints drop out. A clock-to-output arc is
+the arrival at the pin less the clock's arrival at its own pin, into the 10 fF
+load. The view's table is read at the slews that the layout has at the two pins,
+and at the 10 fF plus the pin's own capacitance.
+
+The views' setup and hold values already carry the constraints' 5% derates,
+while their clock-to-output values do not, and a chip's timing derates those
+like any cell delay. We found this by timing the top the way its views are
+written (the flow's own extraction and ideal input edges): the setup and hold
+values then match the layout with derates, and the clock-to-output values the
+layout without them, within 1 ps at SS except the rising ``apb_wdata[0]``
+setup arc (9 ps). The check therefore holds each input arc to the layout with
+derates and each output arc to the layout without them. It fails on a
+difference over 15 ps, which takes the differences below and still catches a
+view that counts the clock port's driving cell (about 25 ps) or one of another
+corner. For example, ``out_data[0]`` at SS reads 603.4 ps (late, rising) in the
+view, and 1.05 times that is 633.6 ps, against 639.6 ps as sign-off times it.
+
+The tables give the worse of the rising and falling data for each arc, in ps.
+A positive difference means the view gives the larger value. The differences of
+lane 15 of the top and lane 3 of the partition are within 0.7 ps of lane 0's.
+The top's lane arcs run into the partition's view, so they are estimates. None
+of the arcs passes through an SRAM, so none rests on the SRAMs' typical-only
+view. ``make check-views`` and ``make check-model-arcs`` run both checks on the
+views of both levels.
+
+.. csv-table:: ``hayle_stc`` (ps)
+   :header: "Pin", "Clock", "Arc", "SS view", "SS layout", "SS diff.", "FF view", "FF layout", "FF diff."
+   :widths: 18 9 20 8 8 7 8 8 7
+
+   "``lane_d[0]`` (estimate)", "``lclk[0]``", "setup, rising edge", "19.5", "17.2", "+2.2", "4.9", "2.9", "+2.0"
+   "``lane_d[0]`` (estimate)", "``lclk[0]``", "setup, falling edge", "-16.0", "-18.2", "+2.2", "-7.6", "-9.5", "+2.0"
+   "``lane_d[0]`` (estimate)", "``lclk[0]``", "hold, rising edge", "32.2", "34.0", "-1.8", "22.4", "24.0", "-1.6"
+   "``lane_d[0]`` (estimate)", "``lclk[0]``", "hold, falling edge", "67.5", "69.2", "-1.8", "36.5", "38.1", "-1.6"
+   "``servo_offset[0]``", "``cclk``", "setup, rising edge", "-137.5", "-147.2", "+9.7", "-112.1", "-119.4", "+7.3"
+   "``servo_offset[0]``", "``cclk``", "hold, rising edge", "237.7", "248.2", "-10.6", "168.8", "176.4", "-7.6"
+   "``frame_ref``", "``cclk``", "setup, rising edge", "-132.0", "-140.5", "+8.5", "-107.4", "-114.1", "+6.7"
+   "``frame_ref``", "``cclk``", "hold, rising edge", "230.7", "240.1", "-9.4", "163.8", "170.8", "-7.1"
+   "``apb_wdata[0]``", "``pclk``", "setup, rising edge", "226.7", "217.6", "+9.1", "103.1", "105.5", "-2.4"
+   "``apb_wdata[0]``", "``pclk``", "hold, rising edge", "-94.8", "-98.6", "+3.8", "-29.9", "-34.8", "+4.9"
+   "``scan_in[32]``", "``cclk``", "setup, rising edge", "-152.0", "-161.1", "+9.1", "-117.2", "-124.1", "+6.8"
+   "``scan_in[32]``", "``cclk``", "hold, rising edge", "243.1", "252.9", "-9.8", "170.3", "177.5", "-7.2"
+   "``out_data[0]``", "``cclk``", "clock to output, late", "598.6", "604.5", "-5.9", "340.3", "345.7", "-5.4"
+   "``out_data[0]``", "``cclk``", "clock to output, early", "575.8", "582.3", "-6.5", "328.5", "334.6", "-6.1"
+   "``servo_ready``", "``cclk``", "clock to output, late", "639.6", "644.8", "-5.2", "372.9", "378.1", "-5.2"
+   "``servo_ready``", "``cclk``", "clock to output, early", "615.5", "621.4", "-5.9", "360.1", "365.9", "-5.8"
+   "``apb_rdata[0]``", "``pclk``", "clock to output, late", "372.8", "360.6", "+12.2", "185.9", "176.9", "+9.0"
+   "``apb_rdata[0]``", "``pclk``", "clock to output, early", "356.3", "344.9", "+11.4", "178.7", "170.5", "+8.2"
+   "``scan_out[32]``", "``cclk``", "clock to output, late", "574.2", "580.4", "-6.2", "328.4", "334.1", "-5.7"
+   "``scan_out[32]``", "``cclk``", "clock to output, early", "554.3", "561.3", "-7.1", "318.3", "324.6", "-6.3"
+
+.. csv-table:: ``stc_channel`` (ps)
+   :header: "Pin", "Clock", "Arc", "SS view", "SS layout", "SS diff.", "FF view", "FF layout", "FF diff."
+   :widths: 18 9 20 8 8 7 8 8 7
+
+   "``lane_d[0]``", "``lclk[0]``", "setup, rising edge", "-46.9", "-45.2", "-1.7", "-29.2", "-28.1", "-1.1"
+   "``lane_d[0]``", "``lclk[0]``", "setup, falling edge", "-82.3", "-80.9", "-1.4", "-41.7", "-40.6", "-1.1"
+   "``lane_d[0]``", "``lclk[0]``", "hold, rising edge", "106.7", "104.7", "+2.0", "60.0", "58.5", "+1.5"
+   "``lane_d[0]``", "``lclk[0]``", "hold, falling edge", "126.8", "125.1", "+1.7", "67.0", "65.5", "+1.5"
+   "``wl_data[0]``", "``cclk``", "setup, rising edge", "7.2", "9.0", "-1.9", "-10.3", "-9.5", "-0.8"
+   "``wl_data[0]``", "``cclk``", "hold, rising edge", "52.9", "50.9", "+2.0", "46.8", "45.8", "+1.0"
+   "``frame_slot[0]``", "``cclk``", "setup, rising edge", "12.7", "13.6", "-1.0", "-9.9", "-9.3", "-0.7"
+   "``frame_slot[0]``", "``cclk``", "hold, rising edge", "48.0", "46.7", "+1.3", "42.3", "41.4", "+0.9"
+   "``scan_in[0]``", "``cclk``", "setup, rising edge", "15.9", "15.2", "+0.7", "-7.0", "-7.3", "+0.3"
+   "``scan_in[0]``", "``cclk``", "hold, rising edge", "44.2", "44.7", "-0.4", "35.2", "35.3", "-0.1"
+   "``out_data[0]``", "``cclk``", "clock to output, late", "345.6", "337.6", "+8.0", "179.9", "175.8", "+4.0"
+   "``out_data[0]``", "``cclk``", "clock to output, early", "328.4", "320.3", "+8.1", "172.2", "168.3", "+3.9"
+   "``lane_phase[0]``", "``cclk``", "clock to output, late", "292.6", "289.1", "+3.5", "159.3", "157.5", "+1.8"
+   "``lane_phase[0]``", "``cclk``", "clock to output, early", "274.6", "271.2", "+3.3", "151.0", "149.4", "+1.6"
+   "``cap_data[0]``", "``cclk``", "clock to output, late", "284.5", "281.8", "+2.7", "154.1", "152.7", "+1.4"
+   "``cap_data[0]``", "``cclk``", "clock to output, early", "267.4", "265.0", "+2.5", "146.2", "145.0", "+1.2"
+   "``scan_out[0]``", "``cclk``", "clock to output, late", "380.5", "371.6", "+9.0", "191.4", "187.7", "+3.6"
+   "``scan_out[0]``", "``cclk``", "clock to output, early", "361.0", "352.5", "+8.5", "182.8", "179.3", "+3.4"
+
+
+All 184 comparisons (both levels, both corners, rising and falling data) are
+within 15 ps, the largest being 12.2 ps, so the check passes on both levels at
+both corners. Most of what is left comes from the parasitics, since the views
+are timed on the flow's own extraction. With that extraction in place of
+sign-off's, the top's ``cclk`` arcs agree within 0.7 ps. Against sign-off's,
+the top's views read hold at the ``cclk`` inputs (``servo_offset``,
+``frame_ref``, ``scan_in``) up to 10.6 ps short at SS and 7.6 ps at FF, and the
+late ``cclk`` outputs up to 6.2 ps early. The ``pclk`` arcs add up to 8 ps from
+reading the table between its 40 and 80 ps slew points, because the driving
+cell gives ``pclk`` 54 to 56 ps at the pin. The early ``apb_rdata[0]`` is
+11.4 ps late in the view at SS and 8.2 ps at FF. The chip should therefore keep
+11 ps of hold margin at the ``cclk`` inputs and on the APB read data. The
+partition's early outputs are up to 8.5 ps late in its view at SS and 3.9 ps at
+FF, which the top's timing with that view does not see. The flat timing of the
+top with the partition's netlist covers those paths.
 
 Pins
 ----
 
-The pin order is fixed by the layout scripts and checked in CI:
+The pin order of each level is in ``<level>_pins.csv`` beside its views. Its
+first line names the script and DEF that wrote it, and its columns are:
 
-- South edge: ``lclk[n]`` and ``lane_d[18n+17:18n]`` for lanes 0 to 15 from west
-  to east, each lane under its receiver in partition ``n/4``, with the clock
-  in the middle of its 18 data pins.
-- North edge: ``out_valid``, ``out_tag`` and ``out_data`` of combiner 0 to 7 from
-  west to east (tracks in order), each above the partition that drives it.
-- West edge, in the strip: clocks, resets, ``frame_ref``, the servo, APB and
-  test pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-Power enters on the M8 and M9 mesh. M1 to M7 carry signals.
+   * - Column
+     - Contents
+   * - ``pin``
+     - port name, bus bits as ``name[index]``
+   * - ``direction``, ``use``
+     - input, output or inout, and signal, power or ground
+   * - ``edge``
+     - N, S, E or W for a shape on that edge, NS for a supply strap that runs
+       across the block from the south edge to the north edge (WE likewise)
+   * - ``layer``
+     - metal layer of the shape
+   * - ``x_um``, ``y_um``
+     - centre of the shape in um, from the lower left corner of the outline
+   * - ``order``
+     - position along the edge, west to east on the south and north edges and
+       for the NS straps, south to north on the west and east edges, counted
+       apart for signals and supplies
+
+There is a row for each shape, so a supply pin has one for each strap and each
+rail end. A rail end in a corner is listed on the west or east edge, where the
+rail ends. The floorplan check in CI holds the pin sides, and the views check
+holds each file to its DEF.
+
+The top (355.968 x 95.04 um) has its pins on three edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - south
+     - M5
+     - 304
+     - lanes 0 to 15 from west to east, lane ``n`` straight below the lane
+       pins of partition ``n/4`` (lane 0 from x = 6.204 to 13.116 um, lane 15
+       from 331.164 to 338.076 um). Each lane runs ``lane_d[18n]`` to
+       ``lane_d[18n+8]``, ``lclk[n]``, then ``lane_d[18n+9]`` to
+       ``lane_d[18n+17]``, mostly at 0.384 um pitch, so the lane clock is the
+       tenth of its 19 pins (``lclk[0]`` at 9.660 um).
+   * - north
+     - M5
+     - 88
+     - combiners 0 to 7 from west to east, so the tracks are in order. Each
+       group is ``out_valid[g]``, ``out_tag[2g]``, ``out_tag[2g+1]``, then
+       ``out_data[8g]`` to ``out_data[8g+7]``, above the partition pins that
+       feed it. Combiner ``2p`` sits over the west end of partition ``p`` and
+       ``2p+1`` over its east end (combiner 0 from 1.644 to 13.404 um,
+       combiner 7 ending at 342.732 um).
+   * - west
+     - M4
+     - 204
+     - only on the strip, from y = 48.732 to 93.948 um, with ``cclk`` in its
+       middle at 71.292 um. Below it, from south to north: ``apb_prot[2:0]``,
+       ``apb_strb[3:0]``, ``apb_addr[15:0]``, ``apb_write``, ``apb_enable``,
+       ``apb_sel``, ``servo_tilt[9:0]``, ``servo_offset[11:0]``,
+       ``servo_ready``, ``servo_valid``, ``frame_ref``, ``lrst_n``, ``prst_n``,
+       ``crst_n``, ``pclk``, every bus with its high bit first. Above it, from
+       south to north: ``apb_wdata[0:31]``, ``apb_rdata[0:31]``,
+       ``apb_ready``, ``apb_slverr``, ``test_mode``, ``scan_en``,
+       ``scan_in[0:39]``, ``scan_out[0:39]``, every bus with its low bit first.
+   * - east
+     -
+     - 0
+     - only the ends of supply rails and straps
+
+Power enters on 34 M9 straps that cross the whole block, each 1.6 um wide, 17
+for VDD at x = 7.2 + 21.6k um and 17 for VSS at x = 4.0 + 21.6k um. The ends of
+the M8 and M6 straps and of the M1 and M2 rails are pins on the west and east
+edges too.
+
+The partition (77.328 x 44.28 um) has its signal pins on the south and north
+edges, all on M5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Edge
+     - Pins
+     - Order
+   * - south
+     - 76
+     - lanes 0 to 3 from west to east, each centred on its quarter of the
+       edge, in the same order as the top's lanes
+   * - north
+     - 180
+     - from west to east: combiner 0 (``out_valid[0]``, ``out_tag[0:1]``,
+       ``out_data[0:7]``), then ``rst_n``, ``lrst_n``, ``frame_slot``,
+       ``lane_offset``, ``lane_offset_valid``, ``lane_phase``,
+       ``lane_aligned``, ``lane_err``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, then ``cclk`` in the middle at
+       x = 38.652 um, then ``w_switch``, ``wl_valid``, ``wl_track``,
+       ``wl_data``, ``cap_en``, ``cap_track``, ``cap_valid``, ``cap_data``,
+       and combiner 1 at the east end (``out_valid[1]``, ``out_tag[2:3]``,
+       ``out_data[8:15]``). Every bus runs from its low bit, except that
+       ``cap_track[2]`` stands west of ``cap_track[1]``, because each pin takes
+       the free track nearest its share of the span.
+
+VDD and VSS run on 15 M5 straps each, 0.12 um wide at a 5.4 um pitch (VSS at
+x = 1.2 + 5.4k um, VDD 0.192 um east of it), which the top's M6 straps cross.
+The ends of the M1 and M2 rails are pins on the west and east edges.
 
 Clocks and resets
 -----------------
