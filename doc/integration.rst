@@ -9,9 +9,9 @@ Hand-off views
 
 ``make views`` writes the views of both levels from their routed layouts into
 ``build/hayle_stc/views`` and ``build/stc_channel/views``. None of them is kept
-in the repository. The layouts are those of run 007, which rebuilt the layouts of run 006 from a
-clean checkout with the same DEFs, and every figure on this page comes from
-them.
+in the repository. The layouts are those of run 007, which rebuilt the
+layouts of run 006 from a clean checkout with the same DEFs, and every figure
+on this page comes from them.
 
 .. list-table::
    :header-rows: 1

@@ -93,12 +93,23 @@ with ideal clocks and counts for nothing.
      - (layouts of 004 and 005)
      - 0
      - unchanged
+   * - 007
+     - both
+     - clean-checkout rebuild, sign-off, release runs, further DRC seeds
+     - +59.4, +42.6
+     - 0
+     - +14.5, +12.4 (FF)
+     - (same DEFs as 004 and 005)
+     - 0 (217 of 360 and 40 of 40 windows)
+     - unchanged
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
 top IR drop over its share), 005 (top grid rebuilt, sign-off passes), 006 (release runs of both levels
-and a rebuild from a clean checkout).
+and a rebuild from a clean checkout), 007 (release 1.0: sign-off against the
+limits of the RTL freeze from a clean checkout, the hand-off views and DRC on
+further windows).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
