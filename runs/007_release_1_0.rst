@@ -140,7 +140,14 @@ Not run or not checked
   clock arrival (integration notes, Constraints).
 - 143 of the top's 360 DRC windows were never drawn by the command's seeds.
 - The timing-model check holds each arc to 15 ps, a bar set from the
-  residuals seen, and the top's lane arcs rest on the partition's view.
+  residuals seen, and the top's lane arcs rest on the partition's view. One
+  difference is not explained: the rising ``apb_wdata[0]`` setup arc is 9 ps
+  off even against a timing of the top made the way its views are written.
+- The clipped abstract was tried only on three of the top's pins, routed
+  into a small test layout outside the repository. No chip has used it.
+- The standalone SDCs were read only by OpenSTA.
+- ``make views`` needs a sign-off run of the same layouts, whose clock
+  arrivals and parasitics the standalone SDCs take.
 
 The test command (``.ci/run`` with an empty HOME, on the working build of
 commit 8267829) passed all six steps in 17 minutes.
