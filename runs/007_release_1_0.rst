@@ -146,6 +146,9 @@ Not run or not checked
 - The clipped abstract was tried only on three of the top's pins, routed
   into a small test layout outside the repository. No chip has used it.
 - The standalone SDCs were read only by OpenSTA.
+- Runs 002 and 005 label the power figure as TT. The sign-off power check
+  reads the SS libraries, as the locked limits set it, so those figures and
+  the README's 92.0 mW and 3.05 mW are at SS.
 - ``make views`` needs a sign-off run of the same layouts, whose clock
   arrivals and parasitics the standalone SDCs take.
 
