@@ -13,8 +13,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# The SRAMs' power is their Liberty's, about 3.1 mW a macro at 1.12 GHz, which stands for the
+# 3 mW that the specification assumes
 corner = "SS"
-macro_mw = { fakeram7_128x64 = 3.0, fakeram7_256x32 = 3.0 }
 
 [[timing.clock]]
 name = ["cclk"]

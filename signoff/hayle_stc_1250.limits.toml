@@ -1,0 +1,119 @@
+# Hayle-STC top level, 1.25 GHz grade: the specification's limits
+
+kind = "block"
+kit = "asap7"
+# Ceiling: twice the planned size of about 13,500 cells
+cells = 27000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# The SRAMs' power is their Liberty's, which scales with the clock: about 3.5 mW a macro at
+# 1.25 GHz against the 3 mW that the specification assumes at 1.12 GHz
+corner = "SS"
+
+[[timing.clock]]
+name = ["cclk"]
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["lclk_*"]
+modes = ["func"]
+period_ns = 3.2
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = ["cclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = ["lclk_*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Center-aligned DDR lanes: valid 400 ps before and after every lclk edge
+[[timing.port]]
+name = ["lane_d*"]
+modes = ["func"]
+input_ns = [0.400, 1.200]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["out_valid*", "out_tag*", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["servo_valid", "servo_offset*", "servo_tilt*"]
+modes = ["func"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["apb_sel", "apb_enable", "apb_write", "apb_addr*", "apb_wdata*", "apb_strb*", "apb_prot*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["apb_rdata*", "apb_ready", "apb_slverr"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[goal]]
+figure = "bench_track_samples_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_lane_latency_cycles"
+max = 23
+
+[[goal]]
+figure = "bench_servo_latency_cycles"
+max = 24
+
+# One latency on every track and a common weight switch, across resets and lane phases
+[[goal]]
+figure = "bench_acceptance_latency_spread"
+max = 0
+
+[[goal]]
+figure = "bench_acceptance_switch_spread"
+max = 0
+
+[[goal]]
+figure = "bench_acceptance_switches"
+min = 1
+
+# Same outline as the 1.12 GHz grade: 355.968 x 95.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 33831.0
+max = 33831.4
