@@ -5,11 +5,19 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 LEVELS := stc_channel hayle_stc
-BUILD := build
 THREADS := 4
 
+# Speed grade: 1120 (1.12 GHz, the released one) or 1250 (1.25 GHz). Each grade has its own design
+# files, mode constraints, sign-off configurations and build folder.
+GRADE ?= 1120
+grade_suffix := $(if $(filter 1120,$(GRADE)),,_$(GRADE))
+BUILD := build$(if $(grade_suffix),/$(GRADE))
+signoff_name = $(1)$(grade_suffix)
+SIGNOFF_OUT := build/signoff
+export GRADE
+
 # RTL of each level as its sign-off design file lists it
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call signoff_name,$(1)).json"))["files"]))')
 RTL_stc_channel := $(filter rtl/%,$(call design_files,stc_channel))
 RTL_hayle_stc := $(filter rtl/%,$(call design_files,hayle_stc))
 
@@ -31,14 +39,14 @@ export STC_TEST_PINS_FREE := 1
 # The sign-off command reads the modes as they stand, with the test pins held, so it never
 # inherits the flow's setting above
 SIGNOFF := env -u STC_TEST_PINS_FREE signoff
-design_sdc = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["flow"]["sdc"]))')
+design_sdc = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call signoff_name,$(1)).json"))["flow"]["sdc"]))')
 sdc_sources = $(or $(wildcard $(call design_sdc,$(1))),$(BUILD)/$(1)/scratch.sdc)
 
 # A stage runs again only when the content of its inputs or the key of the stage before it changes
 key = $(firstword $(shell cat $(sort $(1)) 2>/dev/null | cat - <(echo '$(2)') | sha256sum))
 
 define level_keys
-KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$(1))
+KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$(1) $(GRADE))
 KEY_$(1)_floorplan := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(call sdc_sources,$(1)),$$(KEY_$(1)_synth) $(2))
 KEY_$(1)_place := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_floorplan))
 KEY_$(1)_cts := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_place))
@@ -124,9 +132,9 @@ pictures:
 # the own checks on the routed layouts. Its failures are the next work.
 .PHONY: signoff
 signoff: stc_channel-views hayle_stc-final
-	$(SIGNOFF) run signoff/stc_channel.toml
-	$(SIGNOFF) run signoff/hayle_stc.toml
-	$(MAKE) views SIGNOFF_RUN=$(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml
+	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml
+	$(MAKE) views
 	$(MAKE) checks LAYOUT_STAGE=final
 
 .PHONY: clean

@@ -4,7 +4,7 @@ include tools/equivalence.mk
 
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-place ci-placed ci-floorplan ci-equivalence ci-early
+CI_STEPS := ci-function ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
@@ -77,3 +77,16 @@ ci-early: stc_channel-place hayle_stc-synth
 		--out $(CI)/stc_channel_early
 	$(SIGNOFF) run signoff/hayle_stc.toml --early $(BUILD)/hayle_stc/synth/hayle_stc.v -j $(THREADS) \
 		--out $(CI)/hayle_stc_early
+
+# The 1.25 GHz grade: its bench at the grade's period, and the early sign-off of both levels on
+# their synthesized netlists
+GRADE_BUILD := build/1250
+
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1250 stc_channel-synth hayle_stc-synth
+	$(SIGNOFF) run signoff/stc_channel_1250.toml --only lock,design,bench -j $(THREADS) --out $(CI)/stc_channel_1250_function
+	$(SIGNOFF) run signoff/stc_channel_1250.toml --early $(GRADE_BUILD)/stc_channel/synth/stc_channel.v -j $(THREADS) \
+		--out $(CI)/stc_channel_1250_early
+	$(SIGNOFF) run signoff/hayle_stc_1250.toml --early $(GRADE_BUILD)/hayle_stc/synth/hayle_stc.v -j $(THREADS) \
+		--out $(CI)/hayle_stc_1250_early

@@ -35,9 +35,10 @@ source /opt/signoff/sdc.tcl
 
 # Lane inputs
 # Each bit is valid from 400 ps before to 400 ps after every lclk edge. Against one edge the next
-# value settles by half a period less 400 ps (1386 ps), and the present one holds for 400 ps.
-# The functional mode times this window at the lclk pin. In shift the tester drives the lanes
-# like its other pins, so there the same window counts from the mean clock arrival.
+# value settles by half a period less 400 ps (lane_settle, 1386 ps at 3571 ps and 1200 ps at
+# 3200 ps), and the present one holds for 400 ps. The functional mode times this window at the
+# lclk pin. In shift the tester drives the lanes like its other pins, so there the same window
+# counts from the mean clock arrival.
 for {set lane 0} {$lane < 16} {incr lane} {
   set bits {}
   for {set bit [expr {18 * $lane}]} {$bit < 18 * $lane + 18} {incr bit} {
@@ -49,9 +50,9 @@ for {set lane 0} {$lane < 16} {incr lane} {
   } else {
     set lane_clock [at_mean_arrival lclk_$lane]
   }
-  set_input_delay {*}$lane_clock -max 1386 $lane_pins
+  set_input_delay {*}$lane_clock -max $lane_settle $lane_pins
   set_input_delay {*}$lane_clock -min 400 $lane_pins
-  set_input_delay {*}$lane_clock -clock_fall -add_delay -max 1386 $lane_pins
+  set_input_delay {*}$lane_clock -clock_fall -add_delay -max $lane_settle $lane_pins
   set_input_delay {*}$lane_clock -clock_fall -add_delay -min 400 $lane_pins
 }
 

@@ -4,6 +4,7 @@ set cclk_period 892.857
 set lclk_period 3571.428
 set pclk_period 10000.0
 set lane_window_at_pin 1
+set lane_settle 1386
 
 # Test pins
 # Functional use holds scan shift and the reset bypass off. The flow leaves scan_en free, so that

@@ -5,6 +5,9 @@ set lclk_period 10000.0
 set pclk_period 10000.0
 set lane_window_at_pin 0
 
+# Lane window and port budgets as in the functional mode
+set lane_settle 1386
+
 # Shift enables the chains and takes the resets straight from the pins
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

@@ -34,25 +34,27 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 
 # Ports from and to the top
-# A transfer between a top register and a partition register has one cclk cycle (893 ps), less
-# 27 ps of uncertainty and up to 100 ps of skew between the two levels' trees, so 766 ps. Every
-# partition port is registered beside its pin, which takes under 150 ps at SS with a buffer and
-# the setup time. The partition keeps 216 ps and leaves 550 ps to the top, enough for frame_slot
+# A transfer between a top register and a partition register has one cclk cycle, less 27 ps of
+# uncertainty and up to 100 ps of skew between the two levels' trees: 766 ps at 892.9 ps and 673 ps
+# at 800 ps. Every partition port is registered beside its pin, which takes under 150 ps at SS
+# with a buffer and the setup time. The mode file gives the top its share as port_budget (550 ps,
+# or 480 ps at 800 ps), and the partition keeps the rest (216 or 193 ps), enough for frame_slot
 # to cross the 385 um strip from the west end to u_chan3.
 set core [at_mean_arrival cclk]
 set from_top [get_ports {frame_slot* lane_offset* wl_* w_switch cap_track* cap_en}]
-set_input_delay {*}$core -max 550 $from_top
+set_input_delay {*}$core -max $port_budget $from_top
 set_input_delay {*}$core -min 0 $from_top
 set to_top [get_ports {out_valid* out_tag* out_data* cap_valid cap_data* lane_phase* lane_aligned* lane_err*}]
-set_output_delay {*}$core -max 550 $to_top
+set_output_delay {*}$core -max $port_budget $to_top
 set_output_delay {*}$core -min 0 $to_top
 
 # Lane inputs
 # Each bit is valid from 400 ps before to 400 ps after every lclk edge. Against one edge the next
-# value settles by half a period less 400 ps (1386 ps), and the present one holds for 400 ps.
-# The functional mode times this window at the lclk pin. In shift the tester drives the lanes
-# like its other pins, so there the same window counts from the mean clock arrival.
-# The top adds no more than a few microns of wire from its pins, so the window is the top's.
+# value settles by half a period less 400 ps (lane_settle, 1386 ps at 3571 ps and 1200 ps at
+# 3200 ps), and the present one holds for 400 ps. The functional mode times this window at the
+# lclk pin. In shift the tester drives the lanes like its other pins, so there the same window
+# counts from the mean clock arrival. The top adds no more than a few microns of wire from its
+# pins, so the window is the top's.
 for {set lane 0} {$lane < 4} {incr lane} {
   set bits {}
   for {set bit [expr {18 * $lane}]} {$bit < 18 * $lane + 18} {incr bit} {
@@ -64,9 +66,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
   } else {
     set lane_clock [at_mean_arrival lclk_$lane]
   }
-  set_input_delay {*}$lane_clock -max 1386 $lane_pins
+  set_input_delay {*}$lane_clock -max $lane_settle $lane_pins
   set_input_delay {*}$lane_clock -min 400 $lane_pins
-  set_input_delay {*}$lane_clock -clock_fall -add_delay -max 1386 $lane_pins
+  set_input_delay {*}$lane_clock -clock_fall -add_delay -max $lane_settle $lane_pins
   set_input_delay {*}$lane_clock -clock_fall -add_delay -min 400 $lane_pins
 }
 

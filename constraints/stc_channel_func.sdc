@@ -3,6 +3,8 @@
 set cclk_period 892.857
 set lclk_period 3571.428
 set lane_window_at_pin 1
+set lane_settle 1386
+set port_budget 550
 
 # Test pins
 # Functional use holds scan shift and the reset bypass off. The flow leaves scan_en free, so that
