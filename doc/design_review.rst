@@ -8,6 +8,12 @@ names what covers each finding and where it ran: a testbench run
 (``+test=...``, every one of them passing in the sign-off runs 006 of both
 levels), a check on a layout run, or an analysis.
 
+Findings G1 to G4 come from a later review of the 1.25 GHz speed grade, in
+which the grade's budgets were recomputed from the requirements, the plan
+and the locked limits of both grades. The grade's periods, its lane window,
+the output and servo budgets and the clock uncertainties held. For these
+rows the last column names the run that is to cover each finding.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -62,7 +68,8 @@ levels), a check on a layout run, or an analysis.
      - serious
      - Latency is fixed in samples, with a common read window. The slot
        order even, even, odd, odd keeps a combiner's tracks within one
-       cycle. Worst track 21.2 cycles.
+       cycle. Worst track 21.2 cycles with a gap in the measured slots and
+       22.2 without (specification, Lane alignment).
      - ``phases``, ``workload``
    * - R7
      - A default clock tree along the 385 um strip costs about 450 ps of the
@@ -125,9 +132,12 @@ levels), a check on a layout run, or an analysis.
      - Two-stage synchronizers on the lane pointers and the APB request give
        70 years per lane at SS and 4 years for the block.
      - serious
-     - Three stages on those crossings (about 1e6 years for the block), one
-       cycle more latency (21.2 cycles worst).
-     - Synchronizers, Results (tau fitted from a simulation at SS)
+     - Three stages on those crossings (about 1e6 years for the block, and
+       9.4e3 years at 1.25 GHz), one
+       cycle more latency (worst track 22.2 cycles, or 21.2 with a gap in
+       the measured slots).
+     - Synchronizers, Results and The 1.25 GHz grade (tau fitted from a
+       simulation at SS)
    * - O3
      - Synthesis merged the reset synchronizers' scan bypass into one complex
        gate with a consensus term, so the raw reset pins reached functional
@@ -137,4 +147,44 @@ levels), a check on a layout run, or an analysis.
        a constant when ``test_mode`` is 0.
      - sign-off crossings check, runs 004 to 006: passes on both levels
        (7 and 9 items), and ``crst_n`` and ``prst_n`` reach registers
-       straight from the pins only in shift mode; ``test_mode``
+       straight from the pins only in shift mode, where ``test_mode`` is 1
+   * - G1
+     - The limits added 3 mW to each SRAM on top of its Liberty power, whose
+       clock pin already draws 2.69 pJ a cycle (about 3.1 mW at 1.12 GHz
+       with leakage). Release 1.0 thus counted about 6.1 mW a macro, so its
+       92.0 mW and 1.82% IR drop are high, and an added 3.35 mW scaled to
+       1.25 GHz would have doubled the SRAM power again.
+     - moderate
+     - Neither grade adds power to the SRAMs. Their Liberty power stands for
+       the specification's 3 mW and scales with the clock (about 3.5 mW at
+       1.25 GHz). The IR-drop shares stay 1% and 2% at both grades.
+     - run 008: the 1.12 GHz grade signed off again under the corrected
+       limits, with its power and IR drop measured afresh
+   * - G2
+     - The worst track takes 22.2 cycles from lane pin to output when the
+       measured slots leave no gap. One more register, for example after
+       the combiners' products, makes 23.2 cycles, over the 23 allowed,
+       while the testbench's worst of 17 cycles would still pass.
+     - serious
+     - No register is added between the lane pins and the outputs, so the
+       product paths must close inside their present stages. The servo
+       reload keeps its one spare cycle (23 of 24).
+     - latency of the grade derived in the specification (Speed grades),
+       and the bench figures of the grade's sign-off, run 01X
+   * - G3
+     - The partition fills 57.8% of its frozen outline at the floorplan
+       against the 58% target, so about 2% more synthesized area breaks
+       utilization. One more register on the nine 13-bit products of both
+       combiners alone takes it to about 60%.
+     - moderate
+     - The grade gets its speed from what costs no area: threshold voltage,
+       the clock tree and repair during layout.
+     - floorplan check (``make check-floorplan``) at the grade, run 01X
+   * - G4
+     - With the testbench's locked list of open items (``tb/pending``)
+       beside ``signoff/pending``, every sign-off run and the lock check
+       stop on two lists of open items.
+     - serious
+     - The project keeps its open items in ``signoff/pending`` alone. The
+       locked ``tb/pending`` only bounds what that list may hold.
+     - lock check of the grade's first landing

@@ -6,10 +6,11 @@ tracks. Each track is covered by three narrow readers, and each output sample
 is a weighted sum of the last three samples of each of its three readers. The
 weights follow the head's misregistration: the servo's offset and tilt select
 two bins of a weight table held in SRAM for every track, and the block
-interpolates between them. The block runs at 1.12 GHz in ASAP7 and is built as
-four identical channel partitions (``stc_channel``, instances ``u_chan0`` to
-``u_chan3`` from west to east) under a top (``hayle_stc``) that holds the 12
-SRAMs and the shared control.
+interpolates between them. The block runs at 1.12 GHz in ASAP7, or at 1.25 GHz
+in its faster speed grade (see Speed grades), and is built as four identical
+channel partitions (``stc_channel``, instances ``u_chan0`` to ``u_chan3`` from
+west to east) under a top (``hayle_stc``) that holds the 12 SRAMs and the
+shared control.
 
 The ports and registers are specified in the interface page (Interface of
 Hayle-STC). This page explains how the block meets them.
@@ -356,18 +357,27 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is split between the levels,
-because their drops add: 1% inside a partition and 2% in the top, each with
-3 mW per SRAM. Sign-off judges each level against its share.
+because their drops add: 1% inside a partition and 2% in the top, at both
+speed grades. Sign-off judges each level against its share.
+
+The 3 mW per SRAM that the IR-drop limit assumes is taken as the SRAM
+Liberty's own power: 2.69 pJ a cycle on the clock pin and 0.13 mW of
+leakage, which gives about 3.1 mW at 1.12 GHz and 3.5 mW at 1.25 GHz.
+Nothing is added to it. Up to release
+1.0 the limits added another 3 mW a macro, so the top's runs up to run 007
+counted about 6.1 mW for each SRAM, and their power and IR drop are high.
+Run 008 is the sign-off of the 1.12 GHz grade with the Liberty power alone.
 
 In the top, the supplies enter on M9 straps 1.6 um wide at a 21.6 um pitch,
 and an M8 mesh at half that pitch spreads them. From there M7 straps at a
 10.8 um pitch reach down to M6 pairs (0.416 um each) at a 5.4 um pitch, and
 those feed the partitions' M5 pins and the M5 straps over the strip. Each
-SRAM draws its 3 mW through its own M4 pins and the M5 straps that cross
-them. The SRAMs set the drop, because each draws 3 mW through a few pins.
-With M7 at 21.6 um and M6 at 0.288 um the drop at
-the first SRAM was 3.27% (run 004), of which M6 and M7 gave 1.3 and 1.1
-points. Halving their path and widening M6 took it to 1.82% (run 005).
+SRAM draws its power through its own M4 pins and the M5 straps that cross
+them. The SRAMs set the drop, because each draws its power through a few
+pins. With M7 at 21.6 um and M6 at 0.288 um the drop at the first SRAM was
+3.27% (run 004), of which M6 and M7 gave 1.3 and 1.1 points. Halving their
+path and widening M6 took it to 1.82% (run 005). Both figures count the
+SRAM power twice.
 
 Clocks
 ------
@@ -394,6 +404,181 @@ timing is repaired.
 ``pclk`` has an ordinary tree in the west end of the strip. Every flop that
 shifts in scan sits on one chain of its own clock, and the falling-edge
 capture flops come first in a lane's chain.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, pins and outline.
+The 1.12 GHz grade is the one of release 1.0. The 1.25 GHz grade is built by
+adding ``GRADE=1250`` to a make command, which puts its layouts in
+``build/1250/`` and signs them off with ``signoff/stc_channel_1250.toml`` and
+``signoff/hayle_stc_1250.toml``. Its mode files
+(``constraints/stc_channel_1250_func.sdc``,
+``constraints/hayle_stc_1250_func.sdc`` and the two shift files) set the
+grade's periods, the lane window and the partition's port budget, and are
+read ahead of each level's shared constraints, as the 1.12 GHz mode files
+are. The function and the latency in cycles and in samples are the same in
+both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - 1.12 GHz grade
+     - 1.25 GHz grade
+   * - ``cclk``
+     - 892.857 ps
+     - 800 ps
+   * - ``lclk[15:0]``, DDR at ``cclk``/4
+     - 3571.43 ps (280 MHz)
+     - 3200 ps (312.5 MHz)
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+   * - every clock in shift mode
+     - 10 ns
+     - 10 ns
+   * - samples per track
+     - 280 MS/s
+     - 312.5 MS/s
+
+The block takes 8 track-samples per ``cclk`` cycle at both grades, which is
+one sample of every track per frame, so each track runs at a quarter of
+``cclk`` (10 GS/s for the 32 tracks at 1.25 GHz). The clock uncertainties
+and the top's output, servo and APB budgets do not change with the grade
+(Interface of Hayle-STC, Port timing).
+
+Lane window
+~~~~~~~~~~~
+
+Each lane bit is valid from 400 ps before to 400 ps after every ``lclk``
+edge at both grades. Timed against one edge, the next value settles half a
+period less 400 ps after it, and the present one holds for 400 ps. These
+are the lane inputs' maximum and minimum input delays, set against both
+edges at the ``lclk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - 1.12 GHz
+     - 1.25 GHz
+   * - ``lclk`` half period
+     - 1785.7 ps
+     - 1600 ps
+   * - input delay, minimum
+     - 400 ps
+     - 400 ps
+   * - input delay, maximum
+     - 1386 ps
+     - 1200 ps
+   * - transition time between two valid windows
+     - 986 ps
+     - 800 ps
+   * - falling capture flop to FIFO entry, at 55% duty
+     - 1607 ps
+     - 1440 ps
+
+Because the window is fixed around the edge, a capture flop sees the same
+window at both grades: 400 ps ahead of its edge less 100 ps of setup
+uncertainty, and 400 ps after it less 10 ps of hold uncertainty. The flop's
+own setup and hold times and the difference between the lane clock's
+insertion and the data path come off these as before, so the lane clock
+trees and the data paths to the capture flops need nothing new. What
+shrinks is the half-cycle path from the falling capture flops to the FIFO
+entries, which at 55% duty has 1440 ps instead of 1607 ps. The partition
+constraints add 5% of the ``lclk`` period to the entries' setup
+uncertainty for it (160 ps at this grade), so it is timed at its worst.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port other than the lanes is registered beside its pin, and
+the top's end of each transfer is a register too. A transfer has one
+``cclk`` cycle, less 27 ps of setup uncertainty and up to 100 ps of skew
+between the top's tree and the partition's. The partition keeps enough for
+its port register, which takes under 150 ps at SS with an input buffer and
+the setup time, and the top gets the rest. The top's share is the input
+delay of every partition input and the output delay of every partition
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - 1.12 GHz
+     - 1.25 GHz
+   * - ``cclk`` period
+     - 893 ps
+     - 800 ps
+   * - less uncertainty and skew between the levels
+     - 766 ps
+     - 673 ps
+   * - kept by the partition
+     - 216 ps
+     - 193 ps
+   * - given to the top, each way
+     - 550 ps
+     - 480 ps
+
+At 1.12 GHz the top's 550 ps carries ``frame_slot`` across the 385 um strip
+from the west end to ``u_chan3``. At 1.25 GHz the port register still needs
+its 150 ps, so we take only 23 ps from the partition, which keeps 43 ps over
+its register, and the other 70 ps from the top. Whether the top's longest
+crossings fit in 480 ps is judged by the top's sign-off and its flat timing
+at the grade (run 01X).
+
+Latency at each grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Latency is fixed in ``cclk`` cycles. At both grades ``lclk`` is ``cclk``/4
+with the same duty range, the pointer synchronizers have three stages, and
+the pointer and FIFO-entry crossings are bounded by one cycle of the
+grade's ``cclk``, so the derivations in Lane alignment (Latency in cycles)
+and in Servo and weight reload hold unchanged. Only the times shrink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Path
+     - Cycles
+     - 1.12 GHz
+     - 1.25 GHz
+   * - lane pin to output, worst track, gap in the measured slots
+     - 21.2
+     - 18.9 ns
+     - 17.0 ns
+   * - lane pin to output, worst track, no gap
+     - 22.2
+     - 19.8 ns
+     - 17.8 ns
+   * - lane pin to output, earliest track
+     - 13.8
+     - 12.3 ns
+     - 11.0 ns
+   * - lane pin to output, allowed
+     - 23
+     - 20.5 ns
+     - 18.4 ns
+   * - servo offset to new weights, worst
+     - 23
+     - 20.5 ns
+     - 18.4 ns
+   * - servo offset to new weights, allowed
+     - 24
+     - 21.4 ns
+     - 19.2 ns
+
+The worst track has 0.8 cycle to spare when the measured slots leave no
+gap, so no register can be added anywhere between the lane pins and the
+outputs. One more stage, for example after the combiners' products, would
+make 23.2 cycles, and the testbench would still pass, because its worst
+lane placement measures 17 cycles. The grade's paths must therefore close
+inside the present stages. The servo reload has one cycle to spare.
 
 RTL freeze
 ----------

@@ -170,8 +170,9 @@ MTBF by e.
 Results
 -------
 
-Every MTBF below rests on the tau and ``T_w`` of ``DFFASRHQNx1_ASAP7_75t_R``
-simulated at SS, 0.63 V, 100 C. Figures are per copy, in years.
+Every MTBF below is for the 1.12 GHz grade and rests on the tau and ``T_w``
+of ``DFFASRHQNx1_ASAP7_75t_R`` simulated at SS, 0.63 V, 100 C. Figures are
+per copy, in years.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,153 @@ whose edges sit on the critical lead fails ``T_c / (sqrt(2 pi) sigma)`` times
 more often, where ``sigma`` is the rms jitter between ``lclk`` and ``cclk``. With
 1 ps (an estimate) this is 356 times, and that lane's MTBF is 0.2 years with
 two stages and 7.0e15 years with three.
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade has the same synchronizers, clocked at 800 ps (``cclk``)
+and 3200 ps (``lclk``), with ``pclk`` unchanged. Its figures come from the
+same script, run as::
+
+   python3 scripts/measure_tau.py --grade 1250
+
+which simulates the flop again with the clock high for 400 ps in the first
+sweep, writes its files to ``build/1250/mtbf/`` and uses 1.25 GHz and
+312.5 MHz for the sampling clocks and the pointer rate. The latest
+resolution in that sweep ends 277.5 ps after the edge, before the clock
+falls, so the shorter high time changes nothing. The fit gave tau 20.47 ps
+(master) and 20.97 ps (slave) and ``T_w`` 15.14 ps, against 20.46 ps,
+20.93 ps and 15.18 ps above. The small differences are numerical: the two
+runs put the critical lead 3e-18 s apart, and the slave sweep comes within
+1e-17 s of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Sampling clock
+     - Period
+     - ``t_res``, 2 stages
+     - ``t_res``, 3 stages
+   * - ``cclk``
+     - 800.0 ps
+     - 679.4 ps
+     - 1384.2 ps
+   * - ``lclk``
+     - 3200.0 ps
+     - 3079.4 ps
+     - 6184.2 ps
+   * - ``pclk``
+     - 10000.0 ps
+     - 9879.4 ps
+     - 19784.2 ps
+
+The reset rates are the same assumption as above, and the other rates
+follow the design: a lane writes 3.125e8 words a second. Figures are per
+copy, in years, at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 16 14 14 14
+
+   * - Crossing
+     - Copies
+     - Events per second
+     - ``t_res``, 2 stages
+     - MTBF, 2 stages
+     - MTBF, 3 stages
+   * - lane write pointer
+     - 16
+     - 3.125e8
+     - 679.4 ps
+     - 0.63
+     - 2.5e14
+   * - ``lrst_n`` into ``lclk``
+     - 16
+     - 1e3 (estimate)
+     - 3079.4 ps
+     - 4.0e55
+     - 8.2e119
+   * - ``lrst_n`` into ``cclk``
+     - 16
+     - 1e3 (estimate)
+     - 679.4 ps
+     - 2.0e5
+     - 7.8e19
+   * - ``crst_n`` into ``cclk``
+     - 1
+     - 1e3 (estimate)
+     - 679.4 ps
+     - 2.0e5
+     - 7.8e19
+   * - ``prst_n`` into ``pclk``
+     - 1
+     - 1e3 (estimate)
+     - 9879.4 ps
+     - 8.7e196
+     - 1.2e402
+   * - handshake reset into ``cclk``
+     - 1
+     - 2e3 (estimate)
+     - 679.4 ps
+     - 9.9e4
+     - 3.9e19
+   * - handshake reset into ``pclk``
+     - 1
+     - 2e3 (estimate)
+     - 9879.4 ps
+     - 4.4e196
+     - 6.1e401
+   * - kept-register reset into ``cclk``
+     - 1
+     - 2e3 (estimate)
+     - 679.4 ps
+     - 9.9e4
+     - 3.9e19
+   * - APB request toggle
+     - 1
+     - 5e7
+     - 679.4 ps
+     - 4.0
+     - 1.6e15
+   * - APB acknowledge toggle
+     - 1
+     - 5e7
+     - 9879.4 ps
+     - 1.8e192
+     - 2.4e397
+   * - ``core_ready``
+     - 1
+     - 4e3 (estimate)
+     - 9879.4 ps
+     - 2.2e196
+     - 3.1e401
+   * - whole block, two stages everywhere
+     -
+     -
+     -
+     - 0.039
+     -
+   * - whole block, three stages on the pointers and the request
+     -
+     -
+     -
+     - 9.4e3
+     -
+
+The 93 ps shorter ``cclk`` period takes about 4.4 tau from every resolution
+into ``cclk``, which alone makes each of those crossings fail about 84 times
+more often. The faster sampling clock, and for the pointers the faster
+writes, add a factor of 1.1 to 1.25. With the design's three stages on the
+pointers and the request, the block reaches about 9,400 years at SS,
+against 9.4e5 years at 1.12 GHz. As there, the total is set by the
+two-stage reset synchronizers into ``cclk`` at the assumed release rate
+(the 16 ``lrst_n`` copies give about three quarters of the failure rate),
+and the three-stage crossings add almost nothing.
+
+A lane locked on the critical lead fails ``800 / (sqrt(2 pi) x 1 ps)``, about
+320 times more often than the average, which gives 7.8e11 years for that
+lane with three stages (0.002 years with two). These figures take the same
+assumptions as at 1.12 GHz: the rising data edge only, the D-pin window for
+the reset recovery window, and no loss of ``t_res`` to clock uncertainty,
+skew or an inverter between the stages.

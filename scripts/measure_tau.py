@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Metastability time constant and capture window of the synchronizer flop at SS."""
 
+import argparse
 import os
 import re
 import subprocess
@@ -149,14 +150,14 @@ def years(log_failures):
     return f"{10 ** (exponent - whole):.2f}e{whole}"
 
 
-def crossings_table(tau, window, clock_to_q, setup):
-    cclk, lclk, pclk = 1.12e9, 280e6, 100e6
+def crossings_table(tau, window, clock_to_q, setup, cclk):
+    lclk, pclk = cclk / 4, 100e6
 
     # Each reset input is taken to release at most once per millisecond. A
     # reset synchronizer sees only the release, since assertion is asynchronous.
     reset = 1e3
     rows = [
-        ("lane write pointer, lclk to cclk", 16, cclk, 280e6, 3),
+        ("lane write pointer, lclk to cclk", 16, cclk, lclk, 3),
         ("lrst_n release into lclk", 16, lclk, reset, 2),
         ("lrst_n release into cclk", 16, cclk, reset, 2),
         ("crst_n release into cclk", 1, cclk, reset, 2),
@@ -187,16 +188,24 @@ def crossings_table(tau, window, clock_to_q, setup):
     factor = np.log10(1 / (cclk * np.sqrt(2 * np.pi) * jitter))
     for stages in (2, 3):
         resolution = resolution_time(1 / cclk, stages, clock_to_q, setup)
-        worst = log_rate(280e6, cclk, window, resolution, tau) + factor
+        worst = log_rate(lclk, cclk, window, resolution, tau) + factor
         print(f"lane at the critical phase, {stages} stages: {years(worst)} y")
 
 
 def main():
+    global RUN
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", type=int, choices=(1120, 1250), default=1120, help="cclk in MHz")
+    grade = parser.parse_args().grade
+    cclk = grade * 1e6
+    if grade != 1120:
+        RUN = ROOT / f"build/{grade}/mtbf"
+
     write_run_folder()
     clock_to_q, setup, library = liberty_figures(20.0, 1.44)
 
     # Master latch: the clock stays high for the whole resolution
-    cclk_high = 446.4e-12
+    cclk_high = round(0.5 / cclk, 13)
     _, nominal = simulate(200e-12, cclk_high)
     center = boundary(cclk_high, 0.0, 60e-12, 2e-19)
     master_points = sweep(cclk_high, center, np.logspace(-13, -15, 9))
@@ -214,7 +223,7 @@ def main():
     tau = max(master_tau, slave_tau)
     window = 2 * np.exp((master_intercept - clock_to_q) / master_tau)
 
-    print(f"cell {CELL}, 7nm_SS.pm, SS 0.63 V 100 C, extracted netlist")
+    print(f"cell {CELL}, 7nm_SS.pm, SS 0.63 V 100 C, extracted netlist, cclk {grade} MHz")
     print(f"{library}: clock to QN {clock_to_q * 1e12:.2f} ps, setup {setup * 1e12:.2f} ps at 20 ps slews and 1.44 fF")
     print(f"clock to QN with the data 200 ps ahead {nominal * 1e12:.2f} ps")
     print(f"critical offset {center * 1e12:.6f} ps, with the clock falling after 100 ps {slave_center * 1e12:.6f} ps")
@@ -224,7 +233,7 @@ def main():
     print(f"tau slave {slave_tau * 1e12:.2f} ps (worst residual {slave_residual * 1e12:.2f} ps)")
     print(f"tau used {tau * 1e12:.2f} ps, window T_w {window * 1e12:.2f} ps")
     print()
-    crossings_table(tau, window, clock_to_q, setup)
+    crossings_table(tau, window, clock_to_q, setup, cclk)
 
 
 if __name__ == "__main__":
