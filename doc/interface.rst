@@ -18,11 +18,13 @@ Clocks and resets
      - Description
    * - ``cclk``
      - in
-     - Core clock, 1.12 GHz (892.857 ps). Every datapath register, the
-       SRAMs and the output registers run on it.
+     - Core clock, 1.12 GHz (892.857 ps), or 1.25 GHz (800 ps) in the
+       faster speed grade. Every datapath register, the SRAMs and the output
+       registers run on it.
    * - ``lclk[15:0]``
      - in
-     - Lane clocks, 280 MHz, duty cycle 45 to 55%. Lane ``n`` is captured on
+     - Lane clocks, 280 MHz (312.5 MHz in the 1.25 GHz grade), duty cycle
+       45 to 55%. Lane ``n`` is captured on
        both edges of ``lclk[n]``. The lane clocks are frequency-locked to
        ``cclk``/4 with an unknown phase, and are timed as asynchronous.
    * - ``pclk``
@@ -485,7 +487,10 @@ Port timing
 -----------
 
 Budgets at the top's pins, at the slow corner, counted from the mean clock
-arrival at the port registers (the lanes from the lane clock's pin). Every
+arrival at the port registers (the lanes from the lane clock's pin). They are
+the same in both speed grades but for the lanes' maximum input delay, which is
+half an ``lclk`` period less 400 ps. Pins, latency in cycles and function do
+not change with the grade. Every
 input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
 
 .. list-table::
@@ -497,7 +502,8 @@ input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
      - Budget
    * - ``lane_d``
      - ``lclk[n]``, both edges
-     - input delay 400 ps min, 1386 ps max, at the pin
+     - input delay 400 ps min, 1386 ps max (1200 ps in the 1.25 GHz
+       grade), at the pin
    * - ``out_valid``, ``out_tag``, ``out_data``
      - ``cclk``
      - output delay 360 ps
