@@ -1,6 +1,8 @@
-# Partition outline from the synthesized cell area
+# Partition outline, frozen with the RTL
 
-# Each flop is counted at the area of the scan twin that replaces it after the floorplan
+# The outline was sized from the first synthesis at 58% utilization and frozen at RTL freeze, so
+# that every speed grade fits the same place in the top. The cell area is still counted, each flop
+# at the area of the scan twin that replaces it after the floorplan, to report the utilization.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,14 +15,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 
-# Width on a multiple of the site and M5 track pitches, height on a whole number of row pairs,
-# so that the outline lands on the top's tracks and rows wherever it is placed
-set core_area [expr { $cell_area / $::env(PLACE_UTILIZATION) }]
-set row_pair 0.54
-set width_step 0.432
-set height [expr { $row_pair * round(sqrt($core_area * $::env(OUTLINE_ASPECT)) / $row_pair) }]
-set width [expr { $width_step * ceil($core_area / $height / $width_step) }]
+lassign $::env(CHANNEL_OUTLINE) width height
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
-puts [format "Outline: %.1f um2 of cells at %.0f%% gives %.3f x %.3f um" \
-  $cell_area [expr { 100 * $::env(PLACE_UTILIZATION) }] $width $height]
+puts [format "Outline: %.3f x %.3f um, frozen; %.1f um2 of cells fill %.1f%% of it" \
+  $width $height $cell_area [expr { 100 * $cell_area / ($width * $height) }]]

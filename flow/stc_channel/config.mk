@@ -19,8 +19,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
 
 # Floorplan
-export PLACE_UTILIZATION = 0.58
-export OUTLINE_ASPECT = 0.5745
+# Outline frozen at RTL freeze (77.328 x 44.28 um, 58% of the first synthesis); width on the site
+# and M5 track pitches, height on whole row pairs, so that it lands on the top's tracks and rows
+export CHANNEL_OUTLINE = 77.328 44.28
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/channel_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/channel_pins.tcl
