@@ -28,9 +28,10 @@ define run_scan_shift
 		tests/scan_shift_tb.sv --top scan_shift_tb > $(2)/shift.log 2>&1
 endef
 
-# Clock figures of level $(1): a database $(2), or flat netlists $(3); log $(4)
+# Clock figures of level $(1): a database $(2), or flat netlists $(3); log $(4), parasitics $(5) as
+# INSTANCE=FILE, constraints $(6), and $(7) set to 1 for a layout after the clock tree
 define run_clock_figures
-	LEVEL=$(1) $(if $(2),ODB=$(2),LEFS="$(CHECK_LEFS)" NETLISTS="$(3)") \
+	LEVEL=$(1) $(if $(2),ODB=$(2),LEFS="$(CHECK_LEFS)" NETLISTS="$(3)") SPEFS="$(5)" SDCS="$(6)" ROUTED=$(7) \
 		$(CHECK_PNR_RUN) scripts/clock_figures.tcl > $(4) 2>&1
 endef
 
