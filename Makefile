@@ -97,22 +97,22 @@ define pin_order
 		timeout 1200 openroad -exit -no_init -no_splash flow/scripts/write_pin_order.tcl > $(BUILD)/$(1)/views/pins.log 2>&1
 endef
 
-# Hand-off views of both levels, with the standalone constraints of each mode and the pin orders.
-# The standalone SDCs take their clock arrivals and parasitics from a sign-off run of the same
-# layouts, by default the one that make signoff writes.
+# Hand-off views of both levels, with the standalone constraints of each mode and corner and the pin
+# orders. The standalone SDCs take the layout, clock arrivals and parasitics of each level's sign-off
+# run, which make signoff writes.
 # The router's abstract obstructs the bounding box of all shapes, and the rails carry that 9 to 23 nm
 # past the top's south and north edges, where it leaves no way into the M5 pins because M6 above them
 # is obstructed too. The top's obstructions are therefore clipped to its outline. The partition's
 # abstract stays as the top was built against it.
-export SIGNOFF_RUN ?= $(BUILD)/signoff
-
 views: $(foreach level,$(LEVELS),$(level)-views)
 	awk '/^ *SIZE /{w=$$2; h=$$4} /^  OBS/{obs=1} /^  END$$/{obs=0} obs && $$1=="RECT"{$$0=sprintf("     RECT  %.3f %.3f %.3f %.3f ;", ($$2<0?0:$$2), ($$3<0?0:$$3), ($$4>w?w:$$4), ($$5>h?h:$$5))} {print}' \
 		$(call results,hayle_stc)/hayle_stc.lef > $(BUILD)/hayle_stc/views/hayle_stc.lef
 	$(call pin_order,stc_channel)
 	$(call pin_order,hayle_stc)
-	BLOCKS="$(BLACKBOXES_stc_channel)" scripts/standalone_sdc.sh stc_channel $(BUILD)/stc_channel/views $(BUILD)/stc_channel/sdc
-	BLOCKS="$(BLACKBOXES_hayle_stc)" scripts/standalone_sdc.sh hayle_stc $(BUILD)/hayle_stc/views $(BUILD)/hayle_stc/sdc
+	scripts/standalone_sdc.sh stc_channel $(BUILD)/stc_channel/views $(BUILD)/stc_channel/sdc \
+		$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)
+	scripts/standalone_sdc.sh hayle_stc $(BUILD)/hayle_stc/views $(BUILD)/hayle_stc/sdc \
+		$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

@@ -117,39 +117,51 @@ test-check-slvt:
 	done
 
 # Clock insertion and skew at SS: the partition on its database, the top flat with the partition's
-# netlist in all four copies. On routed layouts give the extracted parasitics, for example
-# CLOCK_SPEFS_hayle_stc="=TOP.spef u_chan0=PARTITION.spef ...".
-CLOCK_SPEFS_stc_channel ?=
-CLOCK_SPEFS_hayle_stc ?=
+# netlist in all four copies. A layout after the tree is timed with its sign-off run's netlists,
+# functional constraints and extracted parasitics, the top's own and one for each partition copy.
+# Before the tree the flow's constraints and the placement estimate serve.
+CLOCK_ROUTED := $(if $(filter grt route eco final,$(LAYOUT_STAGE)),1)
+clock_run = $(SIGNOFF_OUT)/$(call signoff_name,$(1))
+clock_sdcs = $(if $(CLOCK_ROUTED),$(call clock_run,$(1))/timing/func/SS/effective.sdc,$(call design_sdc,$(1)))
+clock_top_spefs = =$(call clock_run,hayle_stc)/parasitics/SS.spef \
+	$(foreach copy,$(1),u_chan$(copy)=$(call clock_run,stc_channel)/parasitics/SS.spef)
+CLOCK_SIGNOFF_NETLISTS = $(foreach level,$(LEVELS),$(call clock_run,$(level))/layout/final.v)
+CLOCK_SPEFS_stc_channel ?= $(if $(CLOCK_ROUTED),=$(call clock_run,stc_channel)/parasitics/SS.spef)
+CLOCK_SPEFS_hayle_stc ?= $(if $(CLOCK_ROUTED),$(call clock_top_spefs,0 1 2 3))
+CLOCK_NETLISTS = $(if $(CLOCK_ROUTED),$(CLOCK_SIGNOFF_NETLISTS),$(foreach level,$(LEVELS),$(CHECKS)/clocks/$(level).v))
 
 .PHONY: check-clocks test-check-clocks check-clocks-stc_channel check-clocks-hayle_stc
 check-clocks: check-clocks-stc_channel check-clocks-hayle_stc
 
 check-clocks-stc_channel:
 	mkdir -p $(CHECKS)/clocks
-	SPEFS="$(CLOCK_SPEFS_stc_channel)" $(call run_clock_figures,stc_channel,$(call layout_db,stc_channel),,$(CHECKS)/clocks/stc_channel.log) \
+	$(call run_clock_figures,stc_channel,$(call layout_db,stc_channel),,$(CHECKS)/clocks/stc_channel.log,$(CLOCK_SPEFS_stc_channel),$(call clock_sdcs,stc_channel),$(CLOCK_ROUTED)) \
 		|| { grep '^FAIL' $(CHECKS)/clocks/stc_channel.log; exit 1; }
 	grep '^ok' $(CHECKS)/clocks/stc_channel.log
 
 check-clocks-hayle_stc:
 	mkdir -p $(CHECKS)/clocks
-	$(foreach level,$(LEVELS),$(call run_netlist,$(call layout_db,$(level)),$(CHECKS)/clocks/$(level).v);)
-	SPEFS="$(CLOCK_SPEFS_hayle_stc)" $(call run_clock_figures,hayle_stc,,$(CHECKS)/clocks/stc_channel.v $(CHECKS)/clocks/hayle_stc.v,$(CHECKS)/clocks/hayle_stc.log) \
+	$(if $(CLOCK_ROUTED),,$(foreach level,$(LEVELS),$(call run_netlist,$(call layout_db,$(level)),$(CHECKS)/clocks/$(level).v);))
+	$(call run_clock_figures,hayle_stc,,$(CLOCK_NETLISTS),$(CHECKS)/clocks/hayle_stc.log,$(CLOCK_SPEFS_hayle_stc),$(call clock_sdcs,hayle_stc),$(CLOCK_ROUTED)) \
 		|| { grep '^FAIL' $(CHECKS)/clocks/hayle_stc.log; exit 1; }
 	grep '^ok' $(CHECKS)/clocks/hayle_stc.log
 
-# The placed partition has no clock tree, which the check must report as a failure
+# The placed partition has no clock tree, the routed one given no parasitics would count its wires as
+# ideal or estimated, and the flat top without the parasitics of u_chan3 leaves that copy's clock nets
+# bare. The check must report each as a failure.
 test-check-clocks:
 	mkdir -p $(CHECKS)/clock_faults
-	$(call expect_caught,placed_partition,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/place/stc_channel.odb,,$(CHECKS)/clock_faults/placed.log),$(CHECKS)/clock_faults/placed.log,no clock tree)
+	$(call expect_caught,placed_partition,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/place/stc_channel.odb,,$(CHECKS)/clock_faults/placed.log,,$(call design_sdc,stc_channel)),$(CHECKS)/clock_faults/placed.log,no clock tree)
+	$(call expect_caught,routed_without_parasitics,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/final/stc_channel.odb,,$(CHECKS)/clock_faults/routed.log,,$(call clock_run,stc_channel)/timing/func/SS/effective.sdc,1),$(CHECKS)/clock_faults/routed.log,is routed and no extracted parasitics)
+	$(call expect_caught,copy_without_parasitics,$(call run_clock_figures,hayle_stc,,$(CLOCK_SIGNOFF_NETLISTS),$(CHECKS)/clock_faults/copy.log,$(call clock_top_spefs,0 1 2),$(call clock_run,hayle_stc)/timing/func/SS/effective.sdc,1),$(CHECKS)/clock_faults/copy.log,clock net driven by u_chan3/.* has no extracted parasitics)
 
 # Flat setup and hold of the routed top with its partitions, in every mode and corner, from the
 # final netlists and parasitics that the sign-off run of each level writes
-SIGNOFF_OUT := $(BUILD)/signoff
-FLAT_NETLISTS := $(SIGNOFF_OUT)/stc_channel/layout/final.v $(SIGNOFF_OUT)/hayle_stc/layout/final.v
+FLAT_NETLISTS := $(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/layout/final.v \
+	$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/layout/final.v
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
-flat_spefs = =$(SIGNOFF_OUT)/hayle_stc/parasitics/$(call spef_corner,$(1)).spef \
-	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/stc_channel/parasitics/$(call spef_corner,$(1)).spef)
+flat_spefs = =$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/parasitics/$(call spef_corner,$(1)).spef \
+	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/parasitics/$(call spef_corner,$(1)).spef)
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -195,7 +207,7 @@ test-check-views:
 # parasitics; log and table at $(3).log and $(3).tsv, fault script $(4) if given
 MODEL_ARC_RUNS := $(foreach level,$(LEVELS),$(level)-slow $(level)-fast)
 model_arcs = env -u STC_TEST_PINS_FREE LEVEL=$(1) CORNER=$(2) MODEL=$(BUILD)/$(1)/views/$(1)_$(2).lib \
-	NETLIST=$(BUILD)/$(1)/final/6_final.v SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(call spef_corner,$(2)).spef \
+	NETLIST=$(BUILD)/$(1)/final/6_final.v SPEF=$(SIGNOFF_OUT)/$(call signoff_name,$(1))/parasitics/$(call spef_corner,$(2)).spef \
 	PARTITION_LIB=$(PARTITION_VIEWS)/stc_channel_$(2).lib \
 	LEFS="$(CHECK_LEFS) $(if $(filter hayle_stc,$(1)),$(PARTITION_VIEWS)/stc_channel.lef)" \
 	REPORT=$(3).tsv FAULT=$(4) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash \
@@ -218,19 +230,23 @@ test-check-model-arcs:
 		$(call expect_caught,$$fault,$(call model_arcs,stc_channel,slow,$$stem,$$fault),$$stem.log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
 
-# Standalone SDC of each level and mode, read alone, against the sign-off run's slack per clock
+# Standalone SDC of each level, mode and corner, read alone, against the sign-off run's slack per
+# clock at the same corner
 .PHONY: check-standalone-sdc test-check-standalone-sdc
 check-standalone-sdc:
 	mkdir -p $(CHECKS)/sdc
-	$(foreach level,$(LEVELS),SIGNOFF_RUN=$(SIGNOFF_OUT) tclsh scripts/sdc_correlation.tcl $(level) $(BUILD)/$(level)/views $(CHECKS)/sdc/$(level) \
-		> $(CHECKS)/sdc/$(level).log 2>&1 || { grep '^FAIL' $(CHECKS)/sdc/$(level).log; exit 1; };)
+	$(foreach level,$(LEVELS),tclsh scripts/sdc_correlation.tcl $(level) $(BUILD)/$(level)/views $(CHECKS)/sdc/$(level) \
+		$(SIGNOFF_OUT)/$(call signoff_name,$(level)) > $(CHECKS)/sdc/$(level).log 2>&1 \
+		|| { grep '^FAIL' $(CHECKS)/sdc/$(level).log; exit 1; };)
 	grep -h '^ok' $(addprefix $(CHECKS)/sdc/,$(addsuffix .log,$(LEVELS)))
 
-# A port budget 50 ps off and a lost exception in the partition's standalone SDC must each fail
+# A port budget 50 ps off, a lost exception and the SS file read at FF, each in the partition's
+# standalone SDC, must each fail
 test-check-standalone-sdc:
 	mkdir -p $(CHECKS)/sdc_faults
 	for fault in tests/cases/standalone_sdc_faults/*.tcl; do \
 		name=$$(basename $$fault .tcl); log=$(CHECKS)/sdc_faults/$$name.log; \
-		$(call expect_caught,$$name,SIGNOFF_RUN=$(SIGNOFF_OUT) MODES="$$(sed -n 's/^# Mode: //p' $$fault)" FAULT=$$fault \
-			tclsh scripts/sdc_correlation.tcl stc_channel $(BUILD)/stc_channel/views $(CHECKS)/sdc_faults/$$name > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+		$(call expect_caught,$$name,MODES="$$(sed -n 's/^# Mode: //p' $$fault)" CORNERS="$$(sed -n 's/^# Corner: //p' $$fault)" FAULT=$$fault \
+			tclsh scripts/sdc_correlation.tcl stc_channel $(BUILD)/stc_channel/views $(CHECKS)/sdc_faults/$$name \
+			$(SIGNOFF_OUT)/$(call signoff_name,stc_channel) > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done

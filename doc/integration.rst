@@ -52,12 +52,12 @@ on this page comes from them.
      - the functional constraints as the router reads them on the routed
        level, with the port budgets counted from the clock edge at the pin.
        The Liberty views are timed from it, and it is not meant for the chip.
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+   * - ``<level>_<mode>_<corner>.sdc``
      - both
-     - functional mode, shift mode
-     - standalone constraints of each mode (see Constraints), written by
-       ``scripts/standalone_sdc.sh`` from the routed layout and the sign-off
-       run of it
+     - functional and shift mode, each at SS, FF and TT
+     - standalone constraints of each mode and corner (see Constraints),
+       written by ``scripts/standalone_sdc.sh`` from the sign-off run of the
+       routed layout
    * - ``<level>_pins.csv``
      - both
      -
@@ -78,56 +78,64 @@ budget as a plain number, the driving cells, the loads, the derates and every
 timing exception with the reason from the source constraints above it. It
 sources nothing and names no path. A port budget that the source constraints
 count from the mean clock arrival at the port registers is written with that
-arrival added: the ``-max`` delays with the late arrival at SS, and the
-``-min`` delays with the early arrival at FF. The header lists the register
-and arrival behind each clock's budgets.
+arrival added, the ``-max`` delays with the late arrival and the ``-min``
+delays with the early arrival at the file's own corner. The header lists the
+register and arrival behind each clock's budgets.
 
-The files therefore hold setup at SS and hold at FF, which is how sign-off
-and the flat timing judge the block. At the other corner the clock arrives
-earlier or later (``cclk`` at the top about 431 ps late at SS against 268 ps
-at FF), so the budgets are off by that difference. Read at SS, the files show
-the top's hold from ``scan_in[0]`` into ``u_chan0`` at -54.8 ps where sign-off
-reads +32.7 ps, and read at FF they show the top's functional ``cclk`` setup
-163 ps worse than sign-off. Use them for setup at SS and hold at FF only.
+There is one file for each mode and corner (``hayle_stc_func_SS.sdc``,
+``hayle_stc_func_FF.sdc`` and so on), because the clock arrives at a different
+time at each corner. At the top, for example, the reference register of the
+functional ``cclk`` budgets sees the clock 430.7 ps late at SS and 267.8 ps
+late at FF, so that the SS file read at FF would shift every ``cclk`` budget by
+163 ps. Each corner must therefore be timed with its own file. The
+sign-off run supplies the layout database, Liberty, parasitics and constraint
+files of each mode and corner, and ``make views`` takes them from the level's
+run under ``build/signoff``.
 
-``scripts/sdc_correlation.tcl`` reads each written SDC alone with the routed
-netlist and the sign-off run's Liberty and parasitics, and compares the worst
-setup slack at SS and the worst hold slack at FF of every path group with the
-sign-off run's own reports. It fails on a difference over 5 ps, on a missing
-group or report, and on any command that differs from the constraints as
-sign-off read them other than the port budgets' numbers. ``make views`` keeps
-an SDC only if this passes, and ``make check-standalone-sdc`` runs it again
-on the views. The cases in ``tests/cases/standalone_sdc_faults`` (a budget
-50 ps late, an exception left out) make it fail. On the layouts of run 007:
+``scripts/sdc_correlation.tcl`` reads each written SDC alone with the sign-off
+run's netlist, Liberty and parasitics of the file's corner, and compares the
+worst setup slack and the worst hold slack of every path group with the
+sign-off run's own reports at that corner. It fails on a difference over 5 ps,
+on a missing group, file or report, and on any command that differs from the
+constraints as sign-off read them other than the port budgets' numbers.
+``make views`` keeps the SDCs only if this passes for every mode and corner,
+and ``make check-standalone-sdc`` runs it again on the views. The cases in
+``tests/cases/standalone_sdc_faults`` make it fail: a budget 50 ps late, an
+exception left out, and the partition's functional SS file read at FF. On the
+layouts of run 007, with the sign-off runs of them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 46 24
+   :widths: 16 10 46 28
 
    * - Level
      - Mode
-     - Path groups compared (setup at SS, hold at FF)
+     - Path groups compared (setup and hold at SS, FF and TT)
      - Largest difference
    * - ``stc_channel``
      - func
      - ``cclk``, ``lclk_0`` to ``lclk_3``, asynchronous, path delay
-     - 0.0 ps
+     - 0.0 ps at every corner
    * - ``stc_channel``
      - shift
      - ``cclk``, ``lclk_0`` to ``lclk_3``, path delay
-     - 0.0 ps
+     - 0.0 ps at every corner
    * - ``hayle_stc``
      - func
      - ``cclk``, ``lclk_0`` to ``lclk_15``, ``pclk``, asynchronous, path
        delay
-     - 0.0 ps
+     - 0.0 ps at every corner
    * - ``hayle_stc``
      - shift
      - ``cclk``, ``lclk_0`` to ``lclk_15``, ``pclk``, path delay
-     - 0.0 ps
+     - 0.0 ps at every corner
 
-For example the top's functional ``cclk`` setup reads +42.6 ps and its hold
-+12.4 ps from the standalone SDC, as in sign-off.
+That is 72 comparisons in the partition and 228 in the top. For example the
+top's functional ``cclk`` setup reads +42.6 ps at SS and +216.0 ps at FF, and
+its hold +32.7 ps at SS and +12.4 ps at FF, each as in sign-off. The
+partition's functional SS file read at FF, the third planted case, gives a
+``cclk`` setup of +149.2 ps against sign-off's +217.0 ps and a hold of -3.5 ps
+against +14.5 ps, so the check fails on it.
 
 Abstracts
 ~~~~~~~~~

@@ -1,6 +1,7 @@
 # Clock insertion and skew at SS, on a level's database or on the flat netlists of the top
-# Run with LEVEL set and either ODB, or LEFS and NETLISTS (the partition's, then the top's);
-# SPEFS lists parasitics as INSTANCE=FILE, with an empty instance for the top's own.
+# Run with LEVEL, SDCS and either ODB, or LEFS and NETLISTS (the partition's, then the top's).
+# SPEFS lists parasitics as INSTANCE=FILE, with an empty instance for the top's own. ROUTED=1
+# marks a layout after the clock tree, which is timed only with its extracted parasitics.
 
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -11,6 +12,12 @@ proc fail { message } {
   global failures
   puts "FAIL $message"
   incr failures
+}
+
+proc stop { message } {
+  fail $message
+  puts "clock figures of $::level: stopped"
+  exit 1
 }
 
 # Slow corner: every threshold voltage, then the SRAMs, whose views are in ns
@@ -31,30 +38,60 @@ if { [info exists ::env(ODB)] } {
     read_lef $lef
   }
   foreach netlist $::env(NETLISTS) {
+    if { ![file readable $netlist] } {
+      stop "no netlist $netlist"
+    }
     read_verilog $netlist
   }
-  link_design $level
+  link_design -hier $level
 }
 set block [ord::get_db_block]
 
-if { [info exists ::env(SPEFS)] && $::env(SPEFS) ne "" } {
-  foreach entry $::env(SPEFS) {
-    lassign [split $entry =] instance spef
-    if { $instance eq "" } {
-      read_spef $spef
-    } else {
-      read_spef -path $instance $spef
-    }
+# Extracted parasitics
+set spefs [expr { [info exists ::env(SPEFS)] ? $::env(SPEFS) : "" }]
+set routed [expr { [info exists ::env(ROUTED)] && $::env(ROUTED) eq "1" }]
+set wired 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } { incr wired }
+}
+if { $wired > 0 } {
+  set routed 1
+}
+if { $routed && $spefs eq "" } {
+  stop "$level is routed and no extracted parasitics were given, so its clock wires would not count"
+}
+foreach entry $spefs {
+  lassign [split $entry =] instance spef
+  if { ![file readable $spef] } {
+    stop "no parasitics $spef"
+  }
+  if { $instance eq "" } {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
   }
 }
 
-# Functional clocks
-read_sdc constraints/${level}_func.sdc
-read_sdc constraints/${level}.sdc
+# Functional constraints. The sign-off run's own reading is in ns, so the units change around it.
+if { ![info exists ::env(SDCS)] || $::env(SDCS) eq "" } {
+  stop "no constraints given"
+}
+foreach sdc $::env(SDCS) {
+  if { ![file readable $sdc] } {
+    stop "no constraints $sdc"
+  }
+  if { [file tail $sdc] eq "effective.sdc" } {
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+    read_sdc $sdc
+    set_cmd_units -time ps -capacitance fF -resistance kohm
+  } else {
+    read_sdc $sdc
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Without extracted parasitics, a placed database is estimated from its placement
-if { ![info exists ::env(SPEFS)] || $::env(SPEFS) eq "" } {
+if { $spefs eq "" } {
   if { [info exists ::env(ODB)] } {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -81,6 +118,33 @@ foreach clock $clocks {
 if { $failures > 0 } {
   puts "clock figures of $level: no tree"
   exit 1
+}
+
+# Every net of the trees must carry its extracted parasitics, or its wires would count as ideal
+if { $spefs ne "" } {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
+    stop "no parasitic annotation report"
+  }
+  set bare 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if { $name eq "" || [string match Found* $name] } { continue }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } { set pin [get_ports -quiet $name] }
+    if { $pin eq "" } {
+      stop "cannot read the line '$line' of the parasitic annotation report"
+    }
+    if { [llength [get_property $pin clocks]] > 0 } {
+      incr bare
+      if { $bare <= 5 } { fail "clock net driven by $name has no extracted parasitics" }
+    }
+  }
+  if { $bare > 0 } {
+    puts "clock figures of $level: $bare clock nets without parasitics"
+    exit 1
+  }
+  puts "note: every clock net carries extracted parasitics"
 }
 
 # Latency of a register's active edge. Insertion is the latest late arrival. Skew is the spread of

@@ -1,30 +1,30 @@
 # Standalone SDC of a level timed alone against sign-off, path group by path group
 #
-# tclsh scripts/sdc_correlation.tcl LEVEL SDC_FOLDER WORK_FOLDER, from the project's root, against
-# the sign-off run in SIGNOFF_RUN (build/signoff by default)
+# tclsh scripts/sdc_correlation.tcl LEVEL SDC_FOLDER WORK_FOLDER SIGNOFF_RUN, from the project's
+# root, where SIGNOFF_RUN is the folder of the level's sign-off run
 
 set limit_ps 5.0
 set session_timeout 1200
 
-# Timing session, when sta runs this file: the SDC alone, with sign-off's Liberty and parasitics
+# Timing session, when sta runs this file: the SDC alone, with sign-off's netlist, Liberty and
+# parasitics
 if {[info commands read_liberty] ne ""} {
   set level $::env(LEVEL)
-  set release $::env(RELEASE)/$level
-  set script [open $release/timing/$::env(MODE)/$::env(CORNER)/sta.tcl]
-  if {![regexp -line {^set ::so::libs \[list (.*)\]$} [read $script] -> libraries]} {
-    puts "no Liberty list in the sign-off run's timing script"
+  set release $::env(RELEASE)
+  source $::env(ROOT)/scripts/signoff_session.tcl
+  if {[catch {signoff_session $release $::env(MODE) $::env(CORNER) $::env(ROOT)} session]} {
+    puts $session
     exit 1
   }
-  close $script
-  foreach library $libraries {
+  foreach library [dict get $session libs] {
     read_liberty $library
   }
-  read_verilog $::env(NETLIST)
+  read_verilog $release/layout/final.v
   link_design $level
   read_sdc $::env(SDC)
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
-  read_spef $release/parasitics/$::env(CORNER).spef
+  read_spef [dict get $session spef]
 
   set_cmd_units -time ns -capacitance fF -resistance kohm
   report_checks -path_delay max -group_path_count 1 -digits 4 > $::env(OUT)_setup.rpt
@@ -34,10 +34,10 @@ if {[info commands read_liberty] ne ""} {
   exit 0
 }
 
-lassign $argv level sdc_folder work
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set release [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "$build/signoff"}]
+lassign $argv level sdc_folder work release
+set root [file normalize [file join [file dirname [info script]] ..]]
 set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF TT"}]
 set failures {}
 file mkdir $work
 
@@ -105,7 +105,7 @@ proc constraints {file} {
   return $found
 }
 
-# A planted fault from tests/cases rewrites the SDC text of a mode, for the check's own test
+# A planted fault from tests/cases rewrites the SDC of one mode and corner, for the check's own test
 set faulted 0
 if {[info exists ::env(FAULT)]} {
   source $::env(FAULT)
@@ -113,57 +113,54 @@ if {[info exists ::env(FAULT)]} {
 
 set rows {}
 foreach mode $modes {
-  set sdc $sdc_folder/${level}_$mode.sdc
-  if {![file readable $sdc]} {
-    fail "no SDC $sdc"
-    continue
-  }
-  if {[info exists ::env(FAULT)]} {
-    set text [read_text $sdc]
-    set changed [fault $mode $text]
-    if {$changed ne $text} {
-      incr faulted
-      set sdc $work/${level}_${mode}_fault.sdc
-      set channel [open $sdc w]
-      puts -nonewline $channel $changed
-      close $channel
+  foreach corner $corners {
+    set sdc $sdc_folder/${level}_${mode}_$corner.sdc
+    if {![file readable $sdc]} {
+      fail "no SDC $sdc"
+      continue
     }
-  }
-  foreach corner {SS FF} {
+    if {[info exists ::env(FAULT)]} {
+      set text [read_text $sdc]
+      set changed [fault $mode $corner $text]
+      if {$changed ne $text} {
+        incr faulted
+        set sdc $work/${level}_${mode}_${corner}_fault.sdc
+        set channel [open $sdc w]
+        puts -nonewline $channel $changed
+        close $channel
+      }
+    }
     set out $work/correlation_${level}_${mode}_$corner
     set log $out.log
     file delete -force ${out}_setup.rpt ${out}_hold.rpt ${out}_effective.sdc
     set status [catch {exec env LEVEL=$level MODE=$mode CORNER=$corner SDC=$sdc OUT=$out \
-      RELEASE=$release NETLIST=$build/$level/final/6_final.v \
-      timeout $session_timeout sta -no_init -no_splash -exit [info script] > $log 2>@1}]
+      RELEASE=$release ROOT=$root timeout $session_timeout sta -no_init -no_splash -exit \
+      [info script] > $log 2>@1}]
     if {$status || ![string match "*session finished*" [read_text $log]]} {
       fail "the $mode $corner session did not finish (see $log)"
       continue
     }
 
-    # Setup at SS and hold at FF are judged; the other two are shown
-    set signoff_folder $release/$level/timing/$mode/$corner
+    # Setup and hold of every path group at this corner
+    set signoff_folder $release/timing/$mode/$corner
     foreach check {setup hold} {
-      set judged [expr {($check eq "setup") == ($corner eq "SS")}]
       set signoff [group_slacks $signoff_folder/$check.rpt]
       set standalone [group_slacks ${out}_$check.rpt]
       foreach group [lsort -dictionary [dict keys $signoff]] {
         if {![dict exists $standalone $group]} {
-          if {$judged} {
-            fail "$group $mode $corner $check: no paths with the standalone SDC"
-          }
+          fail "$group $mode $corner $check: no paths with the standalone SDC"
           continue
         }
         set difference [expr {[dict get $standalone $group] - [dict get $signoff $group]}]
         lappend rows [list $group $mode $corner $check [dict get $signoff $group] \
-          [dict get $standalone $group] $difference $judged]
-        if {$judged && abs($difference) > $limit_ps} {
+          [dict get $standalone $group] $difference]
+        if {abs($difference) > $limit_ps} {
           fail [format "%s %s %s %s: %.1f ps with the standalone SDC, %.1f ps in sign-off" \
             $group $mode $corner $check [dict get $standalone $group] [dict get $signoff $group]]
         }
       }
       foreach group [dict keys $standalone] {
-        if {$judged && ![dict exists $signoff $group]} {
+        if {![dict exists $signoff $group]} {
           fail "$group $mode $corner $check: a path group that sign-off does not report"
         }
       }
@@ -193,22 +190,34 @@ foreach mode $modes {
   }
 }
 
-puts [format "%-14s %-5s %-6s %-5s %10s %10s %8s  %s" group mode corner check sign-off standalone diff judged]
+puts [format "%-14s %-5s %-6s %-5s %10s %10s %8s" group mode corner check sign-off standalone diff]
 foreach row $rows {
-  lassign $row group mode corner check signoff standalone difference judged
-  puts [format "%-14s %-5s %-6s %-5s %10.1f %10.1f %8.1f  %s" $group $mode $corner $check $signoff \
-    $standalone $difference [expr {$judged ? "yes" : "no"}]]
+  lassign $row group mode corner check signoff standalone difference
+  puts [format "%-14s %-5s %-6s %-5s %10.1f %10.1f %8.1f" $group $mode $corner $check $signoff \
+    $standalone $difference]
+}
+
+# Largest difference of each mode, corner and check
+set largest {}
+foreach row $rows {
+  set key [lrange $row 1 3]
+  set difference [expr {abs([lindex $row 6])}]
+  if {![dict exists $largest $key] || $difference > [dict get $largest $key]} {
+    dict set largest $key $difference
+  }
+}
+dict for {key difference} $largest {
+  puts [format "largest %-5s %-3s %-5s %5.1f ps" {*}$key $difference]
 }
 
 if {[info exists ::env(FAULT)] && !$faulted} {
   fail "the fault $::env(FAULT) changed no SDC"
 }
 
-set judged_rows [lmap row $rows { expr {[lindex $row 7] ? $row : [continue]} }]
-if {[llength $failures] || ![llength $judged_rows]} {
+if {[llength $failures] || ![llength $rows]} {
   puts "FAIL sdc correlation $level: [llength $failures] failures"
   exit 1
 }
-set worst [tcl::mathfunc::max {*}[lmap row $judged_rows { expr {abs([lindex $row 6])} }]]
-puts [format "ok   sdc correlation %s: %d path groups within %.0f ps of sign-off, largest difference %.1f ps" \
-  $level [llength $judged_rows] $limit_ps $worst]
+set worst [tcl::mathfunc::max {*}[dict values $largest]]
+puts [format "ok   sdc correlation %s: %d path groups (setup and hold at %s) within %.0f ps of sign-off, largest difference %.1f ps" \
+  $level [llength $rows] [join $corners ", "] $limit_ps $worst]

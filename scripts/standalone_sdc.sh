@@ -1,34 +1,37 @@
 #!/bin/bash
-# Standalone SDC of both modes of one level, copied into its views only once it times as sign-off does
+# Standalone SDC of each mode and corner of one level, copied into its views only once it times as sign-off does
 #
-# scripts/standalone_sdc.sh LEVEL VIEWS_FOLDER WORK_FOLDER, from the project's root, with BLOCKS
-# naming the hardened blocks that the level places (their LEF views are read).
+# scripts/standalone_sdc.sh LEVEL VIEWS_FOLDER WORK_FOLDER SIGNOFF_RUN, from the project's root, where
+# SIGNOFF_RUN is the folder of the level's sign-off run (its layout, parasitics and timing).
 set -eo pipefail
 level=$1
 views=$2
 work=$3
+run=$4
 timeout=${SDC_TIMEOUT:-1200}
 threads=${SDC_THREADS:-3}
+corners=${SDC_CORNERS:-SS FF TT}
 
 mkdir -p "$work" "$views"
+written=()
 for mode in func shift; do
-  rm -f "$work/${level}_$mode.sdc"
-  for corner in SS FF; do
-    record=$work/${level}_${mode}_$corner.record
-    if [ $corner = FF ]; then
-      writes="SLOW_RECORD=$work/${level}_${mode}_SS.record OUT=$work/${level}_$mode.sdc"
-    else
-      writes=
-    fi
-    if ! env LEVEL="$level" MODE=$mode CORNER=$corner BLOCKS="$BLOCKS" RECORD="$record" $writes \
+  for corner in $corners; do
+    name=${level}_${mode}_$corner
+    rm -f "$work/$name.sdc"
+    if ! env LEVEL="$level" MODE=$mode CORNER=$corner SIGNOFF_RUN="$run" OUT="$work/$name.sdc" \
         timeout "$timeout" openroad -exit -no_init -no_splash -threads "$threads" \
-        flow/scripts/standalone_sdc.tcl > "$work/${level}_${mode}_$corner.log" 2>&1; then
-      grep '^FAIL' "$work/${level}_${mode}_$corner.log" \
-        || echo "FAIL standalone SDC $level $mode $corner: the session stopped (see $work/${level}_${mode}_$corner.log)"
+        flow/scripts/standalone_sdc.tcl > "$work/$name.log" 2>&1; then
+      grep '^FAIL' "$work/$name.log" \
+        || echo "FAIL standalone SDC $level $mode $corner: the session stopped (see $work/$name.log)"
       exit 1
     fi
+    written+=("$work/$name.sdc")
   done
 done
 
-tclsh scripts/sdc_correlation.tcl "$level" "$work" "$work" | tee "$work/${level}_correlation.log"
-cp "$work/${level}_func.sdc" "$work/${level}_shift.sdc" "$views/"
+CORNERS="$corners" tclsh scripts/sdc_correlation.tcl "$level" "$work" "$work" "$run" \
+  | tee "$work/${level}_correlation.log"
+
+# The files of one mode for every corner replace the single file of each mode
+rm -f "$views/${level}_func.sdc" "$views/${level}_shift.sdc"
+cp "${written[@]}" "$views/"

@@ -1,15 +1,12 @@
-# Standalone constraints of one level and mode, with the port budgets resolved on the routed layout
-#
-# Run once at SS with RECORD, then at FF with RECORD, SLOW_RECORD (the first record) and OUT. The
-# parasitics and Liberty are those of the sign-off run in SIGNOFF_RUN (build/signoff by default).
+# Standalone constraints of one level, mode and corner, with the port budgets resolved on the routed
+# layout. The layout, Liberty, parasitics and constraint files are those of the sign-off run in
+# SIGNOFF_RUN.
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set root [file normalize [file join [file dirname [info script]] ../..]]
-set build [file normalize [file join $root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]]]
-set signoff_run [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : "$build/signoff"}]
-set release [file normalize [file join $root $signoff_run $level]]
+set release [file normalize $::env(SIGNOFF_RUN)]
 
 namespace eval standalone {
   variable calls {}
@@ -22,39 +19,24 @@ proc standalone::fail {message} {
   exit 1
 }
 
-foreach input [list $build/$level/final/$level.def $release/parasitics/$corner.spef \
-    $release/timing/$mode/$corner/sta.tcl] {
+source $root/scripts/signoff_session.tcl
+if {[catch {signoff_session $release $mode $corner $root} session]} {
+  standalone::fail $session
+}
+set spef [dict get $session spef]
+foreach input [list $release/layout/final.odb $spef {*}[dict get $session libs]] {
   if {![file readable $input]} {
     standalone::fail "cannot read $input (the routed layout and a sign-off run of it are needed)"
   }
 }
 
-# Routed layout
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL SRAM} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_128x64.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
-  read_lef $build/$block/views/$block.lef
-}
-read_def $build/$level/final/$level.def
-
-# Liberty exactly as sign-off read it for this mode and corner. For the partition that includes
-# its own copies of the sequential libraries, in which the clock gate's arcs have no condition.
-set script [open $release/timing/$mode/$corner/sta.tcl]
-set text [read $script]
-close $script
-if {![regexp -line {^set ::so::libs \[list (.*)\]$} $text -> libraries]} {
-  standalone::fail "no Liberty list in the sign-off run's timing script"
-}
-foreach library $libraries {
+# Routed layout and Liberty as sign-off read them for this mode and corner. For the partition that
+# includes its own copies of the sequential libraries, in which the clock gate's arcs have no
+# condition.
+foreach library [dict get $session libs] {
   read_liberty $library
 }
-
-set spef $release/parasitics/$corner.spef
+read_db $release/layout/final.odb
 read_spef $spef
 
 # Recorded setters
@@ -187,20 +169,23 @@ foreach command $setters {
   interp alias {} ::$command {} ::standalone::record $command $origin
 }
 
-# Constraints of the mode as sign-off reads them: from the project's root, with the test pins held
-# (never the flow's free setting), sign-off's SDC procedures loaded and the tree marked built
+# Constraints of the mode as sign-off reads them: from the project's root, with the run's own
+# variables, the test pins held (never the flow's free setting), sign-off's SDC procedures loaded
+# and the tree marked built
 unset -nocomplain ::env(STC_TEST_PINS_FREE)
-foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get {SS slow FF fast} $corner] \
-    SIGNOFF_MODE $mode] {
+dict for {name value} [dict get $session vars] {
   set ::$name $value
   set ::env($name) $value
 }
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set sources [list constraints/${level}_$mode.sdc constraints/$level.sdc]
+set sources [dict get $session sdc]
 set standalone::files [lmap file $sources { file normalize $root/$file }]
 cd $root
 foreach file $standalone::files {
+  if {![file readable $file]} {
+    standalone::fail "no constraint file $file"
+  }
   if {[catch {uplevel #0 [list source $file]} message]} {
     standalone::fail "$file: $message"
   }
@@ -262,53 +247,21 @@ foreach clock [all_clocks] {
   }
 }
 
-set record [open $::env(RECORD) w]
-puts $record [list calls $calls clocks [lsort -dictionary $clocks]]
-close $record
-puts "recorded [llength $calls] constraints of $level $mode at $corner"
-
-if {![info exists ::env(OUT)]} {
-  exit 0
-}
-
-# The SDC, written by the session at FF
-
-set record [open $::env(SLOW_RECORD)]
-set slow_calls [dict get [read $record] calls]
-close $record
-if {[llength $slow_calls] != [llength $calls]} {
-  standalone::fail "[llength $slow_calls] constraints at SS against [llength $calls] at FF"
-}
-foreach slow_call $slow_calls call $calls {
-  set slow_reference [dict get $slow_call reference]
-  set reference [dict get $call reference]
-  foreach key {pin latency} {
-    dict unset slow_reference $key
-    dict unset reference $key
-  }
-  if {[dict remove $slow_call reference] ne [dict remove $call reference]
-      || $slow_reference ne $reference} {
-    standalone::fail "the corners differ at [dict get $call file] line [dict get $call line]"
-  }
-}
-
-# Port budgets: -max from the slow corner's late arrival, -min from the fast corner's early one.
+# Port budgets from this corner's arrivals: -max from the late one and -min from the early one.
 # The timer counts both input and output budgets from the reference pin's clock arrival, so an
 # input's figure gains the arrival and an output's loses it.
 set arrivals {}
 set resolved {}
-foreach slow_call $slow_calls call $calls {
+foreach call $calls {
   set reference [dict get $call reference]
   if {[dict size $reference]} {
-    set side [dict get $reference side]
-    set used [dict get [expr {$side eq "max" ? $slow_call : $call}] reference]
     set sign [expr {[dict get $call command] eq "set_input_delay" ? 1 : -1}]
-    set delay [expr {[dict get $reference delay] + $sign * [dict get $used latency]}]
+    set delay [expr {[dict get $reference delay] + $sign * [dict get $reference latency]}]
     dict set call words [lreplace [dict get $call words] [dict get $reference index] \
       [dict get $reference index] [list text [standalone::number $delay 3]]]
-    set corner_side [expr {$side eq "max" ? "SS late" : "FF early"}]
-    dict set arrivals [list [dict get $reference clock] [dict get $reference edge] $corner_side \
-      [dict get $used pin]] [dict get $used latency]
+    set side [dict get {max late min early} [dict get $reference side]]
+    dict set arrivals [list [dict get $reference clock] [dict get $reference edge] $side \
+      [dict get $reference pin]] [dict get $reference latency]
   }
   lappend resolved $call
 }
@@ -373,23 +326,20 @@ proc standalone::command {call} {
 
 set mode_name [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set header [list \
-  "# $level $mode_name, standalone constraints of the routed layout (ps, fF)" \
-  "# Generated by flow/scripts/standalone_sdc.tcl from [lindex $sources 0] and" \
-  "# [lindex $sources 1], with the parasitics of the sign-off run. Do not edit." \
+  "# $level $mode_name at $corner, standalone constraints of the routed layout (ps, fF)" \
+  "# Generated by flow/scripts/standalone_sdc.tcl from" \
+  "# [join $sources { and }], with the parasitics of the sign-off run. Do not edit." \
   "#" \
   "# Port budgets count from the mean clock arrival at each clock's registers, taken at the register" \
-  "# nearest that mean. Each -max budget here counts from its late arrival at SS and each -min budget" \
-  "# from its early arrival at FF, so that setup at SS and hold at FF time exactly as in sign-off." \
-  "# Sign-off also judges setup and hold at the other corners. There this file times inputs" \
-  "# pessimistically and outputs optimistically, by the difference between that corner's arrival" \
-  "# and the one below." \
+  "# nearest that mean. Each -max budget here counts from its late arrival at $corner and each -min" \
+  "# budget from its early arrival at $corner, so that setup and hold at $corner time exactly as in" \
+  "# sign-off. The arrivals differ between corners, so each corner is timed with its own file." \
   "# Recovery, removal and clock gating checks must be enabled in the timer, as sign-off enables them." \
   "#" \
-  "# Reference registers (clock, edge, corner, arrival in ps, register clock pin)"]
+  "# Reference registers at $corner (clock, edge, arrival, time in ps, register clock pin)"]
 foreach key [lsort -dictionary [dict keys $arrivals]] {
-  lassign $key clock edge corner_side pin
-  lappend header [format "#   %-8s %-4s %-8s %8.3f  %s" $clock $edge $corner_side \
-    [dict get $arrivals $key] $pin]
+  lassign $key clock edge side pin
+  lappend header [format "#   %-8s %-4s %-5s %8.3f  %s" $clock $edge $side [dict get $arrivals $key] $pin]
 }
 
 # Body in the order of the calls, each group under the comment paragraph of its source lines, and
