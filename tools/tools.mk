@@ -10,7 +10,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
 	LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) \
-	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
+	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) PLATFORM_TCL=$(CURDIR)/tools/flow_hooks.tcl
 
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
