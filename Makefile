@@ -42,19 +42,22 @@ SIGNOFF := env -u STC_TEST_PINS_FREE signoff
 design_sdc = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call signoff_name,$(1)).json"))["flow"]["sdc"]))')
 sdc_sources = $(or $(wildcard $(call design_sdc,$(1))),$(BUILD)/$(1)/scratch.sdc)
 
+# Tool files that every stage reads
+FLOW_TOOLS := tools/tools.mk tools/flow_hooks.tcl
+
 # A stage runs again only when the content of its inputs or the key of the stage before it changes
 key = $(firstword $(shell cat $(sort $(1)) 2>/dev/null | cat - <(echo '$(2)') | sha256sum))
 
 define level_keys
-KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl tools/tools.mk flow/$(1)/config.mk,$(1) $(GRADE))
-KEY_$(1)_floorplan := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(call sdc_sources,$(1)),$$(KEY_$(1)_synth) $(2))
-KEY_$(1)_place := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_floorplan))
-KEY_$(1)_cts := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_place))
-KEY_$(1)_grt := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_cts))
-KEY_$(1)_route := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_grt))
-KEY_$(1)_eco := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_route))
-KEY_$(1)_final := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_eco))
-KEY_$(1)_views := $$(call key,tools/tools.mk flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_final))
+KEY_$(1)_synth := $$(call key,$(RTL_$(1)) $(call sdc_sources,$(1)) tools/synth.tcl $(FLOW_TOOLS) flow/$(1)/config.mk,$(1) $(GRADE))
+KEY_$(1)_floorplan := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(call sdc_sources,$(1)),$$(KEY_$(1)_synth) $(2))
+KEY_$(1)_place := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_floorplan))
+KEY_$(1)_cts := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_place))
+KEY_$(1)_grt := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_cts))
+KEY_$(1)_route := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_grt))
+KEY_$(1)_eco := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_route))
+KEY_$(1)_final := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_eco))
+KEY_$(1)_views := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_final))
 endef
 
 $(eval $(call level_keys,stc_channel,))

@@ -14,6 +14,12 @@ and the locked limits of both grades. The grade's periods, its lane window,
 the output and servo budgets and the clock uncertainties held. For these
 rows the last column names the run that is to cover each finding.
 
+Findings C1 to C3 come from the review of the change to the top's clock
+structure in release 1.1 (sinks on their slice's tap, the budgets read again
+before the SRAM clocks rejoin the tree, and hold repair without padding past
+its margin). The reviewer had no part in the change and got the
+requirements, the plan and the change.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 31 20
@@ -188,3 +194,32 @@ rows the last column names the run that is to cover each finding.
      - The project keeps its open items in ``signoff/pending`` alone. The
        locked ``tb/pending`` only bounds what that list may hold.
      - lock check of the grade's first landing
+   * - C1
+     - Each SRAM is clocked from a copy of the leaf buffer of the nearest
+       register, which may belong to another slice. In run 010 slice 2's
+       capture buffer was clocked beside ``g_slice[3].u_slice.buffer_addr[7]``
+       on tap 3, while the registers that drive it hang on tap 2, so its
+       clock arrived 388 to 444 ps against 372 to 426 ps at the same
+       slice's bank.
+     - moderate
+     - The nearest register is taken among those on the tap of the SRAM's
+       own slice.
+     - run 011, whose tree log puts every SRAM beside a register on its own
+       slice's tap
+   * - C2
+     - The change names a hook file (``tools/flow_hooks.tcl``) and needs a
+       line in the ECO script and the file in the stage keys. Landed
+       without them, a clean checkout stops at the floorplan, the ECO pads
+       hold as before and an edit of the hook reruns no stage.
+     - serious
+     - The three land together.
+     - the clean-checkout build of release 1.1 (run 012)
+   * - C3
+     - The trunk's comment implied that a slice's logic stays near its own
+       tap. It does not: ``g_slice[3].sram_done`` lies 160 um from tap 3 at
+       1.12 GHz and 208 um at 1.25 GHz. No path fails after repair. Slice
+       3's ``term[15]`` read -10.5 ps before the repair after the tree, and
+       sizing mended it.
+     - minor
+     - The comment says that the placer may spread a slice past its tap.
+     - sign-off clocks check and the own clock figures of run 012

@@ -63,6 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(LEVEL_BUILD)/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 40 ps past the setup target, because the interpolators' paths into product_held
+# lose slack between the repair after the tree and the routed layout
+export SETUP_SLACK_MARGIN = 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

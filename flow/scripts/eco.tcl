@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: repair on extracted parasitics, route only what changed, fill
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 read_sdc $::env(ECO_SDC)

@@ -1,4 +1,11 @@
-# After the clock tree: SRAM clocks onto the tree, port budgets against it, timing repair
+# After the clock tree: port budgets against it, SRAM clocks onto the tree, timing repair
+
+# The constraints read again with the tree in place, so that every port budget counts from the
+# register nearest the mean arrival. This comes before the SRAM clock pins rejoin the tree,
+# because the router's timer does not take the SRAMs for macros here and could pick an SRAM's
+# clock pin as the reference, which sign-off never does.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 
 # SRAM clock pins, off during the tree build, each on a copy of the leaf buffer of the register
 # picked for it. The copy shares the leaf's input, so the SRAM is clocked with that register
@@ -27,10 +34,6 @@ if { [info exists ::sram_clock_pins] } {
   global_connect
 }
 
-# The constraints read again with the tree in place, so that every port budget counts from the
-# register nearest the mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

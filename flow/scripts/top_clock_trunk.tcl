@@ -56,32 +56,42 @@ foreach inst [$block getInsts] {
   if { [string match cclk_t* [$inst getName]] } { $inst setDoNotTouch 1 }
 }
 
-# Sinks to the tap of the slice under which they lie
+# Sinks to taps
+# Every sink of a slice (g_slice[N]) hangs on that slice's tap wherever the placer put it, so that
+# a path inside one slice never runs between two taps' trees, even where the placer spreads the
+# slice's logic past the tap boundary. The common logic, the output registers and the partitions'
+# clock pins take the tap of the slice under which they lie.
 set srams {}
 set registers {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
-  set slice [expr { min($slices - 1, int($x / $dbu / $pitch)) }]
+  # The database keeps the backslashes of the escaped instance names
+  if { ![regexp {^g_slice\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> slice] } {
+    set slice [expr { min($slices - 1, int($x / $dbu / $pitch)) }]
+  }
   set master [[$iterm getInst] getMaster]
   $iterm disconnect
   if { [string match fakeram* [$master getName]] } {
-    lappend srams $iterm
+    lappend srams [list $iterm $slice]
     continue
   }
   $iterm connect [lindex $taps $slice]
   if { [$master isSequential] } {
-    lappend registers [list [[$iterm getInst] getName] $x $y]
+    lappend registers [list [[$iterm getInst] getName] $x $y $slice]
   }
 }
 global_connect
 
 # SRAM clock pins stay off until the tree is built, because the tree builder would give them a
 # macro tree of their own, clocked well apart from the registers that drive them. Each later gets
-# a copy of the leaf buffer of the nearest register.
+# a copy of the leaf buffer of the nearest register on its own slice's tap, the tap of the
+# registers that drive it.
 set ::sram_clock_pins {}
-foreach iterm $srams {
+foreach pair $srams {
+  lassign $pair iterm slice
   lassign [$iterm getAvgXY] found x y
   set nearest [lindex [lsort -real -index 1 [lmap register $registers {
+    if { [lindex $register 3] != $slice } { continue }
     list [lindex $register 0] [expr { abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) }]
   }]] 0 0]
   lappend ::sram_clock_pins [list $iterm $nearest]

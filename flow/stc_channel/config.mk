@@ -59,6 +59,9 @@ export LEVEL_SDC = $(LEVEL_BUILD)/flow.sdc
 
 # Flat timing at the top reads hold inside a partition a few ps worse than the partition alone
 export HOLD_SLACK_MARGIN = 15
+# Repair after the tree aims 50 ps past the setup target. It reaches that by threshold voltage
+# on the combiners' product paths, without area, and keeps margin for flat timing at the top.
+export SETUP_SLACK_MARGIN = 50
 
 # Views, one session per corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
