@@ -397,6 +397,26 @@ VDD and VSS run on 15 M5 straps each, 0.12 um wide at a 5.4 um pitch (VSS at
 x = 1.2 + 5.4k um, VDD 0.192 um east of it), which the top's M6 straps cross.
 The ends of the M1 and M2 rails are pins on the west and east edges.
 
+Speed grades
+------------
+
+The block comes in two speed grades: 1.12 GHz, as released in 1.0, and
+1.25 GHz (``cclk`` 800 ps, lane clocks 312.5 MHz). Both are built from the
+same RTL and the same layout scripts into the same outline, with the same
+pins in the same places, so either grade drops into the same place on the
+chip. ``make views`` writes the 1.12 GHz grade's views as above, and
+``make views GRADE=1250`` the 1.25 GHz grade's into ``build/1250/<level>/views``
+from its own sign-off runs (``build/signoff/<level>_1250``). The file names
+inside are the same.
+
+What differs between the grades is only timing. The Liberty views, SPEF and
+standalone SDCs of a grade hold for that grade alone, and the standalone SDCs
+carry its own periods and budgets: the lanes' maximum input delay is 1386 ps
+at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
+550 ps and 480 ps. The output, servo, APB and test budgets are the same.
+The pin order files of the two grades are identical, which the release 1.1
+build checked by comparing them (run 012).
+
 Clocks and resets
 -----------------
 

@@ -320,7 +320,10 @@ holds all 12 SRAMs and the shared logic.
    * - Partition outline, 77.328 x 44.28 um
      - 1,975 um2 of cells (flops at their scan twins' area) at 58%, as a
        wide rectangle on the site and M5 track grids, widened by one grid
-       step for the 240 nm lane pins that the top's router can reach
+       step for the 240 nm lane pins that the top's router can reach.
+       Since the freeze the flow takes this size as a setting and no longer
+       derives it, because the 1.25 GHz netlist (2,007 um2, 58.6%) would
+       have grown it by two rows (run 009)
    * - Channel, 11.664 um
      - the widest multiple of the 0.432 um grid under the specification's
        12 um
