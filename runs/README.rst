@@ -102,6 +102,42 @@ with ideal clocks and counts for nothing.
      - (same DEFs as 004 and 005)
      - 0 (217 of 360 and 40 of 40 windows)
      - unchanged
+   * - 008
+     - hayle_stc
+     - sign-off of the run 007 layout under corrected limits
+     - +42.6
+     - 0
+     - +12.4 (FF)
+     - (layout of run 007)
+     - 0
+     - unchanged; power 56.0 mW, IR 0.94%
+   * - 009
+     - both, 1.25 GHz
+     - routed, sign-off slack only
+     - +42.4, +32.5
+     - 0
+     - +13.3, +3.8 (FF)
+     - 0
+     - 0 (router)
+     - partition outline grown to 44.82 um
+   * - 010
+     - both grades
+     - routed, sign-off slack only (tops)
+     - +16.9 (1.25 GHz top), +50.9 (1.12 GHz top)
+     - 0
+     - +8.9, +8.7 (FF)
+     - 0
+     - 0 (router)
+     - frozen outlines
+   * - 011
+     - both grades
+     - routed, sign-off slack only
+     - top +51.4 and +73.3, partition +69.0 and +92.3
+     - 0
+     - top +6.5 and +8.4, partition +14.0 and +14.2 (FF)
+     - 0
+     - 0 (router)
+     - frozen outlines
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -109,7 +145,10 @@ partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
 top IR drop over its share), 005 (top grid rebuilt, sign-off passes), 006 (release runs of both levels
 and a rebuild from a clean checkout), 007 (release 1.0: sign-off against the
 limits of the RTL freeze from a clean checkout, the hand-off views and DRC on
-further windows).
+further windows), 008 (the 1.12 GHz top signed off again on the release
+layout under the corrected SRAM power), 009 (the 1.25 GHz grade laid out as
+the flow stood), 010 (slice taps and the inputs' hold), 011 (setup margins
+in the repair and the threshold-voltage plan).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
