@@ -133,10 +133,13 @@ pictures:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, partition first, and
 # the own checks on the routed layouts. Its failures are the next work.
+# Eight cores for each sign-off run, so that both grades can run side by side and repeat exactly.
+SIGNOFF_CORES := 8
+
 .PHONY: signoff
 signoff: stc_channel-views hayle_stc-final
-	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml
-	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml
+	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES)
 	$(MAKE) views
 	$(MAKE) checks LAYOUT_STAGE=final
 
