@@ -57,12 +57,13 @@ top stopped with DRT-0073 on 1,404 SRAM pins. The outline is now a setting
 The table above is of the partition in the grown outline and the top built
 on the frozen one.
 
-In the top, sign-off's worst paths were the F5 class, the slice's ``term``
-adder chain (``g_slice[1].u_slice.term[1]`` to ``term[14]``, +32.5 ps),
+In the top, sign-off's worst paths were the slice's ``term`` adder chain,
+split between two clock taps in release 1.0 (``g_slice[1].u_slice.term[1]`` to ``term[14]``, +32.5 ps),
 and its worst hold was on the servo inputs (``servo_offset[9]`` into
 ``u_servo_in.pin_offset[9]``, +3.8 ps), where the flow's own report after
 the ECO read +7.9 ps. Those two views of the inputs' hold did not agree,
-which is the F6 finding seen from the other side. Run 010 takes both up.
+which is the release's surplus hold buffers on those inputs seen from the
+other side. Run 010 takes both up.
 
 Not run: the rest of sign-off on these layouts, the own checks and the
 views. The partition's slack check ran on its grown outline.

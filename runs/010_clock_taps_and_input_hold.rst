@@ -1,12 +1,12 @@
-Run 010: slice taps and the inputs' hold (F5, F6)
-=================================================
+Run 010: slice taps and the inputs' hold
+========================================
 
-Two findings on release 1.0 concerned the top's clock and its hold repair.
+Two findings on the release 1.0 hand-off concerned the top's clock and its hold repair.
 We put the fix of each into one run of both grades, built from global
 placement on with the same netlists as run 009.
 
-Slice taps (F5)
----------------
+Slice taps
+----------
 
 The trunk hung every ``cclk`` sink on the tap of the slice under which it
 was placed. A slice's logic that the placer spreads past a tap boundary then
@@ -18,12 +18,12 @@ wherever it lies, and only the common logic, the output registers and the
 partitions' clock pins go by position. The launch and capture clocks of that
 path now agree within 2 ps.
 
-The design review of the change (``doc/design_review.rst``, C1) found that
+The design review of the change (Design review, C1) found that
 each SRAM was still clocked beside the nearest register of any slice, which
 put slice 2's capture buffer on tap 3. That is fixed in run 011.
 
-Hold on the cclk inputs (F6)
-----------------------------
+Hold on the cclk inputs
+-----------------------
 
 ``frame_ref`` carried six hold buffers (about 220 ps at SS) into
 ``u_frame.ref_seen``, and the servo inputs were alike. The finding supposed

@@ -13,7 +13,7 @@ Changes:
 - The repair aims 40 ps past the setup target in the top and 50 ps in the
   partition (``SETUP_SLACK_MARGIN``). In the partition it reaches that by
   threshold voltage on the combiners' product paths, without adding area
-  (F8): the outline and its utilization do not change.
+  or a pipeline stage: the outline and its utilization do not change.
 - Each SRAM is clocked beside the nearest register on its own slice's tap
   (finding C1 of the clock change's review). The tree log of both grades now
   puts every SRAM beside such a register.
@@ -49,8 +49,8 @@ Sign-off's slack, electrical and clocks checks on the routed layouts:
      - +8.4 ps
      - ``u_servo_in.reload_tilt[20]`` to ``g_slice[2].u_slice.term[15]``
 
-Threshold voltage (F7)
-----------------------
+Threshold voltage
+-----------------
 
 The mix of threshold voltages is set by slack after the clock tree.
 Synthesis mixes all three by area, global placement swaps cells back to the
