@@ -176,7 +176,7 @@ requirements, the plan and the change.
        product paths must close inside their present stages. The servo
        reload keeps its one spare cycle (23 of 24).
      - latency of the grade derived in the specification (Speed grades),
-       and the bench figures of the grade's sign-off, run 01X
+       and the bench figures of the grade's sign-off, run 012
    * - G3
      - The partition fills 57.8% of its frozen outline at the floorplan
        against the 58% target, so about 2% more synthesized area breaks
@@ -185,7 +185,7 @@ requirements, the plan and the change.
      - moderate
      - The grade gets its speed from what costs no area: threshold voltage,
        the clock tree and repair during layout.
-     - floorplan check (``make check-floorplan``) at the grade, run 01X
+     - floorplan check (``make check-floorplan``) at the grade, run 012
    * - G4
      - With the testbench's locked list of open items (``tb/pending``)
        beside ``signoff/pending``, every sign-off run and the lock check

@@ -532,7 +532,7 @@ from the west end to ``u_chan3``. At 1.25 GHz the port register still needs
 its 150 ps, so we take only 23 ps from the partition, which keeps 43 ps over
 its register, and the other 70 ps from the top. Whether the top's longest
 crossings fit in 480 ps is judged by the top's sign-off and its flat timing
-at the grade (run 01X).
+at the grade (run 012).
 
 Latency at each grade
 ~~~~~~~~~~~~~~~~~~~~~
