@@ -310,13 +310,19 @@ proc clock_source { iterm } {
   return "unknown"
 }
 
-# Loads of a net, seen through buffers
+# Buffers and inverters, which the timing repair puts into a chain where a flop's QN also
+# drives logic
+proc passes_through { inst } {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Loads of a net, seen through buffers and inverters
 proc sinks { net } {
   set result {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { ![$iterm isInputSignal] } { continue }
-    if { [string match BUF* [[$inst getMaster] getName]] } {
+    if { [passes_through $inst] } {
       set result [concat $result [sinks [[$inst findITerm Y] getNet]]]
     } else {
       lappend result $iterm
@@ -325,21 +331,21 @@ proc sinks { net } {
   return $result
 }
 
-# Whether a net reaches an output port, through buffers
+# Whether a net reaches an output port, through buffers and inverters
 proc reaches_port { net name } {
   foreach bterm [$net getBTerms] {
     if { [$bterm getName] eq $name } { return 1 }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [passes_through $inst] } {
       if { [reaches_port [[$inst findITerm Y] getNet] $name] } { return 1 }
     }
   }
   return 0
 }
 
-# Driver of a net, seen through buffers
+# Driver of a net, seen through buffers and inverters
 proc source_of { net } {
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] eq "INPUT" } { return $bterm }
@@ -347,7 +353,7 @@ proc source_of { net } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } { continue }
     set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } { return [source_of [[$inst findITerm A] getNet]] }
+    if { [passes_through $inst] } { return [source_of [[$inst findITerm A] getNet]] }
     return $iterm
   }
   return ""
