@@ -162,6 +162,7 @@ FLAT_NETLISTS := $(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/layout/final.v 
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
 flat_spefs = =$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/parasitics/$(call spef_corner,$(1)).spef \
 	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/parasitics/$(call spef_corner,$(1)).spef)
+flat_sdc = $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/timing/$(1)/$(call spef_corner,$(2))/effective.sdc
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -169,7 +170,8 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
 $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 	mkdir -p $(CHECKS)/flat
-	$(call run_flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_NETLISTS),$(call flat_spefs,$(word 2,$(subst -, ,$*))),$(CHECKS)/flat/$*.log) \
+	TOP_SDC=$(call flat_sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+		$(call run_flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_NETLISTS),$(call flat_spefs,$(word 2,$(subst -, ,$*))),$(CHECKS)/flat/$*.log) \
 		|| { grep '^FAIL' $(CHECKS)/flat/$*.log; exit 1; }
 	grep '^ok' $(CHECKS)/flat/$*.log
 
@@ -177,8 +179,8 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 .PHONY: test-check-flat-timing
 test-check-flat-timing:
 	mkdir -p $(CHECKS)/flat_faults
-	$(call expect_caught,slow_partition_copy,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
-	$(call expect_caught,missing_parasitics,$(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst stc_channel/parasitics/SS.spef,stc_channel/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
+	$(call expect_caught,slow_partition_copy,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
+	$(call expect_caught,missing_parasitics,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst $(call signoff_name,stc_channel)/parasitics/SS.spef,$(call signoff_name,stc_channel)/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
 
 # Abstract and pin order of each level against its routed DEF and flow settings
 .PHONY: check-views test-check-views

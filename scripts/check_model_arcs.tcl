@@ -180,7 +180,8 @@ read_spef $::env(SPEF)
 
 # Functional constraints as sign-off reads them
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+set grade [expr { [info exists ::env(GRADE)] && $::env(GRADE) ne "1120" ? "_$::env(GRADE)" : "" }]
+read_sdc constraints/${level}${grade}_func.sdc
 read_sdc constraints/${level}.sdc
 set_propagated_clock [all_clocks]
 

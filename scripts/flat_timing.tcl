@@ -1,6 +1,7 @@
 # Flat timing of the top with its four partition copies, for one mode and one corner a session
 # Run with MODE (func or shift), CORNER (slow or fast), LEFS, NETLISTS (the partition's, then the
-# top's), SPEFS as INSTANCE=FILE (an empty instance for the top's own) and REPORT. SPEFS = none
+# top's), SPEFS as INSTANCE=FILE (an empty instance for the top's own), TOP_SDC (the top's
+# constraints as its sign-off run read them in this mode and corner), GRADE and REPORT. SPEFS = none
 # runs without parasitics as a trial, and then always fails.
 
 set mode $::env(MODE)
@@ -48,12 +49,18 @@ if { !$trial } {
   }
 }
 
-# The top's constraints, with port budgets against the registers' mean arrival after the tree
-set ::clock_tree_built 1
-read_sdc constraints/hayle_stc_${mode}.sdc
-read_sdc constraints/hayle_stc.sdc
+# The top's constraints as its sign-off run read them, so that every port budget counts from the
+# register that sign-off picked among the top's own registers. Chosen afresh here, the mean would
+# take in the partitions' registers as well and move the reference, and with it the budgets that
+# the top's standalone SDCs hand over. The sign-off run writes them in ns.
+if { ![info exists ::env(TOP_SDC)] || ![file readable $::env(TOP_SDC)] } {
+  puts "FAIL flat timing $mode $corner: no constraints of the top's sign-off run"
+  exit 1
+}
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_sdc $::env(TOP_SDC)
+set_cmd_units -time ps -capacitance fF -resistance kohm
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 0
 
 # The partition's own constraints. Their patterns match the cells of all four copies, which the
 # flat design names u_chan0/ to u_chan3/ and no top cell matches. In the flat design the
@@ -80,7 +87,8 @@ proc source { file } {
 rename at_mean_arrival partition_at_mean_arrival
 proc at_mean_arrival { clock } { return [list -clock $clock] }
 
-read_sdc constraints/stc_channel_${mode}.sdc
+set grade [expr { [info exists ::env(GRADE)] && $::env(GRADE) ne "1120" ? "_$::env(GRADE)" : "" }]
+read_sdc constraints/stc_channel${grade}_${mode}.sdc
 read_sdc constraints/stc_channel.sdc
 
 foreach command [concat $guarded {get_ports get_clocks all_inputs all_outputs source at_mean_arrival}] {
