@@ -84,17 +84,17 @@ rename source partition_source
 proc source { file } {
   if { $file ne "/opt/signoff/sdc.tcl" } { uplevel 1 [list partition_source $file] }
 }
-rename at_mean_arrival partition_at_mean_arrival
 proc at_mean_arrival { clock } { return [list -clock $clock] }
 
 set grade [expr { [info exists ::env(GRADE)] && $::env(GRADE) ne "1120" ? "_$::env(GRADE)" : "" }]
 read_sdc constraints/stc_channel${grade}_${mode}.sdc
 read_sdc constraints/stc_channel.sdc
 
-foreach command [concat $guarded {get_ports get_clocks all_inputs all_outputs source at_mean_arrival}] {
+foreach command [concat $guarded {get_ports get_clocks all_inputs all_outputs source}] {
   rename $command {}
   rename partition_$command $command
 }
+rename at_mean_arrival {}
 
 # A planted fault from tests/cases, for the check's own test
 if { [info exists ::env(FAULT_TCL)] && $::env(FAULT_TCL) ne "" } {
