@@ -11,8 +11,10 @@ levels), a check on a layout run, or an analysis.
 Findings G1 to G4 come from a later review of the 1.25 GHz speed grade, in
 which the grade's budgets were recomputed from the requirements, the plan
 and the locked limits of both grades. The grade's periods, its lane window,
-the output and servo budgets and the clock uncertainties held. For these
-rows the last column names the run that is to cover each finding.
+the output and servo budgets and the clock uncertainties held. Run 012
+covered G1 to G3: the 1.12 GHz top's power fell to 56.2 mW, the grade's
+bench measured 17 cycles from lane pin to output, and the partition filled
+58.6% of its outline at the floorplan.
 
 Findings C1 to C3 come from the review of the change to the top's clock
 structure in release 1.1 (sinks on their slice's tap, the budgets read again

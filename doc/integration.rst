@@ -9,9 +9,14 @@ Hand-off views
 
 ``make views`` writes the views of both levels from their routed layouts into
 ``build/hayle_stc/views`` and ``build/stc_channel/views``. None of them is kept
-in the repository. The layouts are those of run 007, which rebuilt the
-layouts of run 006 from a clean checkout with the same DEFs, and every figure
-on this page comes from them.
+in the repository. The tables of figures on this page were measured on the
+layouts of run 007 (release 1.0) unless they name another run. Run 012
+(release 1.1) ran the same checks on the new layouts of both grades: the
+standalone SDCs agree with sign-off in all 300 path groups of each grade
+(largest difference 0.0 ps), the abstracts and pin orders pass, and the
+Liberty views agree with the routed timing within 13.5 ps at 1.25 GHz and
+within 15 ps at 1.12 GHz but for the top's rising ``apb_wdata[0]`` setup arc
+at SS, which the view gives 16.2 ps larger than the layout (Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +282,11 @@ late ``cclk`` outputs up to 6.2 ps early. The ``pclk`` arcs add up to 8 ps from
 reading the table between its 40 and 80 ps slew points, because the driving
 cell gives ``pclk`` 54 to 56 ps at the pin. The early ``apb_rdata[0]`` is
 11.4 ps late in the view at SS and 8.2 ps at FF. The chip should therefore keep
-11 ps of hold margin at the ``cclk`` inputs and on the APB read data. The
+11 ps of hold margin at the ``cclk`` inputs and on the APB read data. In run
+012 the ``pclk`` arcs of the 1.12 GHz top grew further: the rising
+``apb_wdata[0]`` setup arc reads 235.9 ps in the slow view against 219.7 ps
+in the layout, so the view asks 16.2 ps more setup time than the layout
+needs. The
 partition's early outputs are up to 8.5 ps late in its view at SS and 3.9 ps at
 FF, which the top's timing with that view does not see. The flat timing of the
 top with the partition's netlist covers those paths.

@@ -530,9 +530,10 @@ output.
 At 1.12 GHz the top's 550 ps carries ``frame_slot`` across the 385 um strip
 from the west end to ``u_chan3``. At 1.25 GHz the port register still needs
 its 150 ps, so we take only 23 ps from the partition, which keeps 43 ps over
-its register, and the other 70 ps from the top. Whether the top's longest
-crossings fit in 480 ps is judged by the top's sign-off and its flat timing
-at the grade (run 012).
+its register, and the other 70 ps from the top. The top's longest
+crossings fit in 480 ps: at 1.25 GHz the top passes sign-off with +51.4 ps
+of setup slack and the flat timing of the whole block with +51.3 ps (run
+012).
 
 Latency at each grade
 ~~~~~~~~~~~~~~~~~~~~~

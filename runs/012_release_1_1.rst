@@ -126,6 +126,11 @@ clone on the same layouts:
      - 72 and 228 path groups within 5 ps, largest 0.0 ps
      - the same
 
+``make test-checks`` then saw each own check fail on every one of its 31
+planted faults in ``tests/cases/``, among them the new ones: an SS constraint
+file read at FF, a routed partition timed without parasitics and a flat top
+without one partition copy's parasitics.
+
 The one miss is listed in ``signoff/pending``. The top's slow view gives the
 rising ``apb_wdata[0]`` setup arc as 235.9 ps, and the layout reads 219.7 ps.
 The view errs on the safe side, the falling arc is 5.9 ps off, and the same
