@@ -144,3 +144,16 @@ Not run or not checked
 - Release bars (``--release``), because ``signoff/pending`` holds the
   model-arc item.
 - The standalone SDCs and the views were read only by OpenSTA.
+
+Weaknesses
+----------
+
+- The 1.25 GHz top meets hold at FF by 6.5 ps, on the servo inputs, against
+  a flow margin of 10 ps. The flow reads that hold about 3.5 ps better than
+  sign-off, which picks its reference register at each corner alone.
+- At 1.25 GHz the block's synchronizer MTBF at SS is 9.4e3 years, against
+  9.4e5 at 1.12 GHz, and the two-stage reset synchronizers into ``cclk`` set
+  it (Synchronizers, The 1.25 GHz grade). The specification gives no limit.
+- Flat timing now takes the top's port budgets from its sign-off run rather
+  than choosing a reference itself, so it repeats sign-off's choice of
+  reference register instead of checking it.

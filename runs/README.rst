@@ -138,6 +138,15 @@ with ideal clocks and counts for nothing.
      - 0
      - 0 (router)
      - frozen outlines
+   * - 012
+     - both grades
+     - clean-checkout rebuild, whole sign-off, views, own checks
+     - 1.12 GHz +92.3 and +73.3; 1.25 GHz +69.0 and +51.4
+     - 0
+     - +14.2 and +8.4; +14.0 and +6.5 (FF)
+     - (same DEFs as 011)
+     - 0
+     - partition 2,285 and 2,312 um2 cells, top 3,050 and 3,139 um2
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -148,7 +157,8 @@ limits of the RTL freeze from a clean checkout, the hand-off views and DRC on
 further windows), 008 (the 1.12 GHz top signed off again on the release
 layout under the corrected SRAM power), 009 (the 1.25 GHz grade laid out as
 the flow stood), 010 (slice taps and the inputs' hold), 011 (setup margins
-in the repair and the threshold-voltage plan).
+in the repair and the threshold-voltage plan), 012 (release 1.1: both grades
+signed off from a clean checkout, with the views and own checks).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
