@@ -147,6 +147,15 @@ with ideal clocks and counts for nothing.
      - (same DEFs as 011)
      - 0
      - partition 2,285 and 2,312 um2 cells, top 3,050 and 3,139 um2
+   * - 013
+     - both grades
+     - clean checkout of the release commit, as 012
+     - as 012
+     - 0
+     - as 012
+     - (same DEFs as 011)
+     - 0
+     - unchanged
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -158,7 +167,8 @@ further windows), 008 (the 1.12 GHz top signed off again on the release
 layout under the corrected SRAM power), 009 (the 1.25 GHz grade laid out as
 the flow stood), 010 (slice taps and the inputs' hold), 011 (setup margins
 in the repair and the threshold-voltage plan), 012 (release 1.1: both grades
-signed off from a clean checkout, with the views and own checks).
+signed off from a clean checkout, with the views and own checks), 013 (the
+release commit built again from a clean checkout).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
