@@ -93,29 +93,34 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/flow.sdc: $(call sdc_sources,
 .PHONY: synth floorplan place cts grt route eco final views
 synth floorplan place cts grt route eco final: %: $(foreach level,$(LEVELS),$(level)-%)
 
-# Pin order of a routed level, from its DEF
-pin_lefs = $(filter-out %/stc_channel.lef,$(PICTURE_LEFS)) $(if $(filter hayle_stc,$(1)),$(PARTITION_VIEWS)/stc_channel.lef)
+# Pin order of routed level $(1) in build folder $(2), from its DEF
+pin_lefs = $(filter-out %/stc_channel.lef,$(PICTURE_LEFS)) $(if $(filter hayle_stc,$(1)),$(2)/stc_channel/views/stc_channel.lef)
 define pin_order
-	LEFS="$(call pin_lefs,$(1))" DEF=$(BUILD)/$(1)/final/$(1).def OUT=$(BUILD)/$(1)/views/$(1)_pins.csv \
-		timeout 1200 openroad -exit -no_init -no_splash flow/scripts/write_pin_order.tcl > $(BUILD)/$(1)/views/pins.log 2>&1
+	LEFS="$(call pin_lefs,$(1),$(2))" DEF=$(2)/$(1)/final/$(1).def OUT=$(2)/$(1)/views/$(1)_pins.csv \
+		timeout 1200 openroad -exit -no_init -no_splash flow/scripts/write_pin_order.tcl > $(2)/$(1)/views/pins.log 2>&1
 endef
 
-# Hand-off views of both levels, with the standalone constraints of each mode and corner and the pin
-# orders. The standalone SDCs take the layout, clock arrivals and parasitics of each level's sign-off
-# run, which make signoff writes.
+# Hand-off views of both levels in build folder $(1), whose sign-off runs are the configurations
+# with suffix $(2): the standalone constraints of each mode and corner and the pin orders. The
+# standalone SDCs take the layout, clock arrivals and parasitics of each level's sign-off run,
+# which make signoff writes.
 # The router's abstract obstructs the bounding box of all shapes, and the rails carry that 9 to 23 nm
 # past the top's south and north edges, where it leaves no way into the M5 pins because M6 above them
 # is obstructed too. The top's obstructions are therefore clipped to its outline. The partition's
 # abstract stays as the top was built against it.
-views: $(foreach level,$(LEVELS),$(level)-views)
+define hand_off_views
 	awk '/^ *SIZE /{w=$$2; h=$$4} /^  OBS/{obs=1} /^  END$$/{obs=0} obs && $$1=="RECT"{$$0=sprintf("     RECT  %.3f %.3f %.3f %.3f ;", ($$2<0?0:$$2), ($$3<0?0:$$3), ($$4>w?w:$$4), ($$5>h?h:$$5))} {print}' \
-		$(call results,hayle_stc)/hayle_stc.lef > $(BUILD)/hayle_stc/views/hayle_stc.lef
-	$(call pin_order,stc_channel)
-	$(call pin_order,hayle_stc)
-	scripts/standalone_sdc.sh stc_channel $(BUILD)/stc_channel/views $(BUILD)/stc_channel/sdc \
-		$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)
-	scripts/standalone_sdc.sh hayle_stc $(BUILD)/hayle_stc/views $(BUILD)/hayle_stc/sdc \
-		$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)
+		$(1)/hayle_stc/orfs/results/asap7/hayle_stc/base/hayle_stc.lef > $(1)/hayle_stc/views/hayle_stc.lef
+	$(call pin_order,stc_channel,$(1))
+	$(call pin_order,hayle_stc,$(1))
+	scripts/standalone_sdc.sh stc_channel $(1)/stc_channel/views $(1)/stc_channel/sdc \
+		$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)$(2)
+	scripts/standalone_sdc.sh hayle_stc $(1)/hayle_stc/views $(1)/hayle_stc/sdc \
+		$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)$(2)
+endef
+
+views: $(foreach level,$(LEVELS),$(level)-views)
+	$(call hand_off_views,$(BUILD),)
 
 # Pictures of each saved layout, drawn from its DEF
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -132,19 +137,23 @@ pictures:
 	done
 
 # Every level from a clean checkout to GDS, the sign-off command on each, partition first, and
-# the own checks on the routed layouts. Its failures are the next work.
+# the own checks on the routed layouts of the current release. Its failures are the next work.
 # Eight cores for each sign-off run, so that both grades can run side by side and repeat exactly.
 SIGNOFF_CORES := 8
 
 .PHONY: signoff
+# The released layouts are signed off as released, and the release 1.2 ECO on them as in eco.mk.
+# Every step runs, and the target fails at the end if one of them failed.
 signoff: stc_channel-views hayle_stc-final
-	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES)
-	$(MAKE) views
-	$(MAKE) checks LAYOUT_STAGE=final
+	status=0; \
+	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk
+include ci.mk checks.mk eco.mk
