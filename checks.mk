@@ -2,13 +2,24 @@
 
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
 CHECK_THREADS := 3
 CHECK_TIMEOUT := 1800
 
+# Layouts under check. Each level is read from its folder under CHECK_BUILD, with the sign-off run
+# of the configuration that adds CHECK_CONFIG_SUFFIX to the level's name. The defaults are the
+# grade's released layouts. Results go to CHECKS.
+CHECK_BUILD := $(BUILD)
+CHECK_CONFIG_SUFFIX :=
+CHECKS := $(CHECK_BUILD)/checks
+check_config = $(call signoff_name,$(1))$(CHECK_CONFIG_SUFFIX)
+check_run = $(SIGNOFF_OUT)/$(call check_config,$(1))
+check_views = $(CHECK_BUILD)/$(1)/views
+CHECK_PARTITION_VIEWS = $(call check_views,stc_channel)
+
 # The layout checks read this stage's database; the routed one replaces it once it exists
 LAYOUT_STAGE ?= place
-layout_db = $(BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).odb
+layout_db = $(CHECK_BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).odb
+layout_def = $(CHECK_BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).def
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -22,17 +33,44 @@ define expect_caught
 	if grep -Eq "$(4)" $(3); then echo "fault $(1): caught"; else echo "fault $(1): NOT caught, no '$(4)' in $(3)"; exit 1; fi
 endef
 
+# Every own check with its log, in the order they run
+OWN_CHECKS = check-reset-x:reset_x/sim.log \
+	$(foreach level,$(LEVELS),check-floorplan-$(level):floorplan/$(level).log) \
+	$(foreach level,$(LEVELS),check-scan-$(level):scan/$(level)/) \
+	$(foreach level,$(LEVELS),check-slvt-$(level):slvt/$(level).log) \
+	$(foreach level,$(LEVELS),check-clocks-$(level):clocks/$(level).log) \
+	$(foreach run,$(FLAT_RUNS),check-flat-timing-$(run):flat/$(run).log) \
+	$(foreach level,$(LEVELS),check-views-$(level):views/$(level).log) \
+	$(foreach run,$(MODEL_ARC_RUNS),check-model-arcs-$(run):model_arcs/$(run).log) \
+	$(foreach level,$(LEVELS),check-standalone-sdc-$(level):sdc/$(level).log)
+CHECK_RESULTS = $(CHECKS)/results.txt
+
+# Each check runs in a make of its own, so that a failure never stops the checks after it. The
+# target fails at the end unless every check has a result line and all of them passed.
 .PHONY: checks test-checks
-checks: check-reset-x check-floorplan check-scan check-slvt check-clocks check-flat-timing \
-	check-views check-model-arcs check-standalone-sdc
+checks:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECK_RESULTS)
+	for entry in $(OWN_CHECKS); do \
+		check=$${entry%%:*}; \
+		log=$(CHECKS)/$${entry#*:}; \
+		if $(MAKE) --no-print-directory $$check; then result=passed; else result=FAILED; fi; \
+		printf '%-7s %-34s %s\n' $$result $$check $$log >> $(CHECK_RESULTS); \
+	done
+	cat $(CHECK_RESULTS)
+	passed=$$(grep -c '^passed ' $(CHECK_RESULTS) || true); \
+	echo "own checks: $$passed of $(words $(OWN_CHECKS)) passed, results in $(CHECK_RESULTS)"; \
+	test "$$passed" -eq $(words $(OWN_CHECKS))
+
 test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks \
 	test-check-acceptance test-check-flat-timing test-check-views test-check-model-arcs test-check-standalone-sdc
 
-# Four-state reset simulation of the RTL of both levels
-RESET_X_FILES := $(call design_files,hayle_stc)
+# Four-state reset simulation of the RTL of both levels, as the top's design file lists it
+RESET_X_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call check_config,hayle_stc).json"))["files"]))')
 
 .PHONY: check-reset-x test-check-reset-x
 check-reset-x:
+	test -n "$(RESET_X_FILES)"
 	mkdir -p $(CHECKS)/reset_x
 	$(call run_reset_x,$(RESET_X_FILES),$(CHECKS)/reset_x/sim.log) \
 		|| { grep -m 10 ERROR $(CHECKS)/reset_x/sim.log; exit 1; }
@@ -43,24 +81,27 @@ test-check-reset-x:
 	for patch in tests/cases/reset_x_faults/*.patch; do \
 		copy=$(CHECKS)/reset_x_faults/$$(basename $$patch .patch); \
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch; \
-		$(call expect_caught,$$(basename $$patch .patch),$(call run_reset_x,$(subst rtl/,$$copy/rtl/,$(RESET_X_FILES)),$$copy/sim.log),$$copy/sim.log,$$(sed -n 's/^Expect: //p' $$patch)); \
+		$(call expect_caught,$$(basename $$patch .patch),$(call run_reset_x,$(subst rtl/,$$copy/rtl/,$(call design_files,hayle_stc)),$$copy/sim.log),$$copy/sim.log,$$(sed -n 's/^Expect: //p' $$patch)); \
 	done
 
-# Outline, macro places, pin sides and scan targets of both levels, on this stage's DEF. CI runs
+# Outline, macro places, pin sides and scan targets of each level, on this stage's DEF. CI runs
 # the same check on the partition's floorplan and placement only.
-floorplan_layout = LEVEL=$(1) PART=layout LEFS="$(PICTURE_LEFS)" CONFIG=flow/$(1)/config.mk \
-	DEF=$(BUILD)/$(1)/$(LAYOUT_STAGE)/$(1).def openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+FLOORPLAN_LEFS = $(filter-out %/stc_channel.lef,$(PICTURE_LEFS)) $(wildcard $(CHECK_PARTITION_VIEWS)/stc_channel.lef)
+floorplan_layout = LEVEL=$(1) PART=layout LEFS="$(FLOORPLAN_LEFS)" CONFIG=flow/$(1)/config.mk \
+	DEF=$(call layout_def,$(1)) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-.PHONY: check-floorplan test-check-floorplan
-check-floorplan:
+.PHONY: check-floorplan test-check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 	mkdir -p $(CHECKS)/floorplan
-	$(foreach level,$(LEVELS),$(call floorplan_layout,$(level)) > $(CHECKS)/floorplan/$(level).log 2>&1 \
-		|| { grep '^FAIL' $(CHECKS)/floorplan/$(level).log; exit 1; };)
-	grep -h '^floorplan check' $(addprefix $(CHECKS)/floorplan/,$(addsuffix .log,$(LEVELS)))
+	$(call floorplan_layout,$*) > $(CHECKS)/floorplan/$*.log 2>&1 \
+		|| { grep '^FAIL' $(CHECKS)/floorplan/$*.log; exit 1; }
+	grep -h '^floorplan check' $(CHECKS)/floorplan/$*.log
 
 # A turned SRAM, a wide channel and a broken chain in the top must each fail the check
 test-check-floorplan:
-	scripts/test_check_floorplan.sh "$(PICTURE_LEFS)" $(BUILD)/hayle_stc/$(LAYOUT_STAGE)/hayle_stc.def
+	scripts/test_check_floorplan.sh "$(FLOORPLAN_LEFS)" $(call layout_def,hayle_stc)
 
 # Simulation models of the standard cells, from the functions in their Liberty files. The clock
 # gate has none there, so its model comes from model/cells.
@@ -106,9 +147,12 @@ test-check-scan: $(CELL_MODELS)
 	$(foreach entry,$(SCAN_FAULTS),$(call scan_fault,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry)))) ;)
 
 # SLVT share of each level's layout
-.PHONY: check-slvt test-check-slvt
-check-slvt:
-	for level in $(LEVELS); do timeout 300 tclsh scripts/check_slvt.tcl $(BUILD)/$$level/$(LAYOUT_STAGE)/$$level.def; done
+.PHONY: check-slvt test-check-slvt $(addprefix check-slvt-,$(LEVELS))
+check-slvt: $(addprefix check-slvt-,$(LEVELS))
+
+$(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
+	mkdir -p $(CHECKS)/slvt
+	timeout 300 tclsh scripts/check_slvt.tcl $(call layout_def,$*) 2>&1 | tee $(CHECKS)/slvt/$*.log
 
 test-check-slvt:
 	for case in tests/cases/slvt_share/*.def tests/cases/slvt_share/*.v; do \
@@ -121,7 +165,7 @@ test-check-slvt:
 # functional constraints and extracted parasitics, the top's own and one for each partition copy.
 # Before the tree the flow's constraints and the placement estimate serve.
 CLOCK_ROUTED := $(if $(filter grt route eco final,$(LAYOUT_STAGE)),1)
-clock_run = $(SIGNOFF_OUT)/$(call signoff_name,$(1))
+clock_run = $(call check_run,$(1))
 clock_sdcs = $(if $(CLOCK_ROUTED),$(call clock_run,$(1))/timing/func/SS/effective.sdc,$(call design_sdc,$(1)))
 clock_top_spefs = =$(call clock_run,hayle_stc)/parasitics/SS.spef \
 	$(foreach copy,$(1),u_chan$(copy)=$(call clock_run,stc_channel)/parasitics/SS.spef)
@@ -152,17 +196,16 @@ check-clocks-hayle_stc:
 test-check-clocks:
 	mkdir -p $(CHECKS)/clock_faults
 	$(call expect_caught,placed_partition,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/place/stc_channel.odb,,$(CHECKS)/clock_faults/placed.log,,$(call design_sdc,stc_channel)),$(CHECKS)/clock_faults/placed.log,no clock tree)
-	$(call expect_caught,routed_without_parasitics,$(call run_clock_figures,stc_channel,$(BUILD)/stc_channel/final/stc_channel.odb,,$(CHECKS)/clock_faults/routed.log,,$(call clock_run,stc_channel)/timing/func/SS/effective.sdc,1),$(CHECKS)/clock_faults/routed.log,is routed and no extracted parasitics)
+	$(call expect_caught,routed_without_parasitics,$(call run_clock_figures,stc_channel,$(CHECK_BUILD)/stc_channel/final/stc_channel.odb,,$(CHECKS)/clock_faults/routed.log,,$(call clock_run,stc_channel)/timing/func/SS/effective.sdc,1),$(CHECKS)/clock_faults/routed.log,is routed and no extracted parasitics)
 	$(call expect_caught,copy_without_parasitics,$(call run_clock_figures,hayle_stc,,$(CLOCK_SIGNOFF_NETLISTS),$(CHECKS)/clock_faults/copy.log,$(call clock_top_spefs,0 1 2),$(call clock_run,hayle_stc)/timing/func/SS/effective.sdc,1),$(CHECKS)/clock_faults/copy.log,clock net driven by u_chan3/.* has no extracted parasitics)
 
 # Flat setup and hold of the routed top with its partitions, in every mode and corner, from the
 # final netlists and parasitics that the sign-off run of each level writes
-FLAT_NETLISTS := $(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/layout/final.v \
-	$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/layout/final.v
+FLAT_NETLISTS = $(call check_run,stc_channel)/layout/final.v $(call check_run,hayle_stc)/layout/final.v
 spef_corner = $(if $(filter slow,$(1)),SS,FF)
-flat_spefs = =$(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/parasitics/$(call spef_corner,$(1)).spef \
-	$(foreach copy,0 1 2 3,u_chan$(copy)=$(SIGNOFF_OUT)/$(call signoff_name,stc_channel)/parasitics/$(call spef_corner,$(1)).spef)
-flat_sdc = $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)/timing/$(1)/$(call spef_corner,$(2))/effective.sdc
+flat_spefs = =$(call check_run,hayle_stc)/parasitics/$(call spef_corner,$(1)).spef \
+	$(foreach copy,0 1 2 3,u_chan$(copy)=$(call check_run,stc_channel)/parasitics/$(call spef_corner,$(1)).spef)
+flat_sdc = $(call check_run,hayle_stc)/timing/$(1)/$(call spef_corner,$(2))/effective.sdc
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
 .PHONY: check-flat-timing $(addprefix check-flat-timing-,$(FLAT_RUNS))
@@ -180,38 +223,37 @@ $(addprefix check-flat-timing-,$(FLAT_RUNS)): check-flat-timing-%:
 test-check-flat-timing:
 	mkdir -p $(CHECKS)/flat_faults
 	$(call expect_caught,slow_partition_copy,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
-	$(call expect_caught,missing_parasitics,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst $(call signoff_name,stc_channel)/parasitics/SS.spef,$(call signoff_name,stc_channel)/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
+	$(call expect_caught,missing_parasitics,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst $(call check_config,stc_channel)/parasitics/SS.spef,$(call check_config,stc_channel)/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
 
 # Abstract and pin order of each level against its routed DEF and flow settings
-.PHONY: check-views test-check-views
-check-views:
+views_check = timeout 300 tclsh scripts/check_views.tcl $(call check_views,$(1))/$(1).lef \
+	$(call check_views,$(1))/$(1)_pins.csv $(CHECK_BUILD)/$(1)/final/$(1).def flow/$(1)/config.mk
+
+.PHONY: check-views test-check-views $(addprefix check-views-,$(LEVELS))
+check-views: $(addprefix check-views-,$(LEVELS))
+
+$(addprefix check-views-,$(LEVELS)): check-views-%:
 	mkdir -p $(CHECKS)/views
-	for level in $(LEVELS); do \
-		timeout 300 tclsh scripts/check_views.tcl $(BUILD)/$$level/views/$$level.lef \
-			$(BUILD)/$$level/views/$${level}_pins.csv $(BUILD)/$$level/final/$$level.def flow/$$level/config.mk \
-			> $(CHECKS)/views/$$level.log || { grep '^FAIL' $(CHECKS)/views/$$level.log; exit 1; }; \
-		grep '^ok' $(CHECKS)/views/$$level.log; \
-	done
+	$(call views_check,$*) > $(CHECKS)/views/$*.log || { grep '^FAIL' $(CHECKS)/views/$*.log; exit 1; }
+	grep '^ok' $(CHECKS)/views/$*.log
 
 # Each fault edits the partition's abstract or pin order as the check reads them
 VIEWS_FAULTS := $(filter-out tests/cases/views_faults/model_%,$(wildcard tests/cases/views_faults/*.tcl))
-views_check = timeout 300 tclsh scripts/check_views.tcl $(BUILD)/stc_channel/views/stc_channel.lef \
-	$(BUILD)/stc_channel/views/stc_channel_pins.csv $(BUILD)/stc_channel/final/stc_channel.def flow/stc_channel/config.mk
 
 test-check-views:
 	mkdir -p $(CHECKS)/views_faults
 	for fault in $(VIEWS_FAULTS); do \
 		log=$(CHECKS)/views_faults/$$(basename $$fault .tcl).log; \
-		$(call expect_caught,$$fault,FAULT=$$fault $(views_check) > $$log,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+		$(call expect_caught,$$fault,FAULT=$$fault $(call views_check,stc_channel) > $$log,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
 
 # Timing views of each level against the routed level at SS and FF, with the sign-off run's
 # parasitics; log and table at $(3).log and $(3).tsv, fault script $(4) if given
 MODEL_ARC_RUNS := $(foreach level,$(LEVELS),$(level)-slow $(level)-fast)
-model_arcs = env -u STC_TEST_PINS_FREE LEVEL=$(1) CORNER=$(2) MODEL=$(BUILD)/$(1)/views/$(1)_$(2).lib \
-	NETLIST=$(BUILD)/$(1)/final/6_final.v SPEF=$(SIGNOFF_OUT)/$(call signoff_name,$(1))/parasitics/$(call spef_corner,$(2)).spef \
-	PARTITION_LIB=$(PARTITION_VIEWS)/stc_channel_$(2).lib \
-	LEFS="$(CHECK_LEFS) $(if $(filter hayle_stc,$(1)),$(PARTITION_VIEWS)/stc_channel.lef)" \
+model_arcs = env -u STC_TEST_PINS_FREE LEVEL=$(1) CORNER=$(2) MODEL=$(call check_views,$(1))/$(1)_$(2).lib \
+	NETLIST=$(CHECK_BUILD)/$(1)/final/6_final.v SPEF=$(call check_run,$(1))/parasitics/$(call spef_corner,$(2)).spef \
+	PARTITION_LIB=$(CHECK_PARTITION_VIEWS)/stc_channel_$(2).lib \
+	LEFS="$(CHECK_LEFS) $(if $(filter hayle_stc,$(1)),$(CHECK_PARTITION_VIEWS)/stc_channel.lef)" \
 	REPORT=$(3).tsv FAULT=$(4) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash \
 	-threads $(CHECK_THREADS) scripts/check_model_arcs.tcl > $(3).log 2>&1
 
@@ -234,13 +276,14 @@ test-check-model-arcs:
 
 # Standalone SDC of each level, mode and corner, read alone, against the sign-off run's slack per
 # clock at the same corner
-.PHONY: check-standalone-sdc test-check-standalone-sdc
-check-standalone-sdc:
+.PHONY: check-standalone-sdc test-check-standalone-sdc $(addprefix check-standalone-sdc-,$(LEVELS))
+check-standalone-sdc: $(addprefix check-standalone-sdc-,$(LEVELS))
+
+$(addprefix check-standalone-sdc-,$(LEVELS)): check-standalone-sdc-%:
 	mkdir -p $(CHECKS)/sdc
-	$(foreach level,$(LEVELS),tclsh scripts/sdc_correlation.tcl $(level) $(BUILD)/$(level)/views $(CHECKS)/sdc/$(level) \
-		$(SIGNOFF_OUT)/$(call signoff_name,$(level)) > $(CHECKS)/sdc/$(level).log 2>&1 \
-		|| { grep '^FAIL' $(CHECKS)/sdc/$(level).log; exit 1; };)
-	grep -h '^ok' $(addprefix $(CHECKS)/sdc/,$(addsuffix .log,$(LEVELS)))
+	tclsh scripts/sdc_correlation.tcl $* $(call check_views,$*) $(CHECKS)/sdc/$* $(call check_run,$*) > $(CHECKS)/sdc/$*.log 2>&1 \
+		|| { grep '^FAIL' $(CHECKS)/sdc/$*.log; exit 1; }
+	grep '^ok' $(CHECKS)/sdc/$*.log
 
 # A port budget 50 ps off, a lost exception and the SS file read at FF, each in the partition's
 # standalone SDC, must each fail
@@ -249,6 +292,6 @@ test-check-standalone-sdc:
 	for fault in tests/cases/standalone_sdc_faults/*.tcl; do \
 		name=$$(basename $$fault .tcl); log=$(CHECKS)/sdc_faults/$$name.log; \
 		$(call expect_caught,$$name,MODES="$$(sed -n 's/^# Mode: //p' $$fault)" CORNERS="$$(sed -n 's/^# Corner: //p' $$fault)" FAULT=$$fault \
-			tclsh scripts/sdc_correlation.tcl stc_channel $(BUILD)/stc_channel/views $(CHECKS)/sdc_faults/$$name \
-			$(SIGNOFF_OUT)/$(call signoff_name,stc_channel) > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
+			tclsh scripts/sdc_correlation.tcl stc_channel $(call check_views,stc_channel) $(CHECKS)/sdc_faults/$$name \
+			$(call check_run,stc_channel) > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
