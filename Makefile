@@ -156,4 +156,4 @@ signoff: stc_channel-views hayle_stc-final
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk eco.mk
+include ci.mk checks.mk eco.mk directed.mk

@@ -67,8 +67,8 @@ eco: eco-source $(foreach level,$(LEVELS),$(level)-eco-synth $(level)-eco-views)
 eco-views: $(foreach level,$(LEVELS),$(level)-eco-views)
 	$(call hand_off_views,$(ECO_BUILD),_eco)
 
-# Sign-off of the ECO configurations and the own checks on the ECO layouts. Every step runs, and
-# the target fails at the end if one of them failed.
+# Sign-off of the ECO configurations, the own checks on the ECO layouts and the directed case on
+# the ECO netlists. Every step runs, and the target fails at the end if one of them failed.
 .PHONY: eco-signoff
 eco-signoff: eco
 	status=0; \
@@ -76,4 +76,5 @@ eco-signoff: eco
 	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc)_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) checks LAYOUT_STAGE=final CHECK_BUILD=$(ECO_BUILD) CHECK_CONFIG_SUFFIX=_eco || status=1; \
+	$(MAKE) directed-netlist DIRECTED=$(ECO_BUILD)/checks/directed || status=1; \
 	exit $$status
