@@ -78,3 +78,20 @@ eco-signoff: eco
 	$(MAKE) checks LAYOUT_STAGE=final CHECK_BUILD=$(ECO_BUILD) CHECK_CONFIG_SUFFIX=_eco || status=1; \
 	$(MAKE) directed-netlist DIRECTED=$(ECO_BUILD)/checks/directed || status=1; \
 	exit $$status
+
+# Pictures of the ECO layouts with every cell that the released layout lacks framed, fillers and
+# decaps aside
+eco_new_cells = comm -13 <(awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && $$3 !~ /^(FILLER|DECAP)/ {print $$2}' $(1) | sort) \
+	<(awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && $$3 !~ /^(FILLER|DECAP)/ {print $$2}' $(2) | sort)
+
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(LEVELS),$(level)-eco-final)
+	for level in $(LEVELS); do \
+		picture=$(ECO_BUILD)/$$level/final/$$level; \
+		$(call eco_new_cells,$(RELEASED_BUILD)/$$level/final/$$level.def,$$picture.def) > $${picture}_new_cells.txt; \
+		QT_QPA_PLATFORM=offscreen RESOLUTION=$$([ $$level = hayle_stc ] && echo 0.1 || echo 0.05) \
+			LEFS="$(filter-out %/stc_channel.lef,$(PICTURE_LEFS)) $(ECO_BUILD)/stc_channel/views/stc_channel.lef" \
+			DEF=$$picture.def CELLS=$${picture}_new_cells.txt BOXES=$${picture}_new_boxes.txt PNG=$${picture}_plain.png \
+			openroad -exit -no_init -no_splash flow/scripts/save_eco_picture.tcl > $${picture}_picture.log 2>&1; \
+		python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_new_boxes.txt $${picture}_eco.png; \
+	done
