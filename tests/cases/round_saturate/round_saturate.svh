@@ -76,7 +76,10 @@
   // DEEP adds the two history taps of reader 0, and with each case held for
   // three samples reaches every sum from -7008 to +7167.
   // WIDE has all nine weights at -64 and reaches the largest sums (+18432).
-  typedef enum int {FINE, DEEP, WIDE} weight_kind_t;
+  // CARRY has unit weights on tap 0, so each reader's partial sum is its own
+  // sample and the low three bits of all three can be chosen. The other sets
+  // leave readers 0 and 1 with zero low bits, where no carry forms.
+  typedef enum int {FINE, DEEP, WIDE, CARRY} weight_kind_t;
 
   function automatic weights_t kind_weights(weight_kind_t kind);
     weights_t set;
@@ -94,6 +97,11 @@
         set = with_weight(set, 1, 0, 32);
         set = with_weight(set, 2, 0, 1);
       end
+      CARRY: begin
+        for (int reader = 0; reader < 3; reader++) begin
+          set = with_weight(set, reader, 0, 1);
+        end
+      end
       default: begin
         for (int reader = 0; reader < 3; reader++) begin
           for (int tap = 0; tap < 3; tap++) begin
@@ -109,20 +117,25 @@
     case (kind)
       FINE: return "fine";
       DEEP: return "deep";
+      CARRY: return "carry";
       default: return "wide";
     endcase
   endfunction
 
   // The second phase moves every set to the next track of its combiner, so
-  // each combiner runs every set and the fine one on three of its tags
+  // each combiner runs every set and the fine one on three of its tags. The
+  // third phase runs the carry set on every track.
   function automatic weight_kind_t track_kind(int phase, int track);
     weight_kind_t first [4] = '{FINE, DEEP, WIDE, FINE};
+    if (phase == 2) begin
+      return CARRY;
+    end
     return first[(track + phase) % 4];
   endfunction
 
   // Samples held for this many lane samples reach the target sum on the last
   function automatic int kind_hold(weight_kind_t kind);
-    return kind == FINE ? 1 : 3;
+    return kind == FINE || kind == CARRY ? 1 : 3;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -168,6 +181,69 @@
     int sums [$] = '{18432, -17856, 4224, -4224, 4032, -4032, 2304, -2304, 2112, -2112, 1920,
                      -1920, 0};
     targets = sums;
+  endfunction
+
+  // Samples with the carry weights and the given low bits on readers 0 and 1
+  // that give the sum. A sample is its low bits plus 8k - 32 with k from 0
+  // to 7, so the three k add up to steps, and they are drawn at random so
+  // that the partial sums take both signs.
+  function automatic bit solve_carry(int sum, int first_low, int second_low, output readers_t readers);
+    int third_low;
+    int steps;
+    int first;
+    int second;
+    third_low = (sum - first_low - second_low) & 7;
+    steps = (sum - first_low - second_low - third_low + 96) / 8;
+    readers = '0;
+    if (steps < 0 || steps > 21) begin
+      return 1'b0;
+    end
+    first = random_between(steps > 14 ? steps - 14 : 0, steps < 7 ? steps : 7);
+    second = random_between(steps - first > 7 ? steps - first - 7 : 0, steps - first < 7 ? steps - first : 7);
+    readers = readers_from(first_low - 32 + 8 * first, second_low - 32 + 8 * second,
+                           third_low - 32 + 8 * (steps - first - second));
+    return 1'b1;
+  endfunction
+
+  // Readers 0 and 1 get every pair of low three bits, and reader 2 makes
+  // the low bits of the sum zero, so the ties take every carry pattern into
+  // bits 1 and 2 (4 + 4 + 0, 3 + 3 + 2, 7 + 1 + 0, 5 + 5 + 6), at both signs.
+  // Each tie rounds to an odd quotient, so a missed tie changes the output.
+  // Two non-ties follow it, with the same low bits on readers 0 and 1 and
+  // those of reader 2 one and 2 to 7 higher (4 + 4 + 1), where a lost carry
+  // would show a false tie.
+  function automatic void carry_cases(ref int targets [$], ref readers_t cases [$]);
+    int pair;
+    int offsets [3];
+    int tie;
+    bit solved;
+    readers_t readers [3];
+    targets.delete();
+    cases.delete();
+
+    // Pairs and signs share one loop of 128 passes, because Verilator unrolls
+    // a loop of 64 passes or fewer, and two nested loops here took its build
+    // from 3 to 27 seconds.
+    for (int group = 0; group < 128; group++) begin
+      pair = group / 2;
+      offsets = '{0, 1, 2 + pair % 6};
+      solved = 1'b0;
+      for (int step = 0; step < 3 && !solved; step++) begin
+        tie = group % 2 == 0 ? 8 + 32 * ((pair + step) % 3) : -24 - 32 * ((pair + step) % 3);
+        solved = 1'b1;
+        for (int entry = 0; entry < 3; entry++) begin
+          solved &= solve_carry(tie + offsets[entry], pair / 8, pair % 8, readers[entry]);
+        end
+      end
+      if (!solved) begin
+        fail($sformatf("no carry case for low bits %0d and %0d", pair / 8, pair % 8));
+        continue;
+      end
+      for (int entry = 0; entry < 3; entry++) begin
+        targets.push_back(tie + offsets[entry]);
+        cases.push_back(readers[entry]);
+      end
+    end
   endfunction
 
   // Reader samples, held for kind_hold samples, that give the sum. With the
@@ -216,6 +292,13 @@
   // them as well and fails only on the cases
   function automatic readers_t filler_readers(weight_kind_t kind);
     int last;
+    readers_t readers;
+    if (kind == CARRY) begin
+      do begin
+        readers = readers_from(random_between(-32, 31), random_between(-32, 31), random_between(-32, 31));
+      end while (((sample_of(readers, 0) + sample_of(readers, 1) + sample_of(readers, 2)) & 15) == 8);
+      return readers;
+    end
     do begin
       last = random_between(-32, 31);
     end while ((last & 15) == 8);
@@ -645,6 +728,7 @@
   // out_data before finish_phase
   function automatic void queue_cases(int phase);
     int targets [$];
+    readers_t cases [$];
     readers_t readers;
     weight_kind_t kind;
     for (int track = 0; track < TRACKS_UNDER_TEST; track++) begin
@@ -652,10 +736,13 @@
       case (kind)
         FINE: fine_targets(targets);
         DEEP: deep_targets(targets);
+        CARRY: carry_cases(targets, cases);
         default: wide_targets(targets);
       endcase
       foreach (targets[entry]) begin
-        if (!solve_readers(kind, targets[entry], readers)) begin
+        if (kind == CARRY) begin
+          readers = cases[entry];
+        end else if (!solve_readers(kind, targets[entry], readers)) begin
           fail($sformatf("no samples give the sum %0d with the %s weights", targets[entry], kind_name(kind)));
           continue;
         end

@@ -264,6 +264,18 @@ module round_saturate_tb;
     wait_cycles(4 * LATENCY_LIMIT);
     finish_phase("second");
 
+    // Carry weights on every track, switched the same way
+    queue_zeros(2, 24);
+    wait_zeros_taken(12);
+    load_weights(2);
+    wait_queues_empty(40);
+    wait_cycles(4 * LATENCY_LIMIT);
+    settle_weights();
+    queue_cases(2);
+    wait_queues_empty(500);
+    wait_cycles(4 * LATENCY_LIMIT);
+    finish_phase("carry");
+
     // Core reset, then the first weights again
     reset_core();
     queue_zeros(0, 24);

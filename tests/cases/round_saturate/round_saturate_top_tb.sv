@@ -241,7 +241,7 @@ module round_saturate_top_tb;
   // gets the same set, because a four-state product of an unwritten word and
   // a zero fraction is still unknown.
   task automatic write_tables();
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       for (int track = 0; track < TRACKS_UNDER_TEST; track++) begin
         write_bin(track, 2 * phase, kind_weights(track_kind(phase, track)));
         write_bin(track, 2 * phase + 1, kind_weights(track_kind(phase, track)));
@@ -320,6 +320,18 @@ module round_saturate_top_tb;
     wait_queues_empty(400);
     wait_cycles(4 * LATENCY_LIMIT);
     finish_phase("second");
+
+    // Carry weights on every track
+    queue_zeros(2, 32);
+    wait_zeros_taken(10);
+    servo_transfer(512);
+    wait_queues_empty(40);
+    wait_cycles(4 * LATENCY_LIMIT);
+    settle_weights();
+    queue_cases(2);
+    wait_queues_empty(500);
+    wait_cycles(4 * LATENCY_LIMIT);
+    finish_phase("carry");
 
     check_id("at the end");
     finish_run();
