@@ -225,3 +225,144 @@ requirements, the plan and the change.
      - minor
      - The comment says that the placer may spread a slice past its tap.
      - sign-off clocks check and the own clock figures of run 012
+
+Release 1.2 ECO
+---------------
+
+Findings E1 to E5 come from the review of the ECO plan for release 1.2. One
+reviewer, who had no part in the plan, got the requirements, the plan with
+its ECO section, the released combiner, model and pages, and the sign-off
+command's notes on frozen layouts. The output function was worked over every
+reachable sum (-18,432 to +18,432) and the ECO's sign-off items by hand. The
+eight examples of the plan, the claim that only bit 0 of a valid output
+changes, the latency and the partition's keep list held. Two points were
+left to the designers without a failing case: hold on the new scan hops and
+the ``nets_rerouted`` goal. In run 014 the partition's hold slack stayed at
+15.1 ps at both grades, and the ECO layouts routed 102 and 32 or 33 nets
+again against goals of 130 and 48.
+
+Findings E6 to E10 come from the review of the ECO change itself. Of the
+runs in the last column, the run 014 layouts, the cone comparison, the scan
+trace and shift on the ECO layouts and the 1.12 GHz equivalence proof have
+run. Of the four ECO sign-off runs only the partition's at 1.12 GHz had
+finished. Its ``frozen``, ``goals``, ``equiv``, ``rtl``, bench and mutant
+checks pass, and its verdict is FAIL because the coverage compile was
+killed. No result of the other three, of the directed case or of the views
+check on the release 1.2 views is recorded yet, so those entries name the
+check without a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen check compares only cells with signal pins, so a filler
+       removed under a new flop is never a change. Each filler listed under
+       ``except`` is an exception that matches nothing, ``frozen`` fails in
+       both partition ECO runs, and the top's runs then fail ``levels``.
+     - serious
+     - No filler is listed under ``except``. The ECO log counts the
+       fillers and decaps removed (51, 51, 17 and 12 in run 014).
+     - ``frozen`` in the partition ECO sign-off at both grades (passes at
+       1.12 GHz)
+   * - E2
+     - A start equal to ``files.def`` stops the frozen check as the final
+       layout itself, and a start taken from the route stage shows the
+       released timing repair's resized and moved cells as changes.
+     - moderate
+     - The start is the released final layout, as DEF because the sign-off
+       command cannot read the router's database, and the ECO's own DEF is
+       ``files.def``. The top has a layout change of its own (E5).
+     - ``frozen`` in the top ECO sign-off at both grades
+   * - E3
+     - Release 1.1's ``rtl`` check left 46 (1.12 GHz) and 54 (1.25 GHz)
+       combiner product points to random runs. ``equiv`` has no such
+       fallback, so a resynthesis that maps a product cone differently
+       fails it.
+     - moderate
+     - The product cones of a resynthesis are compared first. They differ
+       (18 of 234 partition cones alike at 1.12 GHz, none at 1.25 GHz, none
+       of the top's 288), so the released synthesized netlist with the same
+       edit stands as ``files.synth`` and ``rtl`` holds it to the patched
+       RTL.
+     - ``scripts/compare_cones.py``, ``equiv`` and ``rtl`` in the ECO
+       sign-off at both grades (both pass in the partition at 1.12 GHz,
+       with 43 product points on random cycles), and the equivalence
+       tool's proof of the edited netlists of both levels at 1.12 GHz
+   * - E4
+     - Clearing bit 0 of the released saturated output on a tie passes the
+       plan's first eight examples, but 2056 gives 126 instead of 127, and
+       512 reachable sums fail alike. An RTL patch written the same way
+       passes equivalence too.
+     - moderate
+     - The clamp acts on the even value. 2056, 2072, 2088 and -2072 join the
+       examples and the directed case.
+     - directed case (``tests/cases/round_saturate``) on the ECO RTL and
+       the ECO netlists of both grades
+   * - E5
+     - With the top frozen, ``ID`` reads 0x5354_4301 in both releases, so
+       firmware cannot tell whether a valid -128 can occur. The new scan
+       flops lengthen partition chains, so tester patterns made from
+       release 1.1 fail.
+     - moderate
+     - ``ID`` moves to 0x5354_4302 by the top's part of the ECO. The new
+       chain lengths and inversions are handed off in the integration
+       notes.
+     - the directed case reads ``ID``; scan trace and shift on the run 014
+       layouts; the views check
+   * - E6
+     - The top's layout edit at 1.25 GHz placed new cells outside rows,
+       because it kept only one piece of each row that the macros split.
+       Each new cell aimed at the mean of every pin on its nets, which put
+       the address decode 60 to 80 um from the read data registers, and
+       the repair added 16 to 36 buffers, over the goal of 24 cells.
+     - serious
+     - Rows are kept as pieces. Each new cell is placed beside the start
+       cells that the edit names for it: the decode at the west input
+       buffers and the rest at the read data registers, with one new net
+       between them.
+     - run 014: the repair adds one buffer to the top at 1.25 GHz and none
+       at 1.12 GHz
+   * - E7
+     - The new scan chain lengths and inversions were handed off nowhere.
+     - moderate
+     - The integration notes (Release 1.2) list every chain of both levels
+       at both grades, before and after. The reviewer also proposed
+       stitching both flags into one chain, so that no chain passes 585
+       flops and no inversion changes. This was not taken, because the plan
+       asks for the nearest chain and that chain would need a hop across
+       the partition, and a release 1.1 pattern set must be made again for
+       the changed chains either way.
+     - scan trace and shift on the four run 014 layouts
+   * - E8
+     - The interface page and the specification still described release
+       1.1's output rounding and ``ID``.
+     - moderate
+     - The interface page gives the rule of both releases, their examples
+       and both ``ID`` values. The specification describes the round stage
+       and the ECO (Release 1.2 ECO).
+     - directed case, whose checks follow the interface page's rule
+   * - E9
+     - At 1.25 GHz the partition's worst setup path (``partial[15]`` to
+       ``total[15]`` in combiner 0) loses about 18 ps in the flow, from
+       +64.9 to +47.0 ps at SS, because the flag's full adder adds a third
+       load (3.7 fF) on a weak SDFHx1 output, and the repair may not resize
+       a start cell.
+     - minor
+     - None. The path meets with margin.
+     - run 014 (flow figure at SS; the 1.25 GHz sign-off figure is not yet
+       recorded)
+   * - E10
+     - The directed case's weight sets gave partial sums whose low three
+       bits never carry into each other, so a netlist whose low-bit adder
+       ignored a carry would pass it.
+     - minor
+     - The directed case adds ties built from three readers whose low bits
+       carry (for example partial sums 4 + 4 + 0 and 3 + 3 + 2).
+     - directed case; equivalence (``rtl`` and ``equiv``) and the random
+       workload also cover it

@@ -426,6 +426,165 @@ at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
 The pin order files of the two grades are identical, which the release 1.1
 build checked by comparing them (run 012).
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed layouts of release 1.1, at both grades.
+It keeps the outline, the pins and their order and the top's clock tree of
+release 1.1, and moves no cell of release 1.1, so the block drops into the
+same place on the chip. Three things change for
+chip integration: the output samples and ``ID``, the timing views, and the
+partitions' scan chains.
+
+Output and ``ID``
+~~~~~~~~~~~~~~~~~
+
+Outputs round to nearest with ties to even and saturate to -127 to +127, so
+a valid output never carries -128 (0x80). Only bit 0 of an output can differ
+from release 1.1. ``ID`` reads 0x5354_4302, where release 1.1 reads
+0x5354_4301, and firmware that must know whether a valid -128 can occur
+should read it. The rule, its examples and the register are given in the
+interface page (Interface of Hayle-STC, Output arithmetic and Register map).
+
+Views
+~~~~~
+
+``make eco-views`` writes the views of release 1.2 from the ECO layouts and
+their sign-off runs (``build/signoff/<level>_eco``) into
+``build/eco/<level>/views``, and ``make eco-views GRADE=1250`` into
+``build/1250/eco/<level>/views``. The files and their names are those of
+release 1.1 (Hand-off views).
+
+The Liberty views of release 1.2 are timed with every input of a gate taken
+alone, as sign-off times them. The router's own timing takes two inputs of
+one gate that sit on one net as switching together. In release 1.1 this put
+9.7 ps of the 16.2 ps by which the 1.12 GHz top's slow view overstated the
+rising ``apb_wdata[0]`` setup arc into that view, through two AO32x1 gates
+with A2 and A3 on one net (Timing models). The other 6.4 ps come from the
+extraction, because the views are timed on the flow's own parasitics and
+sign-off extracts again. In the release 1.2 slow view of the 1.12 GHz top
+from run 014, every entry of that arc's table lies 9.7 ps below release
+1.1's. The views check and the model-arc check have not been run on the
+release 1.2 views yet, so the arc tables above hold for release 1.1 only.
+
+Scan chains
+~~~~~~~~~~~
+
+Each combiner has one new scan flop, the tie flag of its sum-2 stage. It is
+stitched into the chain of the nearest scan flop on its clock, just ahead of
+that flop. Combiner 0's flag went into partition chain 1 (the 514th flop
+from ``scan_in[1]`` at 1.12 GHz, ahead of ``total[6]``, and the 504th at
+1.25 GHz, ahead of ``total[3]``), and combiner 1's into chain 2 (the 330th
+from ``scan_in[2]`` at 1.12 GHz, ahead of ``mux_weights[34]``, and the 343rd
+at 1.25 GHz, ahead of ``partial[18]``). Those two chains grow by one flop. The scan flops have only
+an inverting output, so every flop inverts and a chain inverts when its
+length is odd. Chains 1 and 2 therefore no longer invert. A pattern set
+made for release 1.1 must be made again, because the changed chains and the
+combiners' logic no longer match it.
+
+The partition's chains, as ``scripts/scan_chains.tcl`` traces them in the
+final layouts of release 1.1 and of run 014, with their length in flops
+(changed chains marked):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 19 19 19 19
+
+   * - Chain
+     - Clock
+     - 1.12 GHz, release 1.1
+     - 1.12 GHz, release 1.2
+     - 1.25 GHz, release 1.1
+     - 1.25 GHz, release 1.2
+   * - 0
+     - ``cclk``
+     - 585, inverts
+     - 585, inverts
+     - 585, inverts
+     - 585, inverts
+   * - 1 (changed)
+     - ``cclk``
+     - 585, inverts
+     - 586, does not invert
+     - 585, inverts
+     - 586, does not invert
+   * - 2 (changed)
+     - ``cclk``
+     - 585, inverts
+     - 586, does not invert
+     - 585, inverts
+     - 586, does not invert
+   * - 3
+     - ``cclk``
+     - 583, inverts
+     - 583, inverts
+     - 583, inverts
+     - 583, inverts
+   * - 4 to 7
+     - ``lclk[0]`` to ``lclk[3]``
+     - 327, inverts
+     - 327, inverts
+     - 327, inverts
+     - 327, inverts
+
+Chains 4 to 7 each start with their lane's 18 falling-edge capture flops, so
+with every clock in phase a bit passes one of them in 326 shift cycles. Every
+other chain takes one cycle per flop.
+
+At the top, chains 0 to 31 hold no flop of the top. ``scan_in[8p+k]`` runs to
+``scan_in[k]`` of ``u_chanp`` and its ``scan_out[k]`` to ``scan_out[8p+k]``, and
+the trace finds no flop and no inversion on the top's part of any of them.
+The trace counts each partition as the fixed stand-in of the top's shift
+simulation, so the lengths below are derived from it by adding the
+partition's chain ``k``, and the inversion is that chain's. The top's own
+chains 32 to 39 did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 29 29
+
+   * - Top chains
+     - Clock
+     - Release 1.1, both grades
+     - Release 1.2, both grades
+   * - 0, 8, 16, 24
+     - ``cclk``
+     - 585, inverts
+     - 585, inverts
+   * - 1, 9, 17, 25 (changed)
+     - ``cclk``
+     - 585, inverts
+     - 586, does not invert
+   * - 2, 10, 18, 26 (changed)
+     - ``cclk``
+     - 585, inverts
+     - 586, does not invert
+   * - 3, 11, 19, 27
+     - ``cclk``
+     - 583, inverts
+     - 583, inverts
+   * - 4 to 7, 12 to 15, 20 to 23, 28 to 31
+     - ``lclk[4p]`` to ``lclk[4p+3]``
+     - 327, inverts
+     - 327, inverts
+   * - 32 to 37
+     - ``cclk``
+     - 433, inverts
+     - 433, inverts
+   * - 38
+     - ``cclk``
+     - 432, does not invert
+     - 432, does not invert
+   * - 39
+     - ``pclk``
+     - 146, does not invert
+     - 146, does not invert
+
+The scan shift simulation passed on the four ECO layouts with these chains,
+shifting 200 bits through each. The top's run stands in a fixed model for
+each partition, so it checks the top's own part of chains 0 to 31 and not
+their new lengths, which the partition's run checks.
+
 Clocks and resets
 -----------------
 

@@ -4,7 +4,9 @@ Interface of Hayle-STC
 This page gives everything that can be seen at the ports of ``hayle_stc`` and of
 its channel partition ``stc_channel``, including the register map, so that the
 block can be verified from it alone. Cycle numbers count rising edges of
-``cclk`` unless a line says otherwise.
+``cclk`` unless a line says otherwise. The page describes release 1.2.
+Release 1.1 differs only in the rounding of the output samples (Output
+arithmetic) and in the value of ``ID``.
 
 Clocks and resets
 -----------------
@@ -123,16 +125,91 @@ Output arithmetic
 
 Each track has nine active weights ``w[r][k]`` (reader ``r``, tap ``k``, 7-bit two's
 complement, value ``w/64``). With ``x_r[n]`` the sample of reader ``r`` in the track's
-sample ``n``, the output is::
+sample ``n``, the sum is::
 
-   y[n]   = sum over r = 0..2 and k = 0..2 of w[r][k] * x_r[n-k]
-   out[n] = clamp((y[n] + 8) >> 4, -128, 127)       (arithmetic shift)
+   y[n] = sum over r = 0..2 and k = 0..2 of w[r][k] * x_r[n-k]
 
-so ``out`` carries two more fraction bits than the samples, rounded to nearest
-with ties upward. ``x_r[n-1]`` and ``x_r[n-2]`` are the track's history. The
-history of both tracks of a lane is cleared to zero when the lane becomes
-aligned, and by ``crst_n``. Samples of a lane that is not aligned never enter
-the history.
+``x_r[n-1]`` and ``x_r[n-2]`` are the track's history. The history of both
+tracks of a lane is cleared to zero when the lane becomes aligned, and by
+``crst_n``. Samples of a lane that is not aligned never enter the history.
+
+The output is ``y[n] / 16``, so it carries two more fraction bits than the
+samples. It is rounded to nearest with ties to even, and then clamped to the
+range -127 to +127::
+
+   q[n]   = (y[n] + 8) >> 4                        (arithmetic shift)
+   q[n]   = q[n] & ~1   if y[n][3:0] = 4'b1000     (a tie takes the even value)
+   out[n] = clamp(q[n], -127, 127)
+
+The clamp acts on the even value. A valid output is therefore never -128
+(0x80), which the detectors take as an erasure mark.
+
+Release 1.1 rounds ties upward and clamps to -128 to +127::
+
+   out[n] = clamp((y[n] + 8) >> 4, -128, 127)      (release 1.1)
+
+For the same sum the two releases differ only in bit 0 of the output: on a
+tie whose upward value ``(y + 8) >> 4`` is odd and lies from -125 to 127, and
+wherever release 1.1 sends -128. The examples below are all ties. Note that
+2056 gives 127 in release 1.2, because its even value 128 lies above the
+range. Clearing bit 0 of release 1.1's output on a tie would give 126.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``y``
+     - ``y / 16``
+     - ``out``, release 1.1
+     - ``out``, release 1.2
+   * - 8
+     - 0.5
+     - 1
+     - 0
+   * - 24
+     - 1.5
+     - 2
+     - 2
+   * - -8
+     - -0.5
+     - 0
+     - 0
+   * - -24
+     - -1.5
+     - -1
+     - -2
+   * - 2024
+     - 126.5
+     - 127
+     - 126
+   * - 2040
+     - 127.5
+     - 127
+     - 127
+   * - 2056
+     - 128.5
+     - 127
+     - 127
+   * - 2072
+     - 129.5
+     - 127
+     - 127
+   * - 2088
+     - 130.5
+     - 127
+     - 127
+   * - -2040
+     - -127.5
+     - -127
+     - -127
+   * - -2056
+     - -128.5
+     - -128
+     - -127
+   * - -2072
+     - -129.5
+     - -128
+     - -127
 
 The 63-bit weight set of a track holds ``w[r][k]`` on bits ``7(3r+k)+6`` to
 ``7(3r+k)``. ``crst_n`` clears the active and the shadow weights of every track
@@ -275,7 +352,7 @@ Register map
      - ``ID``
      - pclk
      - RO
-     - 0x5354_4301
+     - 0x5354_4302 (release 1.1: 0x5354_4301)
    * - 0x0004
      - ``STATUS``
      - pclk
@@ -382,7 +459,8 @@ that frame is skipped and ``gap`` is set. A word holds::
    bits 25:20  reader 2 sample       bits 19:14  reader 1 sample
    bits 13:8   reader 0 sample       bits 7:0    output sample
 
-all of the same sample. The track field of a busy partition does not change
+all of the same sample. The output sample is the value that left on
+``out_data``, rounded by the rules of the release (Output arithmetic). The track field of a busy partition does not change
 when ``CAP_CTRL`` is written, and arming a busy partition restarts its capture
 at word 0. The buffer contents are not reset.
 

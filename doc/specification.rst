@@ -122,16 +122,27 @@ slot 0) for the track in slot ``i``:
      - nine 13-bit products
    * - sum 1
      - ``i+3``
-     - three partial sums
+     - three 15-bit partial sums, one per reader
    * - sum 2
      - ``i+4``
-     - 17-bit total
+     - 17-bit total, and the flag ``total_fraction_zero`` (release 1.2)
    * - round
      - ``i+5``
      - partition output register (8-bit sample, tag, valid)
    * - top output
      - ``i+6``
      - top output register at the north pins
+
+The round stage adds 8 to the total and keeps bits 16:4, a 13-bit quotient,
+which it clamps into the 8-bit output register. In release 1.2 a tie, where
+bits 3:0 of the total read 1000, first clears bit 0 of the quotient. The
+clamp then acts on that even value and stops at -127, so the output never
+carries -128. To see a tie the stage needs bits 2:0 of the total as well,
+so the sum-2 stage registers a flag, ``total_fraction_zero``, that is set
+when they are zero. Release 1.1 rounded ties upward, clamped to -128 and
+127, and never read bits 2:0. The rule and its examples are in the
+interface page (Output arithmetic). Release 1.2 made this change as an ECO
+at the gates (Release 1.2 ECO).
 
 Lane alignment
 --------------
@@ -718,3 +729,247 @@ edge falls between the second and third ``cclk`` edges after ``lrst_n`` ends,
 which ``lane_stop`` sets up on purpose. The inverted ``read_valid`` and the
 unused state code show only when ``crst_n`` ends in one slot of four, which
 the runs with repeated core resets reach.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the output samples in two ways that the detectors asked
+for. Ties now round to even, because rounding them upward gives every
+output a mean bias of +1/32 LSB when the dropped bits are evenly spread,
+and the detectors' DC restore loop reads that as a baseline shift. The
+clamp now stops at -127, because the detectors take -128 as their erasure
+mark. ``ID`` moves from 0x5354_4301 to 0x5354_4302, so that firmware can tell a part
+that never sends -128 from one that can. Pins, outline, latency and
+throughput stay as in release 1.1 at both speed grades.
+
+The change is an ECO on the routed databases of release 1.1. The released
+RTL, model, testbench and layout scripts stay as they are, so ``make``
+still rebuilds release 1.1. The patch ``eco/release_1_2.patch`` changes the
+combiner, the APB slave's ``ID`` and the reference model, and
+``make eco-source`` applies it to a copy in ``build/eco/source``.
+``make eco`` (with ``GRADE=1250`` for the faster grade) edits the released
+netlists and layouts of both levels, and ``make eco-signoff`` signs them off
+with the ECO configurations (``signoff/stc_channel_eco.toml``,
+``signoff/hayle_stc_eco.toml`` and their ``_1250`` versions). These include
+the same locked limits as the released configurations, and add a
+``[frozen]`` table and the goals below.
+
+Logic edit
+~~~~~~~~~~
+
+A tie needs bits 2:0 of the total, and the released netlist has none of
+them. Release 1.1 added 8 and kept bits 16:4, so these three bits never
+reached an output, and synthesis removed them with their adder bits. The
+edit (``flow/scripts/eco_rounding_edit.tcl``) therefore forms them again
+from the three partial sums that the sum-1 stage registers. In each
+combiner it adds:
+
+- three full adders on the inverted low three bits of the partial sums. The
+  flops hold only their inverted output, and a full adder whose inputs are
+  all inverted gives the true sum and carry on its inverted outputs.
+- five gates that form the flag that bits 2:0 of the total are zero.
+- the flag register ``total_fraction_zero``, a scan flop on the clock net of
+  ``total[3]`` and placed beside it, so that it loads on the sum-2 edge
+  with the total.
+- thirteen gates that form the new next value of ``out_data[0]`` from the
+  released next values of ``out_data[7:0]``, the inverted ``total`` bits 3,
+  4 and 11 to 15, and the flag.
+
+The last group corrects the released result instead of the quotient. A tie
+(``total[3]`` and the flag set) clears bit 0, unless the even value lies
+above +127. That case shows as a released next value of 0x7F with
+``total[4]`` or one of bits 11 to 15 set, which means a sum of 2040 or
+more. A released next value of 0x80 gets bit 0 set and leaves as -127.
+This makes 22 cells per combiner (3 + 5 + 1 + 13) and 44 per partition.
+
+At the top, an ``ID`` read must load 0x5354_4302 into the read data
+registers. It is the only load of those registers in the first access cycle
+with ``apb_sel`` high, a read, address zero, no request waiting and
+``apb_ready`` low. Eight gates decode ``apb_sel``, ``apb_write`` and
+``apb_addr[15:2]`` beside the west input buffers, and four gates beside the
+read data registers move that load's bit 0 to bit 1, with one new net
+between the two groups. That is 12 cells.
+
+``flow/scripts/eco_rounding_netlist.tcl`` makes the same edit on the
+released synthesized netlist of each level, which then stands as the ECO's
+synthesized netlist (see Equivalence below).
+
+The flag register sits in the sum-2 stage beside ``total``, and the gates on
+``out_data[0]`` lie inside the round stage, so no stage is added. The
+latency (22.2 cycles for the worst track, Speed grades) and the throughput
+(8 track-samples per cycle) are as in release 1.1, and G2 of the design
+review still holds.
+
+Each flag flop joins the scan chain of the nearest scan flop on its clock
+net, just ahead of that flop. At both grades combiner 0's flag went into
+partition chain 1 and combiner 1's into chain 2, so these chains, and the
+top's chains through them, grow by one flop and no longer invert. The
+integration notes (Release 1.2) list every chain.
+
+Layout
+~~~~~~
+
+``flow/scripts/eco_rounding.tcl`` applies the edit to the released final
+database of either level and grade. Each new cell goes into free sites
+beside the start cells that the edit names for it, and only the fillers and
+decaps under a new cell are removed. The script stitches the flag flops into
+their chains, routes the changed nets and extracts. It then runs the
+released repair steps (design rules, setup, hold) with every start cell and
+every untouched net held, routes what the repair changed and fills the rows
+again. No start cell is moved, resized or removed.
+
+The goals of the ECO configurations come from counting the edit, with room
+for the repair: hold buffers on the two new scan hops and on the new paths,
+and buffers on long new nets. Per combiner the edit makes 24 new nets (five
+full-adder outputs, five gates, the flag and thirteen output gates) and
+changes the pins of 27 existing ones: nine partial-sum outputs, seven total
+outputs, eight released next values of ``out_data``, the clock and
+scan-enable nets of ``total[3]``, and the chain net ahead of the flag. That
+is 51 nets per combiner and 102 per partition. The top makes 12 new nets and
+changes 20: 14 address bits, ``apb_sel``, ``apb_write``, the inverted
+outputs of ``waiting`` and ``apb_ready``, and the two released next values
+of the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Goal
+     - Partition
+     - Top
+     - Derivation
+   * - ``cells_added``
+     - 56
+     - 24
+     - the edit's 44 and 12 cells, and 12 cells for the repair
+   * - ``cells_moved``
+     - 0
+     - 0
+     - no start cell moves
+   * - ``cells_removed``
+     - 0
+     - 0
+     - no start cell is removed. Fillers and decaps are physical cells,
+       which the check does not compare.
+   * - ``nets_rerouted``
+     - 130
+     - 48
+     - the edit's 102 and 32 nets. The partition has about a quarter more
+       for the repair. At the top that would be 8, less than one net for
+       each of the 12 repair cells, so it has 16.
+
+Run 014 made the ECO layouts of both levels and grades. The table gives the
+figures of its ECO logs, with the flow's extraction at SS, before the edit
+and after the refill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 10 10 15 15
+
+   * - Level
+     - Grade
+     - Cells, edit and repair
+     - Fillers and decaps removed
+     - Nets routed again
+     - Start cells moved
+     - Setup (ps), before and after
+     - Hold (ps), before and after
+   * - ``stc_channel``
+     - 1.12 GHz
+     - 44 + 0
+     - 51
+     - 102
+     - 0
+     - +85.8, +85.7
+     - +15.1, +15.1
+   * - ``stc_channel``
+     - 1.25 GHz
+     - 44 + 0
+     - 51
+     - 102
+     - 0
+     - +64.9, +47.0
+     - +15.1, +15.1
+   * - ``hayle_stc``
+     - 1.12 GHz
+     - 12 + 0
+     - 17
+     - 32
+     - 0
+     - +71.4, +71.4
+     - +10.2, +10.2
+   * - ``hayle_stc``
+     - 1.25 GHz
+     - 12 + 1
+     - 12
+     - 33
+     - 0
+     - +42.7, +42.7
+     - +10.1, +10.1
+
+The one repair cell is a buffer on a long new net of the top at 1.25 GHz.
+The partition at 1.25 GHz loses 17.9 ps of setup. Its worst path now runs
+from ``partial[15]`` to ``total[15]`` in combiner 0, because the flag's
+full adder hangs a third load (3.7 fF) on ``partial[15]``, whose flop is a
+weak SDFHx1, and the repair may not resize a start cell. The path still
+meets with 47.0 ps to spare (design review, E9).
+
+The ECO sign-off of the partition at 1.12 GHz gives a setup slack of
++92.1 ps at SS and a hold slack of +14.2 ps at FF (release 1.1: +92.3 and
++14.2 ps), counts 44 cells added and 106 nets rerouted, and passes the
+frozen check and the goals. Its verdict is FAIL all the same, because the
+compiler of the coverage run was killed, so coverage has no figure. The
+other three ECO sign-off runs had not finished, and their figures are not
+given here.
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off command's ``equiv`` check proves the layout's netlist against
+the synthesized netlist of the configuration (``files.synth``), and its
+``rtl`` check proves that netlist against the RTL. A fresh synthesis of the
+patched RTL would make a poor reference, because it maps the multipliers
+differently. ``scripts/compare_cones.py`` compares the input cones of the
+product registers of two netlists. Against the released netlists, a
+resynthesis with the released script and settings keeps 18 of the
+partition's 234 product cones at 1.12 GHz and none at 1.25 GHz, and none of
+the top's 288 interpolator product cones at either grade. Release 1.1's
+``rtl`` check already left some product points to random runs, and
+``equiv`` has no such fallback, so a reference with other multipliers would
+fail it. The released synthesized netlist with the same edit is therefore
+the ECO's ``files.synth``, and ``equiv`` meets the same multipliers on both
+sides.
+
+The ``rtl`` check then holds that netlist to the patched RTL. The edit
+touches no product cone. Release 1.1 left 46 of the partition's compare
+points at 1.12 GHz and 54 at 1.25 GHz (combiner product bits), and 288 of
+the top's (interpolator product bits), to 20,000 random cycles. In the
+partition's ECO sign-off at 1.12 GHz, 43 of 11,175 compare points, all
+combiner product bits, rest on random cycles, with no difference in 64
+random runs. In a separate run, the equivalence tool proved the edited
+netlists of both levels at 1.12 GHz equal to the patched RTL. That proof was
+not run at 1.25 GHz.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+- The locked testbench runs unchanged against the patched model and RTL in
+  the ECO configurations, with every run of the release, so each valid
+  output of the random workload is checked against the new rule.
+- The directed case in ``tests/cases/round_saturate`` drives chosen sums
+  through the combiners, because the random workload seldom saturates. It
+  covers the examples of the interface page at both signs,
+  ties at odd and even quotients, the edges of the range, the largest sums,
+  and ties whose partial sums carry out of their low three bits (for
+  example 4 + 4 + 0 and 3 + 3 + 2). Its top bench reads ``ID``. It runs on
+  the patched RTL and on the ECO netlists, and in the ECO configurations.
+  On the released RTL it must fail on ties, on -128 and on ``ID``.
+- Mutants and coverage run on the patched RTL in the ECO configurations.
+  In the partition's ECO sign-off at 1.12 GHz all ten bench runs pass and
+  the bench catches 30 of 30 mutants and 20 of 20 in control logic.
+  Coverage gave no figure there, because its compile was killed.
+- The scan trace and the scan shift simulation ran on the four ECO layouts
+  of run 014, and every chain of both levels at both grades shifted 200
+  bits with the length and inversion that the trace gave. The top's
+  simulation stands in a fixed model for each partition, so the partitions'
+  new lengths are shifted only in the partition's own run.
