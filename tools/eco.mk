@@ -26,3 +26,12 @@ view_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
 	LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) PLATFORM_TCL=$(CURDIR)/tools/view_hooks.tcl
+
+# The patched RTL $(3) of level $(1) synthesized with the released script and settings, into
+# $(BUILD)/$(1)/resynth; $(2) is the grade's released build folder, whose flow SDC it reads
+define run_eco_resynth
+	TOP=$(1) RTL="$(3)" SDC=$(2)/$(1)/flow.sdc VTS="$(call vts,$(1))" \
+	BLACKBOXES="$(BLACKBOXES_$(1))" THREADS=$(THREADS) OUT=$(BUILD)/$(1)/resynth \
+	$(SYNTH) --run-record $(BUILD)/$(1)/resynth/run.json tools/synth.tcl \
+		> $(BUILD)/$(1)/resynth/synth.log 2>&1
+endef
