@@ -70,7 +70,7 @@ eco-views: $(foreach level,$(LEVELS),$(level)-eco-views)
 # Sign-off of the ECO configurations, the own checks on the ECO layouts and the directed case on
 # the ECO netlists. Every step runs, and the target fails at the end if one of them failed.
 .PHONY: eco-signoff
-eco-signoff: eco
+eco-signoff: eco eco-cones
 	status=0; \
 	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel)_eco.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc)_eco.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -94,4 +94,26 @@ eco-pictures: $(foreach level,$(LEVELS),$(level)-eco-final)
 			DEF=$$picture.def CELLS=$${picture}_new_cells.txt BOXES=$${picture}_new_boxes.txt PNG=$${picture}_plain.png \
 			openroad -exit -no_init -no_splash flow/scripts/save_eco_picture.tcl > $${picture}_picture.log 2>&1; \
 		python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_new_boxes.txt $${picture}_eco.png; \
+	done
+
+# The patched RTL synthesized again with the released script, and its product cones compared with
+# the released synthesized netlist. The layout's reference is the released netlist with the edit,
+# because the new synthesis maps the product cones differently. A difference is the result; only
+# a comparison that can't run fails.
+eco_patched_rtl = $(filter $(ECO_SOURCE)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call signoff_name,$(1))_eco.json"))["files"]))'))
+
+.PHONY: eco-cones
+eco-cones: private BUILD := $(ECO_BUILD)
+eco-cones: eco-source $(call stamp,stc_channel,synth) $(call stamp,hayle_stc,synth)
+	for level in $(LEVELS); do \
+		rm -rf $(BUILD)/$$level/resynth && mkdir -p $(BUILD)/$$level/resynth; \
+	done
+	$(call run_eco_resynth,stc_channel,$(RELEASED_BUILD),$(call eco_patched_rtl,stc_channel))
+	$(call run_eco_resynth,hayle_stc,$(RELEASED_BUILD),$(call eco_patched_rtl,hayle_stc))
+	for level in $(LEVELS); do \
+		status=0; \
+		python3 scripts/compare_cones.py $(RELEASED_BUILD)/$$level/synth/$$level.v $(BUILD)/$$level/resynth/$$level.v \
+			> $(BUILD)/$$level/resynth/cones.txt || status=$$?; \
+		if [ $$status -gt 1 ]; then tail -n 3 $(BUILD)/$$level/resynth/cones.txt; exit 1; fi; \
+		echo "$$level: $$(tail -n 1 $(BUILD)/$$level/resynth/cones.txt)"; \
 	done
