@@ -464,8 +464,11 @@ with A2 and A3 on one net (Timing models). The other 6.4 ps come from the
 extraction, because the views are timed on the flow's own parasitics and
 sign-off extracts again. In the release 1.2 slow view of the 1.12 GHz top
 from run 014, every entry of that arc's table lies 9.7 ps below release
-1.1's. The views check and the model-arc check have not been run on the
-release 1.2 views yet, so the arc tables above hold for release 1.1 only.
+1.1's. On the release 1.2 views of run 014 the model-arc check passes at both
+grades. At 1.12 GHz the arc reads 226.2 ps in the slow view against
+219.7 ps on the layout (+6.5 ps, against release 1.1's +16.2 ps), and the
+largest difference of the top's slow view is the ``scan_in[32]`` hold arc,
+12.1 ps. The arc tables above are those of release 1.1.
 
 Scan chains
 ~~~~~~~~~~~

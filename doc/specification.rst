@@ -912,15 +912,44 @@ The partition at 1.25 GHz loses 17.9 ps of setup. Its worst path now runs
 from ``partial[15]`` to ``total[15]`` in combiner 0, because the flag's
 full adder hangs a third load (3.7 fF) on ``partial[15]``, whose flop is a
 weak SDFHx1, and the repair may not resize a start cell. The path still
-meets with 47.0 ps to spare (design review, E9).
+meets with 47.0 ps to spare in the flow and 52.1 ps at sign-off (design
+review, E9).
 
-The ECO sign-off of the partition at 1.12 GHz gives a setup slack of
-+92.1 ps at SS and a hold slack of +14.2 ps at FF (release 1.1: +92.3 and
-+14.2 ps), counts 44 cells added and 106 nets rerouted, and passes the
-frozen check and the goals. Its verdict is FAIL all the same, because the
-compiler of the coverage run was killed, so coverage has no figure. The
-other three ECO sign-off runs had not finished, and their figures are not
-given here.
+The ECO sign-off runs of run 014 gave SIGNOFF PASS for all four
+configurations. Their setup slack at SS and hold slack at FF, against release
+1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Cells added
+     - Nets rerouted
+   * - ``stc_channel_eco``
+     - +92.1 (+92.3)
+     - +14.2 (+14.2)
+     - 44
+     - 106
+   * - ``hayle_stc_eco``
+     - +73.3 (+73.3)
+     - +8.4 (+8.4)
+     - 12
+     - 32
+   * - ``stc_channel_1250_eco``
+     - +52.1 (+69.0)
+     - +14.0 (+14.0)
+     - 44
+     - 109
+   * - ``hayle_stc_1250_eco``
+     - +51.4 (+51.4)
+     - +6.5 (+6.5)
+     - 13
+     - 33
+
+The sign-off count of rerouted nets is a few above the edit's, because the
+router also moved some neighbours' wires.
 
 Equivalence
 ~~~~~~~~~~~

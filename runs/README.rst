@@ -156,6 +156,16 @@ with ideal clocks and counts for nothing.
      - (same DEFs as 011)
      - 0
      - unchanged
+   * - 014
+     - both grades
+     - release 1.2 ECO on the 013 layouts, whole sign-off of the four ECO
+       configurations, views, own checks
+     - 1.12 GHz +92.1 and +73.3; 1.25 GHz +52.1 and +51.4
+     - 0
+     - +14.2 and +8.4; +14.0 and +6.5 (FF)
+     - 0 (incremental route)
+     - 0
+     - partition +44 cells (2,290 and 2,318 um2 cells), top +12 and +13
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -168,7 +178,8 @@ layout under the corrected SRAM power), 009 (the 1.25 GHz grade laid out as
 the flow stood), 010 (slice taps and the inputs' hold), 011 (setup margins
 in the repair and the threshold-voltage plan), 012 (release 1.1: both grades
 signed off from a clean checkout, with the views and own checks), 013 (the
-release commit built again from a clean checkout).
+release commit built again from a clean checkout), 014 (the release 1.2 ECO
+on the release 1.1 layouts of both grades).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
