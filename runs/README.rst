@@ -166,6 +166,16 @@ with ideal clocks and counts for nothing.
      - 0 (incremental route)
      - 0
      - partition +44 cells (2,290 and 2,318 um2 cells), top +12 and +13
+   * - 015
+     - both grades
+     - clean checkout of the release 1.2 commit: released and ECO
+       configurations signed off, views, own checks
+     - as 014
+     - 0
+     - as 014
+     - 0 (as 014)
+     - 0
+     - as 014
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -179,7 +189,8 @@ the flow stood), 010 (slice taps and the inputs' hold), 011 (setup margins
 in the repair and the threshold-voltage plan), 012 (release 1.1: both grades
 signed off from a clean checkout, with the views and own checks), 013 (the
 release commit built again from a clean checkout), 014 (the release 1.2 ECO
-on the release 1.1 layouts of both grades).
+on the release 1.1 layouts of both grades), 015 (release 1.2 built from a
+clean checkout).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
