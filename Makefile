@@ -57,7 +57,7 @@ KEY_$(1)_grt := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scri
 KEY_$(1)_route := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)),$$(KEY_$(1)_grt))
 KEY_$(1)_eco := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_route))
 KEY_$(1)_final := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_eco))
-KEY_$(1)_views := $$(call key,$(FLOW_TOOLS) flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_final))
+KEY_$(1)_views := $$(call key,$(FLOW_TOOLS) tools/view_hooks.tcl flow/$(1)/config.mk $$(call level_scripts,$(1)) $(ECO_SCRIPTS),$$(KEY_$(1)_final))
 endef
 
 $(eval $(call level_keys,stc_channel,))
@@ -136,24 +136,24 @@ pictures:
 			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
 	done
 
-# Every level from a clean checkout to GDS, the sign-off command on each, partition first, and
-# the own checks on the routed layouts of the current release. Its failures are the next work.
-# Eight cores for each sign-off run, so that both grades can run side by side and repeat exactly.
+# Every level from a clean checkout to GDS, the sign-off command on each, partition first, the
+# hand-off views, the own checks on the routed layouts and the directed case on their netlists. Its
+# failures are the next work. Eight cores for each sign-off run, so that both grades can run side by
+# side and repeat exactly. Every step runs, and the target fails at the end if one of them failed.
 SIGNOFF_CORES := 8
 
 .PHONY: signoff
-# The released layouts are signed off as released, and the release 1.2 ECO on them as in eco.mk.
-# Every step runs, and the target fails at the end if one of them failed.
 signoff: stc_channel-views hayle_stc-final
 	status=0; \
 	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) checks LAYOUT_STAGE=final || status=1; \
+	$(MAKE) directed-netlist || status=1; \
 	exit $$status
 
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk eco.mk directed.mk
+include ci.mk checks.mk directed.mk

@@ -63,8 +63,7 @@ checks:
 	test "$$passed" -eq $(words $(OWN_CHECKS))
 
 test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks \
-	test-check-acceptance test-check-flat-timing test-check-views test-check-model-arcs test-check-standalone-sdc \
-	test-check-cones
+	test-check-acceptance test-check-flat-timing test-check-views test-check-model-arcs test-check-standalone-sdc
 
 # Four-state reset simulation of the RTL of both levels, as the top's design file lists it
 RESET_X_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call check_config,hayle_stc).json"))["files"]))')
@@ -296,10 +295,3 @@ test-check-standalone-sdc:
 			tclsh scripts/sdc_correlation.tcl stc_channel $(call check_views,stc_channel) $(CHECKS)/sdc_faults/$$name \
 			$(call check_run,stc_channel) > $$log 2>&1,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
-
-# The product-cone comparison of the ECO: a netlist against itself, and against a swapped gate, a
-# cut file and a renamed register in copies of it
-.PHONY: test-check-cones
-test-check-cones: $(call stamp,stc_channel,synth)
-	scripts/test_compare_cones.sh $(BUILD)/stc_channel/synth/stc_channel.v $(CHECKS)/cone_faults \
-		'g_combiner[0].u_combiner.product[5]$$_DFF_P_'

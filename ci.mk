@@ -4,7 +4,7 @@ include tools/equivalence.mk
 
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-eco ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
+CI_STEPS := ci-function ci-directed ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
@@ -31,12 +31,9 @@ ci-function:
 	$(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function
 	$(SIGNOFF) run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function
 
-# Release 1.2 on the patched copy: the locked testbench and the directed case, and the directed
-# case failing on the released RTL
-.PHONY: ci-eco
-ci-eco: eco-source
-	$(SIGNOFF) run signoff/stc_channel_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/stc_channel_eco_function
-	$(SIGNOFF) run signoff/hayle_stc_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hayle_stc_eco_function
+# The directed rounding and saturation case on the RTL, and its planted faults
+.PHONY: ci-directed
+ci-directed:
 	$(MAKE) --no-print-directory directed directed-fault DIRECTED=$(CI)/directed
 
 # The partition through global placement, and the top through synthesis

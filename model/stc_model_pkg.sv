@@ -30,7 +30,7 @@ package stc_model_pkg;
   localparam bit [15:0] ADDR_CAP_STATUS = 16'h0044;
   localparam bit [15:0] ADDR_CAPTURE = 16'h1000;
   localparam bit [15:0] ADDR_WEIGHTS = 16'h2000;
-  localparam bit [31:0] ID_VALUE = 32'h5354_4301;
+  localparam bit [31:0] ID_VALUE = 32'h5354_4302;
 
   function automatic int reader_sample(readers_t readers, int reader);
     bit signed [5:0] value;
@@ -69,11 +69,14 @@ package stc_model_pkg;
       end
     end
     rounded = (sum + 8) >>> 4;
+    if ((sum & 15) == 8) begin
+      rounded = rounded & ~1;
+    end
     if (rounded > 127) begin
       rounded = 127;
     end
-    if (rounded < -128) begin
-      rounded = -128;
+    if (rounded < -127) begin
+      rounded = -127;
     end
     return rounded[7:0];
   endfunction

@@ -28,7 +28,7 @@ module stc_apb_if (
   output logic [63:0] req_wdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5354_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5354_4302;
 
   logic        core_ready;
   logic        ack_seen;

@@ -13,9 +13,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# The SRAMs' power is their Liberty's, about 3.1 mW a macro at 1.12 GHz, which stands for the
-# 3 mW that the specification assumes
+# Static IR drop assumes 3 mW per SRAM. Clock gating takes the Liberty power of an idle macro far
+# below that, so sign-off adds the 3 mW to every SRAM instance on top of its Liberty power
 corner = "SS"
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram7_256x32 = 3.0
 
 [[timing.clock]]
 name = ["cclk"]
@@ -117,3 +119,9 @@ min = 1
 figure = "die_area_um2"
 min = 33831.0
 max = 33831.4
+
+# Block power on the workload at SS, without the IR allowance of the 12 SRAMs (36.0 mW)
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - 36.0"
+max = 36.0

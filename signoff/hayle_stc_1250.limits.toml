@@ -13,9 +13,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# The SRAMs' power is their Liberty's, which scales with the clock: about 3.5 mW a macro at
-# 1.25 GHz against the 3 mW that the specification assumes at 1.12 GHz
+# Static IR drop assumes 3 mW per SRAM at 1.12 GHz, scaled to 3.35 mW at 1.25 GHz. Clock gating takes
+# the Liberty power of an idle macro far below that, so sign-off adds it to every SRAM instance on
+# top of its Liberty power
 corner = "SS"
+macro_mw.fakeram7_128x64 = 3.35
+macro_mw.fakeram7_256x32 = 3.35
 
 [[timing.clock]]
 name = ["cclk"]
@@ -117,3 +120,9 @@ min = 1
 figure = "die_area_um2"
 min = 33831.0
 max = 33831.4
+
+# Block power on the workload at SS, without the IR allowance of the 12 SRAMs (40.2 mW)
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - 40.2"
+max = 40.0

@@ -1,164 +1,0 @@
-# Top level: four stc_channel partitions under the SRAM strip, release 1.2 ECO
-
-include = "signoff/hayle_stc.limits.toml"
-design = "designs/hayle_stc_eco.json"
-
-[files]
-synth = "build/eco/hayle_stc/synth/hayle_stc.v"
-def = "build/eco/hayle_stc/final/hayle_stc.def"
-gds = "build/eco/hayle_stc/final/hayle_stc.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hayle_stc_func.sdc", "constraints/hayle_stc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hayle_stc_shift.sdc", "constraints/hayle_stc.sdc"]
-
-# Budgets of ports that the locked limits leave out
-[[timing.port]]
-name = ["frame_ref"]
-input_ns = [0.0, 0.490]
-
-[[timing.port]]
-name = ["servo_ready"]
-output_ns = [0.0, 0.490]
-
-# Test ports take a fifth of their clock's period, 2 ns in shift
-[[timing.port]]
-name = ["scan_in*", "scan_en", "test_mode"]
-input_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-output_pct = [0.0, 20.0]
-
-# Shift mode keeps the functional budgets, with the lane window against the mean clock arrival
-[[timing.port]]
-name = ["lane_d*"]
-modes = ["shift"]
-input_ns = [0.400, 1.386]
-both_edges = true
-
-[[timing.port]]
-name = ["out_valid*", "out_tag*", "out_data*"]
-modes = ["shift"]
-output_ns = [0.0, 0.360]
-
-[[timing.port]]
-name = ["servo_valid", "servo_offset*", "servo_tilt*"]
-modes = ["shift"]
-input_ns = [0.0, 0.490]
-
-[[timing.port]]
-name = ["apb_sel", "apb_enable", "apb_write", "apb_addr*", "apb_wdata*", "apb_strb*", "apb_prot*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["apb_rdata*", "apb_ready", "apb_slverr"]
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-
-# APB inputs that the slave never needs
-[[allow]]
-what = "unread_input"
-names = ["apb_enable", "apb_addr[0]", "apb_addr[1]", "apb_prot"]
-reason = "every transfer is decoded from apb_sel in its setup phase, and APB always follows it with the access phase, so apb_enable carries nothing new; registers are word-aligned and the protection type is ignored (Interface of Hayle-STC, APB)"
-
-# Macros
-[[macro]]
-name = "fakeram7_128x64"
-model = ["model/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["model/macros/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "stc_channel"
-lef = "build/eco/stc_channel/views/stc_channel.lef"
-gds = "build/eco/stc_channel/views/stc_channel.gds"
-lib = { slow = "build/eco/stc_channel/views/stc_channel_slow.lib", typical = "build/eco/stc_channel/views/stc_channel_typical.lib", fast = "build/eco/stc_channel/views/stc_channel_fast.lib" }
-
-# Crossings and asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_apb_if*req_toggle*"]
-reason = "APB request toggle, into its three-flop synchronizer in cclk"
-stages = 3
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_core_regs*ack_toggle*", "*u_core_regs*core_up*"]
-reason = "acknowledge toggle and core_ready, each into its two-flop synchronizer in pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_apb_if*req_addr*", "*u_apb_if*req_write*", "*u_apb_if*req_wdata*"]
-reason = "request address, direction and data, held in pclk and taken once the synchronized toggle starts the command"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*u_core_regs*core_rdata*"]
-reason = "read data, held in cclk and taken by pclk when the synchronized acknowledge matches the request"
-
-[[crossing]]
-scheme = "reset"
-from = ["crst_n", "prst_n"]
-modes = ["func"]
-reason = "core and APB resets from the pins, each released through reset synchronizers in cclk and pclk"
-
-[[crossing]]
-scheme = "other"
-from = ["lrst_n"]
-to = ["u_chan*.lrst_n"]
-modes = ["func"]
-reason = "raw lane reset, taken straight to the channel partitions, whose own sign-off checks that it reaches only the reset synchronizers of each lane's lclk and of cclk"
-
-[[crossing]]
-scheme = "other"
-from = ["crst_n", "prst_n"]
-modes = ["shift"]
-reason = "in shift test_mode takes both resets straight from the pins to every register, under the tester's control"
-
-# Scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in scan flops and stitches the chains after the floorplan"
-
-# Release 1.2 ECO on the released final layout of the grade. Ports, pins, outline and the clock
-# tree stay, and no start cell moves. Fillers and decaps are physical cells that the check does
-# not compare.
-[frozen]
-start = "build/hayle_stc/final/hayle_stc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the top's abstract, pin order, frame and clock tree are handed off with release 1.1 and stay; only the APB slave's ID read and the partitions' views change"
-
-# ECO size, derived in the specification (Release 1.2 ECO)
-[[goal]]
-figure = "cells_added"
-max = 24
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 48
-
-# ID register of release 1.2, and the rounding and saturation case through partition 0
-[[extra_bench]]
-top = "round_saturate_top_tb"
-files = ["tests/cases/round_saturate/round_saturate_top_tb.sv"]
-inc = ["tests/cases/round_saturate"]
-plusargs = ["+seed=1"]
-timescale = "1ns/1ps"
