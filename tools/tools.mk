@@ -103,6 +103,13 @@ define run_final
 	$(call run_report,$(1),final,extracted)
 endef
 
+# The views are written with the hooks of tools/view_hooks.tcl
+view_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) \
+	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) PLATFORM_TCL=$(CURDIR)/tools/view_hooks.tcl
+
 # Views of a routed level: LEF, a Liberty view per corner each written in a session of its
 # own, and the GDS. The views are timed in the functional mode, from its constraints without the
 # driving cells, which name the slow library and would add the clock port's driver to every arc.
@@ -116,7 +123,7 @@ define run_views
 		> $(BUILD)/$(1)/views/func_sdc.log 2>&1
 	grep -v '^set_driving_cell' $(BUILD)/$(1)/views/func.sdc > $(call results,$(1))/6_9_views.sdc
 	for corner in slow typical fast; do \
-		$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+		$(call view_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
 			> $(BUILD)/$(1)/views/$$corner.log 2>&1; \
 		cp $(call results,$(1))/$(1)_$$corner.lib $(BUILD)/$(1)/views/; \
 	done

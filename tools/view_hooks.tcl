@@ -1,4 +1,4 @@
-# Hooks of the release 1.2 views: the flow's own, and every input of a gate timed alone
+# Hooks of the views: the flow's own, and every input of a gate timed alone
 source [file dirname [info script]]/flow_hooks.tcl
 
 # The router times inputs of one gate that share a net as switching together, and the sign-off
