@@ -260,6 +260,7 @@ module hayle_stc
     ) u_slice (
       .clk           (cclk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .slot          (slot),
       .reload_start  (reload_start[partition]),
       .reload_offset (reload_offset[partition]),

@@ -10,6 +10,7 @@ module stc_slice
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [1:0]                 slot,
 
   input  logic                       reload_start,
@@ -187,21 +188,23 @@ module stc_slice
   end
 
   stc_sram_128x64 u_even (
-    .clk   (clk),
-    .ce    (even_ce),
-    .we    (even_we),
-    .addr  (even_addr),
-    .wdata (bank_wdata),
-    .rdata (even_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (even_ce),
+    .we      (even_we),
+    .addr    (even_addr),
+    .wdata   (bank_wdata),
+    .rdata   (even_rdata)
   );
 
   stc_sram_128x64 u_odd (
-    .clk   (clk),
-    .ce    (odd_ce),
-    .we    (odd_we),
-    .addr  (odd_addr),
-    .wdata (bank_wdata),
-    .rdata (odd_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (odd_ce),
+    .we      (odd_we),
+    .addr    (odd_addr),
+    .wdata   (bank_wdata),
+    .rdata   (odd_rdata)
   );
 
   // Read pipeline: address, macro output, then the interpolation. For an odd
@@ -325,12 +328,13 @@ module stc_slice
   end
 
   stc_sram_256x32 u_buffer (
-    .clk   (clk),
-    .ce    (buffer_ce),
-    .we    (buffer_we),
-    .addr  (buffer_addr),
-    .wdata (buffer_wdata),
-    .rdata (buffer_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (buffer_ce),
+    .we      (buffer_we),
+    .addr    (buffer_addr),
+    .wdata   (buffer_wdata),
+    .rdata   (buffer_rdata)
   );
 
   // Firmware read data, two edges after the grant

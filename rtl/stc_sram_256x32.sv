@@ -1,6 +1,10 @@
-// Capture buffer, 256 words of 32 bits, one access per cycle
+// Capture buffer, 256 words of 32 bits, one access per cycle. The macro's clock
+// passes its own gate, which opens on the registered ce that the macro
+// samples at the same edge, so an idle macro gets no clock edge and keeps
+// its last read word.
 module stc_sram_256x32 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,13 +12,32 @@ module stc_sram_256x32 (
   output logic [31:0] rdata
 );
 
-  fakeram7_256x32 u_macro (
+  logic gated_clk;
+
+  stc_icg u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .test_en (test_en),
+    .gclk    (gated_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // Every access finds its gate open. ce changes only after a rising edge, so
+  // at the falling edge its past value is the one that the macro sampled, and
+  // the gated clock is still high from that edge if the gate passed it.
+  assert property (@(negedge clk) $past(ce) |-> gated_clk)
+    else $error("stc_sram_256x32: access with its clock gate closed");
+
+  // An idle cycle outside scan shift gets no edge
+  assert property (@(negedge clk) !$past(ce) && !$past(test_en) |-> !gated_clk)
+    else $error("stc_sram_256x32: clock edge without an access");
 
 endmodule
