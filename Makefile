@@ -150,7 +150,20 @@ signoff: stc_channel-views hayle_stc-final
 	$(MAKE) views || status=1; \
 	$(MAKE) checks LAYOUT_STAGE=final || status=1; \
 	$(MAKE) directed-netlist || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	exit $$status
+
+# Power of the block by group, from the sign-off runs of both levels at the grade. The top's limits
+# add an IR allowance to every SRAM, which the table states apart.
+SRAM_ALLOWANCE_MW := $(if $(grade_suffix),3.35,3.0)
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc) \
+		$(SIGNOFF_OUT)/$(call signoff_name,stc_channel) --allowance $(SRAM_ALLOWANCE_MW) \
+		--label "$(GRADE) MHz" > $(BUILD)/power/breakdown.txt || { cat $(BUILD)/power/breakdown.txt; exit 1; }
+	cat $(BUILD)/power/breakdown.txt
 
 .PHONY: clean
 clean:

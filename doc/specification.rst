@@ -1002,3 +1002,119 @@ Checks of the ECO
   bits with the length and inversion that the trace gave. The top's
   simulation stands in a fixed model for each partition, so the partitions'
   new lengths are shifted only in the partition's own run.
+
+Release 1.3 power recovery
+--------------------------
+
+Release 1.3 keeps release 1.2's function, pins, pin order, outline, port
+budgets, latency and throughput at both grades, and lowers the block's
+power. Release 1.2's rounding and ``ID`` are now part of ``rtl/`` and
+``model/``, so release 1.3 applies no patch. Release 1.2 itself is built
+from its own commit (see the README).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table splits the power of the release 1.2 layouts on the workload at SS
+by group, as the sign-off command counts it. It was made by
+``scripts/power_breakdown.py`` from the power check's figures and its table
+of instances, in a power-only sign-off run of the release 1.2 layouts of
+both levels rebuilt from commit 9f42137 (run 016). A partition counts four
+times. Figures are in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Group
+     - 1.12 GHz
+     - 1.25 GHz
+   * - 8 weight banks, clock pin and inputs (internal)
+     - 24.10
+     - 26.90
+   * - 4 capture buffers, clock pin and inputs (internal)
+     - 12.05
+     - 13.45
+   * - 12 SRAMs, leakage
+     - 1.55
+     - 1.55
+   * - Top clock network (trunk, tree and SRAM clock buffers)
+     - 2.28
+     - 2.48
+   * - Top registers: interpolators (1,360 flops)
+     - 1.52
+     - 1.69
+   * - Top registers: the rest of the slices (1,128 flops)
+     - 1.21
+     - 1.35
+   * - Top registers: APB, servo, frame, outputs (705 flops)
+     - 0.63
+     - 0.70
+   * - Top combinational logic and repair buffers
+     - 0.70
+     - 0.87
+   * - Partitions: clock network
+     - 3.02
+     - 3.22
+   * - Partitions: registers (including their clock pins)
+     - 7.04
+     - 7.88
+   * - Partitions: combinational logic and clock gates
+     - 2.16
+     - 2.36
+   * - Block
+     - 56.27
+     - 62.46
+
+Of the block's power 3.3% is leakage, 9.4% switching of nets and the rest
+internal power of cells. Two thirds of the block is the SRAMs' clock pins:
+the SRAM Liberty charges 1.345 pJ on each clock edge, 2.69 pJ a cycle,
+whether ``ce_in`` is high or not, and every macro is clocked in every cycle.
+Yet the capture buffers are never accessed in the workload, and the banks
+only while a reload walks its slice: eight cycles of every servo transfer,
+one transfer every 19 to 24 cycles with back-to-back updates.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through its own ``stc_icg``. The gate's
+enable is the registered ``ce`` that the macro samples at the same edge:
+``ce`` changes right after a rising edge, the gate's latch takes it while
+the clock is low, and the next rising edge passes only when it is high. No
+cycle is added, and every access finds its gate open. Two assertions in
+the wrapper check, at each falling edge, that the macro's clock rose at the
+last edge if ``ce`` was high, and stayed low if ``ce`` and ``test_en`` were
+both low. They run in every bench run. ``test_en`` is ``scan_en``, as at
+the other gates, so every macro is clocked in scan shift.
+
+Read data of an idle macro. In release 1.2 the macro was clocked with
+``ce_in`` low, and the SRAM model drives unknown read data after such an
+edge. Now an idle macro sees no edge and keeps the word of its last access
+on ``rd_out``. Nothing reads a macro's output outside the cycle after its
+access: the interpolator's first stage loads it in every cycle, but its
+results reach the reload port only with ``wl_valid``, which follows the
+reads; and ``sram_rdata`` loads only two edges after a firmware grant. So
+the rule is that read data is valid in the cycle after an access only, in
+both releases, and the outputs at the pins do not change.
+
+Expected power
+~~~~~~~~~~~~~~
+
+A bank is clocked in the cycles that it is read or written. In the workload
+each transfer reads both banks of every slice for eight cycles, and the
+transfers follow every 19 to 24 cycles, so a bank is clocked in about 40%
+of the cycles (33 to 42%). The capture buffers are not clocked at all.
+At 1.12 GHz a bank then draws 0.40 x 3.01 + 0.13 = 1.33 mW and a capture
+buffer its leakage, 0.13 mW, so the 12 macros draw about 11.2 mW instead
+of 37.7 mW. The gates and their pin buffers replace the copies of leaf
+buffers that clocked the macros before (0.17 mW), at about the same cost.
+With the top's other cells (6.3 mW) and the partitions (12.2 mW) unchanged,
+the block is expected near 29.8 mW at 1.12 GHz. At 1.25 GHz the same
+count gives 8 x (0.40 x 3.36 + 0.13) + 4 x 0.13 + 7.1 + 13.5 = 32.9 mW.
+The targets are 36.0 and 40.0 mW.
+
+The sign-off limits of the top add 3 mW to every SRAM (3.35 mW at
+1.25 GHz) for the power and IR checks, because the IR limit assumes 3 mW a
+macro and a gated macro's Liberty power is far below that. The power goal
+takes the same 36.0 or 40.2 mW out again, so ``block_power_mw`` is the
+block's own power.

@@ -56,6 +56,8 @@ export SCAN_FIRST_CHAIN = 32
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TAP_BUFFER = BUFx16f_ASAP7_75t_L
+# Each SRAM clock gate drives its macro's 25 fF clock pin through this buffer
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export TRUNK_HOP = 60
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_size 16 -repair_clock_nets

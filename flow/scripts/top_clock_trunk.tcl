@@ -56,12 +56,25 @@ foreach inst [$block getInsts] {
   if { [string match cclk_t* [$inst getName]] } { $inst setDoNotTouch 1 }
 }
 
+# SRAM clock gates, found as the clock gates whose output reaches a macro clock pin
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
+      lappend sram_gates [list $inst $iterm]
+    }
+  }
+}
+
 # Sinks to taps
 # Every sink of a slice (g_slice[N]) hangs on that slice's tap wherever the placer put it, so that
 # a path inside one slice never runs between two taps' trees, even where the placer spreads the
 # slice's logic past the tap boundary. The common logic, the output registers and the partitions'
 # clock pins take the tap of the slice under which they lie.
-set srams {}
+set gate_instances [lmap pair $sram_gates { lindex $pair 0 }]
+set gates {}
 set registers {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
@@ -71,8 +84,8 @@ foreach iterm $sinks {
   }
   set master [[$iterm getInst] getMaster]
   $iterm disconnect
-  if { [string match fakeram* [$master getName]] } {
-    lappend srams [list $iterm $slice]
+  if { [lsearch -exact $gate_instances [$iterm getInst]] >= 0 } {
+    lappend gates [list [$iterm getInst] $slice]
     continue
   }
   $iterm connect [lindex $taps $slice]
@@ -80,21 +93,52 @@ foreach iterm $sinks {
     lappend registers [list [[$iterm getInst] getName] $x $y $slice]
   }
 }
+
+# Each SRAM gate sits beside its macro's clock pin, on the pin's side, and drives the pin through a
+# buffer sized for the 25 fF pin, since the gate alone gives about 330 ps of slew at SS against the
+# macro's 227 ps limit. The legalizer moves both to free sites nearby.
+set pin_buffer [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set gate_index 0
+foreach pair $sram_gates {
+  lassign $pair gate macro_pin
+  set macro [$macro_pin getInst]
+  set box [$macro getBBox]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set step [expr { round(($::env(MACRO_HALO) + 0.5) * $dbu) }]
+  if { abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) } {
+    set x [expr { [$box xMax] + $step }]
+  } else {
+    set x [expr { [$box xMin] - $step - 2 * [$pin_buffer getWidth] }]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  $macro_pin disconnect
+  set buffer [odb::dbInst_create $block $pin_buffer sram_clock_buffer_$gate_index]
+  $buffer setLocation [expr { $x + [[$gate getMaster] getWidth] }] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  set net [odb::dbNet_create $block sram_clock_buffer_${gate_index}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $macro_pin connect $net
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  incr gate_index
+}
 global_connect
 
-# SRAM clock pins stay off until the tree is built, because the tree builder would give them a
-# macro tree of their own, clocked well apart from the registers that drive them. Each later gets
-# a copy of the leaf buffer of the nearest register on its own slice's tap, the tap of the
-# registers that drive it.
-set ::sram_clock_pins {}
-foreach pair $srams {
-  lassign $pair iterm slice
-  lassign [$iterm getAvgXY] found x y
+# The SRAM gates' clock inputs stay off until the tree is built, because the tree builder would give
+# the macros a tree of their own, clocked well apart from the registers that drive them. Each gate
+# is later tapped from the tree of the register nearest its macro, on its own slice's tap.
+set ::sram_gate_taps {}
+foreach pair $gates {
+  lassign $pair gate slice
+  set macro_pin [lindex [lsearch -inline -index 0 $sram_gates $gate] 1]
+  lassign [$macro_pin getAvgXY] found x y
   set nearest [lindex [lsort -real -index 1 [lmap register $registers {
     if { [lindex $register 3] != $slice } { continue }
     list [lindex $register 0] [expr { abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) }]
   }]] 0 0]
-  lappend ::sram_clock_pins [list $iterm $nearest]
+  lappend ::sram_gate_taps [list [$gate getName] $nearest]
 }
 
 # The tree builder grows the leaves from the taps and builds the APB clock's tree as usual
