@@ -1,6 +1,7 @@
 # Scan chains of a placed or routed level, traced from its database, and the netlist to shift them in
 # Run with LEVEL and OUT set, and either ODB or LEFS and DEF; FAULT names a script that damages
-# the netlist after the chains are traced.
+# the netlist after the chains are traced. At the top, PARTITION names the chains.tcl that the
+# partition's own trace wrote.
 
 set level $::env(LEVEL)
 set out $::env(OUT)
@@ -16,12 +17,10 @@ if { [info exists ::env(ODB)] } {
 }
 set block [ord::get_db_block]
 
-# The partitions' stand-in at the top shifts chain k of u_chanN through 8N + k + 1 flops
-proc block_stages { inst pin } {
-  if { ![regexp {^u_chan(\d+)$} [$inst getName] -> copy] || ![regexp {^scan_in\[(\d+)\]$} $pin -> chain] } {
-    error "unexpected block pin [$inst getName]/$pin on a scan chain"
-  }
-  return [expr { 8 * $copy + $chain + 1 }]
+# Partition chains, as traced in the partition's own layout
+set partition_chains {}
+if { [info exists ::env(PARTITION)] } {
+  source $::env(PARTITION)
 }
 
 proc inverting { master } {
@@ -59,9 +58,8 @@ proc reached { net parity } {
   return $found
 }
 
-# Clock port of a flop, and whether the clock reaches it inverted
-proc clock_of { inst } {
-  set net [[$inst findITerm CLK] getNet]
+# Clock port that drives a net, and whether the clock reaches it inverted
+proc clock_source { net } {
   set parity 0
   for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] { return [list [$bterm getName] $parity] }
@@ -80,11 +78,31 @@ proc clock_of { inst } {
   return [list unknown $parity]
 }
 
+proc clock_of { inst } {
+  return [clock_source [[$inst findITerm CLK] getNet]]
+}
+
+# A partition's clock pin, followed out to the top's port
+proc block_clock { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { return [list "[$inst getName]/$pin" 0] }
+  return [clock_source [$iterm getNet]]
+}
+
 # Next capture in half periods after time now: rising edges fall on even counts, falling on odd
 proc capture { now falling } {
   set next [expr { int(floor($now)) + 1 }]
   if { ($next % 2) != $falling } { incr next }
   return $next
+}
+
+# Runs of flops on one clock and edge, as a chain's flops are listed for the level above
+proc extend { runs clock edge count } {
+  lassign [lindex $runs end] last_clock last_edge last_count
+  if { [llength $runs] > 0 && $last_clock eq $clock && $last_edge == $edge } {
+    return [lreplace $runs end end [list $clock $edge [expr { $last_count + $count }]]]
+  }
+  return [lappend runs [list $clock $edge $count]]
 }
 
 set failures 0
@@ -105,7 +123,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set time 0.5
   set flops 0
   set falling 0
-  set stages 0
+  set inner 0
+  set runs {}
   set clocks {}
   set problem ""
   for { set step 0 } { $step < 100000 } { incr step } {
@@ -120,16 +139,32 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       break
     } elseif { $kind eq "block" } {
       set inst [$object getInst]
-      dict set clocks [$inst getName] 1
-      set count [block_stages $inst [[$object getMTerm] getName]]
-      incr stages $count
-      for { set stage 0 } { $stage < $count } { incr stage } { set time [capture $time 0] }
-      regsub {scan_in} [[$object getMTerm] getName] {scan_out} out_pin
-      set net [[$inst findITerm $out_pin] getNet]
+      set pin [[$object getMTerm] getName]
+      if { ![info exists partition_level] || [[$inst getMaster] getName] ne $partition_level
+           || ![regexp {^scan_in\[(\d+)\]$} $pin -> inner_chain] || ![dict exists $partition_chains $inner_chain] } {
+        set problem "reaches [$inst getName]/$pin, which has no traced partition chain"
+        break
+      }
+
+      # The partition's flops, each on its own edge of the top's clock that drives its pin
+      foreach run [dict get $partition_chains $inner_chain runs] {
+        lassign $run pin_clock pin_edge count
+        lassign [block_clock $inst $pin_clock] clock inverted
+        dict set clocks $clock 1
+        set edge [expr { $pin_edge ^ $inverted }]
+        set runs [extend $runs $clock $edge $count]
+        for { set stage 0 } { $stage < $count } { incr stage } { set time [capture $time $edge] }
+        incr flops $count
+        incr inner $count
+        incr falling [expr { $edge * $count }]
+      }
+      set parity [expr { $parity ^ [dict get $partition_chains $inner_chain inverted] }]
+      set net [[$inst findITerm "scan_out\[$inner_chain\]"] getNet]
     } else {
       lassign [clock_of $object] clock inverted
       dict set clocks $clock 1
       set edge [expr { [string match SDFL* [[$object getMaster] getName]] ^ $inverted }]
+      set runs [extend $runs $clock $edge 1]
       incr falling $edge
       incr flops
       set time [capture $time $edge]
@@ -147,16 +182,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     continue
   }
   set latency [expr { int(ceil(($time - 0.5) / 2.0)) }]
-  lappend rows [list $chain [join [dict keys $clocks] ,] $flops $falling $stages $latency $parity]
+  lappend rows [list $chain [join [dict keys $clocks] ,] $flops $falling $inner $latency $parity $runs]
 }
 
 # Chain table, for the report and for the bench
 set report [open $out/chains.rpt w]
-puts $report [format "%-6s %-12s %7s %8s %7s %8s %9s" chain clock flops falling block latency inverted]
+puts $report [format "%-6s %-12s %7s %8s %9s %8s %9s" chain clock flops falling partition latency inverted]
 foreach row $rows {
-  puts $report [format "%-6s %-12s %7s %8s %7s %8s %9s" {*}$row]
+  puts $report [format "%-6s %-12s %7s %8s %9s %8s %9s" {*}[lrange $row 0 6]]
 }
 close $report
+
+# The chains again as the top's trace reads them, the flops of each in runs of clock pin and edge
+set listing [open $out/chains.tcl w]
+puts $listing [list set partition_level $level]
+foreach row $rows {
+  lassign $row chain clock flops falling inner latency parity runs
+  puts $listing [list dict set partition_chains $chain runs $runs]
+  puts $listing [list dict set partition_chains $chain inverted $parity]
+}
+close $listing
 
 set include [open $out/chains.svh w]
 puts $include "localparam int CHAINS = $chain_count;"
