@@ -14,17 +14,20 @@ define run_netlist
 	IN_ODB=$(1) OUT_NETLIST=$(2) $(CHECK_PNR_RUN) scripts/write_netlist.tcl > $(2:.v=.log) 2>&1
 endef
 
-# Scan chains of level $(1) from database $(2) into folder $(3), with fault script $(4) if given
+# Scan chains of level $(1) from database $(2) into folder $(3), with fault script $(4) if given.
+# The top's trace reads the partition's chains from the partition's trace in $(3)/stc_channel.
 define run_scan_trace
-	LEVEL=$(1) ODB=$(2) OUT=$(3) $(if $(4),FAULT=$(4)) \
+	LEVEL=$(1) ODB=$(2) OUT=$(3) $(if $(4),FAULT=$(4)) $(if $(filter hayle_stc,$(1)),PARTITION=$(3)/stc_channel/chains.tcl) \
 		$(CHECK_PNR_RUN) scripts/scan_chains.tcl > $(3)/trace.log 2>&1
 endef
 
-# Scan shift simulation of the netlist in folder $(2), level $(1)
+# Scan shift simulation of the netlist in folder $(2), level $(1). The top's runs with the
+# partition's netlist from $(2)/stc_channel in all four copies.
 define run_scan_shift
+	$(if $(filter hayle_stc,$(1)),sort -u $(2)/physical_cells.v $(2)/stc_channel/physical_cells.v > $(2)/all_physical_cells.v &&) \
 	$(SIM_RUN) $(if $(filter hayle_stc,$(1)),-DTOP_LEVEL) -I $(2) \
-		$(2)/netlist.v $(2)/physical_cells.v $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv \
-		$(if $(filter hayle_stc,$(1)),$(SRAM_MODELS) tests/scan_shift_partition.sv) \
+		$(2)/netlist.v $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv \
+		$(if $(filter hayle_stc,$(1)),$(2)/stc_channel/netlist.v $(2)/all_physical_cells.v $(SRAM_MODELS),$(2)/physical_cells.v) \
 		tests/scan_shift_tb.sv --top scan_shift_tb > $(2)/shift.log 2>&1
 endef
 
