@@ -122,25 +122,40 @@ test-check-acceptance:
 
 # Scan shift through every chain, on the netlist of the layout database. The chains are traced
 # first, and a fault script then damages only the netlist, so that the simulation must see it.
+# The top's chains run through the partitions' chains, so the top's check traces the partition
+# into a folder of its own first and shifts through the partition's netlist in every copy.
 .PHONY: check-scan test-check-scan $(addprefix check-scan-,$(LEVELS))
 check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# Chains of level $(1) into folder $(2), with fault script $(3) on the database of level $(4)
+define scan_trace
+	$(if $(filter hayle_stc,$(1)),mkdir -p $(2)/stc_channel && \
+		{ $(call run_scan_trace,stc_channel,$(call layout_db,stc_channel),$(2)/stc_channel,$(if $(filter-out $(1),$(4)),$(3))) \
+		|| { grep '^FAIL' $(2)/stc_channel/trace.log; exit 1; }; } && ) \
+	{ $(call run_scan_trace,$(1),$(call layout_db,$(1)),$(2),$(if $(filter $(1),$(4)),$(3))) \
+		|| { grep '^FAIL' $(2)/trace.log; exit 1; }; }
+endef
 
 $(addprefix check-scan-,$(LEVELS)): check-scan-%: $(CELL_MODELS)
 	rm -rf $(CHECKS)/scan/$*
 	mkdir -p $(CHECKS)/scan/$*
-	$(call run_scan_trace,$*,$(call layout_db,$*),$(CHECKS)/scan/$*) \
-		|| { grep '^FAIL' $(CHECKS)/scan/$*/trace.log; exit 1; }
+	$(call scan_trace,$*,$(CHECKS)/scan/$*)
 	$(call run_scan_shift,$*,$(CHECKS)/scan/$*) \
 		|| { grep -m 10 ERROR $(CHECKS)/scan/$*/shift.log; exit 1; }
 	grep '^scan shift passed' $(CHECKS)/scan/$*/shift.log
 
-SCAN_FAULTS := stc_channel:scan_enable_cut hayle_stc:scan_enable_cut hayle_stc:partition_chains_crossed
+# A fault script damages the database of the level it is listed with, or the one on its
+# "# Database:" line
+SCAN_FAULTS := stc_channel:scan_enable_cut hayle_stc:scan_enable_cut hayle_stc:partition_chains_crossed \
+	hayle_stc:partition_flop_skipped
 scan_fault_folder = $(CHECKS)/scan_faults/$(1)_$(2)
+scan_fault_script = tests/cases/scan_faults/$(1).tcl
+scan_fault_database = $(or $(shell sed -n 's/^# Database: //p' $(call scan_fault_script,$(2))),$(1))
 
 define scan_fault
 	rm -rf $(call scan_fault_folder,$(1),$(2)) && mkdir -p $(call scan_fault_folder,$(1),$(2)); \
-	$(call run_scan_trace,$(1),$(call layout_db,$(1)),$(call scan_fault_folder,$(1),$(2)),tests/cases/scan_faults/$(2).tcl) || exit 1; \
-	$(call expect_caught,$(1):$(2),$(call run_scan_shift,$(1),$(call scan_fault_folder,$(1),$(2))),$(call scan_fault_folder,$(1),$(2))/shift.log,$$(sed -n 's/^# Expect: //p' tests/cases/scan_faults/$(2).tcl))
+	$(call scan_trace,$(1),$(call scan_fault_folder,$(1),$(2)),$(call scan_fault_script,$(2)),$(call scan_fault_database,$(1),$(2))) || exit 1; \
+	$(call expect_caught,$(1):$(2),$(call run_scan_shift,$(1),$(call scan_fault_folder,$(1),$(2))),$(call scan_fault_folder,$(1),$(2))/shift.log,$$(sed -n 's/^# Expect: //p' $(call scan_fault_script,$(2))))
 endef
 
 test-check-scan: $(CELL_MODELS)
@@ -225,9 +240,12 @@ test-check-flat-timing:
 	$(call expect_caught,slow_partition_copy,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
 	$(call expect_caught,missing_parasitics,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst $(call check_config,stc_channel)/parasitics/SS.spef,$(call check_config,stc_channel)/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
 
-# Abstract and pin order of each level against its routed DEF and flow settings
+# Abstract and pin order of each level against its routed DEF and flow settings, and against the
+# outline, pins and pin order of release 1.2, which hold for both grades
+PIN_REFERENCE := tests/cases/release_1_2_views
 views_check = timeout 300 tclsh scripts/check_views.tcl $(call check_views,$(1))/$(1).lef \
-	$(call check_views,$(1))/$(1)_pins.csv $(CHECK_BUILD)/$(1)/final/$(1).def flow/$(1)/config.mk
+	$(call check_views,$(1))/$(1)_pins.csv $(CHECK_BUILD)/$(1)/final/$(1).def flow/$(1)/config.mk \
+	$(if $(2),$(2),$(PIN_REFERENCE)/$(1).txt)
 
 .PHONY: check-views test-check-views $(addprefix check-views-,$(LEVELS))
 check-views: $(addprefix check-views-,$(LEVELS))
@@ -237,7 +255,8 @@ $(addprefix check-views-,$(LEVELS)): check-views-%:
 	$(call views_check,$*) > $(CHECKS)/views/$*.log || { grep '^FAIL' $(CHECKS)/views/$*.log; exit 1; }
 	grep '^ok' $(CHECKS)/views/$*.log
 
-# Each fault edits the partition's abstract or pin order as the check reads them
+# Each fault edits the partition's abstract, pin order, DEF or reference as the check reads them.
+# The check must also fail without its reference.
 VIEWS_FAULTS := $(filter-out tests/cases/views_faults/model_%,$(wildcard tests/cases/views_faults/*.tcl))
 
 test-check-views:
@@ -246,6 +265,40 @@ test-check-views:
 		log=$(CHECKS)/views_faults/$$(basename $$fault .tcl).log; \
 		$(call expect_caught,$$fault,FAULT=$$fault $(call views_check,stc_channel) > $$log,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
+	$(call expect_caught,missing_reference,$(call views_check,stc_channel,$(PIN_REFERENCE)/none.txt) > $(CHECKS)/views_faults/missing_reference.log,$(CHECKS)/views_faults/missing_reference.log,cannot read '$(PIN_REFERENCE)/none.txt')
+
+# Reference of release 1.2's outline, pins and pin order, from the hand-off views of both grades in
+# RELEASE_1_2_BUILD, the build folder of a checkout of release 1.2 after its make signoff at both
+# grades. A pin order file that the folder lacks is written from the level's routed DEF into
+# PIN_REFERENCE_WORK, as make views does.
+RELEASE_1_2_BUILD ?=
+PIN_REFERENCE_WORK ?= $(BUILD)/pin_reference
+release_1_2_folder = $(RELEASE_1_2_BUILD)/$(if $(filter 1250,$(1)),1250/)eco
+release_1_2_views = $(call release_1_2_folder,$(2))/$(1)/views
+release_1_2_pins = $(or $(wildcard $(call release_1_2_views,$(1),$(2))/$(1)_pins.csv),$(PIN_REFERENCE_WORK)/$(2)/$(1)_pins.csv)
+
+define release_1_2_pin_order
+	$(if $(filter $(PIN_REFERENCE_WORK)/%,$(call release_1_2_pins,$(1),$(2))), \
+		mkdir -p $(PIN_REFERENCE_WORK)/$(2) && \
+		LEFS="$(call pin_lefs,$(1),$(call release_1_2_folder,$(2)))" DEF=$(call release_1_2_folder,$(2))/$(1)/final/$(1).def \
+		OUT=$(call release_1_2_pins,$(1),$(2)) timeout 1200 openroad -exit -no_init -no_splash \
+		flow/scripts/write_pin_order.tcl > $(PIN_REFERENCE_WORK)/$(2)/$(1)_pins.log 2>&1)
+endef
+
+define pin_reference
+	$(call release_1_2_pin_order,$(1),1120)
+	$(call release_1_2_pin_order,$(1),1250)
+	tclsh scripts/write_pin_reference.tcl $(PIN_REFERENCE)/$(1).txt \
+		"$(1).lef and $(1)_pins.csv of release 1.2 (commit c67f427) at 1.12 and 1.25 GHz$(if $(filter $(PIN_REFERENCE_WORK)/%,$(call release_1_2_pins,$(1),1120)),$(comma) its pin order files written again from the routed DEFs)" \
+		$(foreach grade,1120 1250,$(call release_1_2_views,$(1),$(grade))/$(1).lef $(call release_1_2_pins,$(1),$(grade)))
+endef
+
+.PHONY: pin-reference
+pin-reference:
+	test -n "$(RELEASE_1_2_BUILD)"
+	mkdir -p $(PIN_REFERENCE)
+	$(call pin_reference,stc_channel)
+	$(call pin_reference,hayle_stc)
 
 # Timing views of each level against the routed level at SS and FF, with the sign-off run's
 # parasitics; log and table at $(3).log and $(3).tsv, fault script $(4) if given
