@@ -44,6 +44,14 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 
+# Hold misses that the setup margin held back. The margin covers what placement estimates miss
+# before routing; on extracted parasitics it is no longer needed, so hold may take setup slack down
+# to the smaller ECO margin.
+if { [info exists ::env(ECO_SETUP_SLACK_MARGIN)] } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+  repair_timing_helper -hold
+}
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
