@@ -149,11 +149,13 @@ if { $spefs ne "" } {
 
 # Latency of a register's active edge. Insertion is the latest late arrival. Skew is the spread of
 # the arrivals taken midway between early and late, so that the derates do not count as skew.
-proc arrivals { clock pins edge } {
+# SRAM clock pins are counted apart from the registers, and together with them for the limits.
+proc arrivals { clock pins edge { kind registers } } {
   set offset [expr { $edge eq "fall" ? [get_property $clock period] / 2.0 : 0.0 }]
   set result {}
   foreach pin $pins {
-    if { [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } { continue }
+    set macro [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+    if { $macro != ($kind eq "macros") } { continue }
     set late [expr { [get_property $pin arrival_max_$edge] - $offset }]
     set early [expr { [get_property $pin arrival_min_$edge] - $offset }]
     lappend result [list [get_full_name $pin] $late [expr { ($late + $early) / 2.0 }]]
@@ -161,10 +163,10 @@ proc arrivals { clock pins edge } {
   return $result
 }
 
-proc clock_registers { clock } {
+proc clock_registers { clock { kind registers } } {
   set rising [all_registers -rise_clock $clock -clock_pins -edge_triggered]
   set falling [all_registers -fall_clock $clock -clock_pins -edge_triggered]
-  return [concat [arrivals $clock $rising rise] [arrivals $clock $falling fall]]
+  return [concat [arrivals $clock $rising rise $kind] [arrivals $clock $falling fall $kind]]
 }
 
 proc spread { registers } {
@@ -186,13 +188,24 @@ proc judge { text value limit } {
   }
 }
 
-# cclk over every register of the level, the partitions' too in a flat run
+# cclk over every register of the level, the partitions' too in a flat run, and over the registers
+# and SRAM clock pins together
 set core [clock_registers [get_clocks cclk]]
+set macros [clock_registers [get_clocks cclk] macros]
 if { [llength $core] == 0 } {
   fail "cclk reaches no register"
 } else {
   judge "cclk insertion over [llength $core] registers" [insertion $core] 600
   judge "cclk skew over [llength $core] registers" [spread $core] 100
+}
+if { $level eq "hayle_stc" && [llength $macros] != 12 } {
+  fail "cclk reaches [llength $macros] SRAM clock pins, not 12"
+} elseif { [llength $macros] > 0 } {
+  puts [format "note: cclk at %d SRAM clock pins %.0f to %.0f ps" [llength $macros] \
+    [tcl::mathfunc::min {*}[lmap macro $macros { lindex $macro 2 }]] [insertion $macros]]
+  set both [concat $core $macros]
+  judge "cclk insertion over [llength $core] registers and [llength $macros] SRAM clock pins" [insertion $both] 600
+  judge "cclk skew over [llength $core] registers and [llength $macros] SRAM clock pins" [spread $both] 100
 }
 
 # Each lane clock: insertion over its registers, skew across its capture flops

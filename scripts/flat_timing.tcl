@@ -113,6 +113,29 @@ set report [open $::env(REPORT) w]
 puts $report $paths
 close $report
 
+# SRAM pins: the macros' clock arrivals, and the worst slack at their inputs, which the gates' place in
+# the tree decides
+set sram_clocks {}
+set sram_inputs {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [get_property $pin is_clock] } {
+      lappend sram_clocks [get_property $pin arrival_max_rise]
+    } else {
+      lappend sram_inputs $pin
+    }
+  }
+}
+if { [llength $sram_clocks] != 12 || [llength $sram_inputs] == 0 } {
+  puts "FAIL flat timing $mode $corner: [llength $sram_clocks] SRAM clock pins and [llength $sram_inputs] inputs"
+  exit 1
+}
+set sram_setup [tcl::mathfunc::min {*}[lmap pin $sram_inputs { get_property $pin slack_max }]]
+set sram_hold [tcl::mathfunc::min {*}[lmap pin $sram_inputs { get_property $pin slack_min }]]
+puts [format "note: SRAM clock pins %.1f to %.1f ps; over %d SRAM inputs setup %.1f ps, hold %.1f ps" \
+  [tcl::mathfunc::min {*}$sram_clocks] [tcl::mathfunc::max {*}$sram_clocks] [llength $sram_inputs] \
+  $sram_setup $sram_hold]
+
 set summary [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
 if { $trial } {
   puts "FAIL $summary, without parasitics (trial only)"
