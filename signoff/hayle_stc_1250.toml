@@ -129,3 +129,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains after the floorplan"
+
+# The SRAM wrappers' assertions on their clock gates
+[[fault]]
+patch = "tests/cases/sram_gate_faults/gate_closed_on_access.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_gate_faults/gate_open_when_idle.patch"
+fails = "bench"
