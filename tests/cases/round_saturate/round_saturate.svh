@@ -1,9 +1,10 @@
-// Lanes, stimulus and output checks of the rounding and saturation case, for the four lanes and
-// two combiners of one partition. The including bench declares cclk and bench_cycle().
+// Lanes, stimulus and output checks of the rounding and saturation case. The including bench
+// declares PARTITIONS_UNDER_TEST, cclk and bench_cycle().
 
-  localparam int LANES_UNDER_TEST = 4;
-  localparam int TRACKS_UNDER_TEST = 8;
-  localparam int SAMPLE_LIMIT = 4096;
+  localparam int LANES_UNDER_TEST = 4 * PARTITIONS_UNDER_TEST;
+  localparam int TRACKS_UNDER_TEST = 8 * PARTITIONS_UNDER_TEST;
+  localparam int COMBINERS_UNDER_TEST = 2 * PARTITIONS_UNDER_TEST;
+  localparam int SAMPLE_LIMIT = 16384;
   localparam int LATENCY_LIMIT = 48;
   localparam int PRINT_LIMIT = 6;
   localparam int MIN_CHECKED = 150;
@@ -124,13 +125,14 @@
 
   // The second phase moves every set to the next track of its combiner, so
   // each combiner runs every set and the fine one on three of its tags. The
-  // third phase runs the carry set on every track.
+  // third phase runs the carry set on every track. Each partition starts one
+  // track further on, so that a partition that got another's weights fails.
   function automatic weight_kind_t track_kind(int phase, int track);
     weight_kind_t first [4] = '{FINE, DEEP, WIDE, FINE};
     if (phase == 2) begin
       return CARRY;
     end
-    return first[(track + phase) % 4];
+    return first[(track + track / 8 + phase) % 4];
   endfunction
 
   // Samples held for this many lane samples reach the target sum on the last
@@ -411,6 +413,7 @@
   int erasure_errors;
   int saturation_errors;
   int other_errors;
+  int partition_errors [PARTITIONS_UNDER_TEST];
 
   function automatic void fail(string message);
     error_count++;
@@ -446,6 +449,7 @@
       kind = "in range";
     end
     error_count++;
+    partition_errors[track / 8]++;
     if (count <= PRINT_LIMIT) begin
       $display("BENCH FAIL at %0.3f ns: track %0d sample %0d: sum %0d gave %0d, expected %0d (%s)",
                $realtime, track, index, sum, got, expected, kind);
@@ -496,7 +500,7 @@
   bit     checks_on;
   longint tags_from;
   bit     lock_allowed;
-  int     tag_seen [2];
+  int     tag_seen [COMBINERS_UNDER_TEST];
   longint latency [TRACKS_UNDER_TEST];
   int     run_length [TRACKS_UNDER_TEST];
   longint run_frame [TRACKS_UNDER_TEST][$];
@@ -519,11 +523,14 @@
     erasure_errors = 0;
     saturation_errors = 0;
     other_errors = 0;
+    for (int partition = 0; partition < PARTITIONS_UNDER_TEST; partition++) begin
+      partition_errors[partition] = 0;
+    end
     checks_on = 1'b0;
     tags_from = 0;
     lock_allowed = 1'b0;
     finished = 1'b0;
-    for (int combiner = 0; combiner < 2; combiner++) begin
+    for (int combiner = 0; combiner < COMBINERS_UNDER_TEST; combiner++) begin
       tag_seen[combiner] = -1;
     end
     for (int lane = 0; lane < LANES_UNDER_TEST; lane++) begin
@@ -633,8 +640,10 @@
     endcase
   endfunction
 
-  // One cycle of the two combiners' outputs; frame counts cclk cycles by four
-  function automatic void check_outputs(logic [1:0] valid, logic [3:0] tag, logic [15:0] data);
+  // One cycle of every combiner's outputs; frame counts cclk cycles by four
+  function automatic void check_outputs(logic [COMBINERS_UNDER_TEST-1:0] valid,
+                                        logic [2*COMBINERS_UNDER_TEST-1:0] tag,
+                                        logic [8*COMBINERS_UNDER_TEST-1:0] data);
     longint frame;
     int track;
     int value;
@@ -642,7 +651,7 @@
       return;
     end
     frame = cycle >> 2;
-    for (int combiner = 0; combiner < 2; combiner++) begin
+    for (int combiner = 0; combiner < COMBINERS_UNDER_TEST; combiner++) begin
       if ($isunknown(valid[combiner]) || $isunknown(tag[2 * combiner +: 2])) begin
         fail($sformatf("combiner %0d: out_valid or out_tag is unknown", combiner));
         continue;
@@ -802,10 +811,10 @@
     note($sformatf("%s phase done, %0d targets not reached", name, missing));
   endfunction
 
-  function automatic longint checked_total();
+  function automatic longint checked_in(int partition);
     longint sum;
     sum = 0;
-    for (int track = 0; track < TRACKS_UNDER_TEST; track++) begin
+    for (int track = 8 * partition; track < 8 * partition + 8; track++) begin
       sum += checked[track];
       if (checked[track] < MIN_CHECKED) begin
         fail($sformatf("track %0d: only %0d outputs checked", track, checked[track]));
@@ -814,14 +823,23 @@
     return sum;
   endfunction
 
-  // The summary line names each kind of wrong output, which the planted
-  // fault run on the released rounding reads
+  // The summary names each kind of wrong output and counts them by
+  // partition, which the planted fault runs on the released rounding read
   task automatic finish_run();
     longint total;
-    total = checked_total();
+    longint partition_checked [PARTITIONS_UNDER_TEST];
+    total = 0;
+    for (int partition = 0; partition < PARTITIONS_UNDER_TEST; partition++) begin
+      partition_checked[partition] = checked_in(partition);
+      total += partition_checked[partition];
+    end
     $display("checked %0d outputs", total);
     $display("wrong outputs: %0d ties, %0d at -128, %0d saturated, %0d in range", tie_errors,
              erasure_errors, saturation_errors, other_errors);
+    for (int partition = 0; partition < PARTITIONS_UNDER_TEST; partition++) begin
+      $display("partition %0d: %0d outputs checked, %0d wrong", partition, partition_checked[partition],
+               partition_errors[partition]);
+    end
     finished = 1'b1;
     if (error_count == 0) begin
       $display("BENCH PASS");

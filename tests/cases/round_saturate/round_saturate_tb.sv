@@ -31,6 +31,8 @@ module round_saturate_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
+  localparam int PARTITIONS_UNDER_TEST = 1;
+
   `include "round_saturate.svh"
 
   for (genvar lane = 0; lane < LANES_UNDER_TEST; lane++) begin : lane_pins

@@ -1,4 +1,4 @@
-// ID register of release 1.2, and the rounding and saturation case through partition 0 of the top
+// ID register of release 1.2, and the rounding and saturation case through all four partitions of the top
 module round_saturate_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -37,31 +37,13 @@ module round_saturate_top_tb;
   logic [39:0]   scan_in;
   logic [39:0]   scan_out;
 
-  `include "round_saturate.svh"
+  localparam int PARTITIONS_UNDER_TEST = 4;
 
-  // Lanes 0 to 3 carry the case; the other twelve run with zero data at the
-  // same phases, so that every lane aligns as in use
-  logic [15:4] other_clock;
+  `include "round_saturate.svh"
 
   for (genvar lane = 0; lane < LANES_UNDER_TEST; lane++) begin : case_lanes
     assign lclk[lane] = lane_clock[lane];
     assign lane_d[18 * lane +: 18] = lane_word[lane];
-  end
-
-  assign lclk[15:4] = other_clock;
-  assign lane_d[287:72] = '0;
-
-  for (genvar lane = 4; lane < 16; lane++) begin : other_lanes
-    initial begin
-      other_clock[lane] = 1'b0;
-      wait (clocks_on);
-      for (longint index = 1; !finished; index++) begin
-        wait_until(grid_time(64 * index + lane_phase16[lane % 4]));
-        other_clock[lane] = 1'b1;
-        wait_until(grid_time(64 * index + lane_phase16[lane % 4] + 32));
-        other_clock[lane] = 1'b0;
-      end
-    end
   end
 
   hayle_stc dut (
@@ -100,18 +82,8 @@ module round_saturate_top_tb;
   // cclk side
   //--------------------------------------------------------------------------
 
-  // Partition 0's combiners are checked in full; the other six must still
-  // present 0 whenever they are not valid
   function automatic void bench_cycle();
-    check_outputs(out_valid[1:0], out_tag[3:0], out_data[15:0]);
-    if (checks_on) begin
-      for (int combiner = 2; combiner < 8; combiner++) begin
-        if (out_valid[combiner] !== 1'b1 && out_data[8 * combiner +: 8] !== 8'h00) begin
-          fail($sformatf("combiner %0d: out_data %h while out_valid is %b", combiner,
-                         out_data[8 * combiner +: 8], out_valid[combiner]));
-        end
-      end
-    end
+    check_outputs(out_valid, out_tag, out_data);
     frame_ref = cycle % 4 == 0;
   endfunction
 
@@ -219,13 +191,14 @@ module round_saturate_top_tb;
     finish_run();
   endtask
 
-  // Word 16t + k of partition 0 holds bin 2k (even bank) or 2k + 1 (odd bank)
-  // of track t; the high half commits the word
+  // Word 16t + k of partition p holds bin 2k (even bank) or 2k + 1 (odd bank)
+  // of track 8p + t; the high half commits the word
   task automatic write_bin(int track, int bin, weights_t set);
     bit [15:0] address;
     bit [31:0] rdata;
     bit slverr;
-    address = 16'h2000 + 16'(bin % 2) * 16'h0400 + 16'(16 * track + bin / 2) * 16'h0008;
+    address = 16'h2000 + 16'(track / 8) * 16'h0800 + 16'(bin % 2) * 16'h0400 +
+              16'(16 * (track % 8) + bin / 2) * 16'h0008;
     apb_access(1'b1, address, set[31:0], rdata, slverr);
     if (slverr) begin
       fail($sformatf("low half write to %h ended with apb_slverr", address));
@@ -236,15 +209,18 @@ module round_saturate_top_tb;
     end
   endtask
 
-  // An offset of 256 * phase with no tilt puts every track on bin 2 * phase
-  // with fraction 0, so the lower bin's set is used as written. The upper bin
-  // gets the same set, because a four-state product of an unwritten word and
-  // a zero fraction is still unknown.
+  // An offset of 128 * phase with no tilt puts every track on bin phase with
+  // fraction 0, so the lower bin's set is used as written, from the even bank
+  // in the first and third phases and from the odd one in the second. The
+  // upper bin must still be written, because a four-state product of an
+  // unwritten word and a zero fraction is unknown. Bins 1 and 2 serve both
+  // ways, and bin 3 repeats the carry set.
+  localparam int OFFSET_STEP = 128;
+
   task automatic write_tables();
-    for (int phase = 0; phase < 3; phase++) begin
+    for (int bin = 0; bin < 4; bin++) begin
       for (int track = 0; track < TRACKS_UNDER_TEST; track++) begin
-        write_bin(track, 2 * phase, kind_weights(track_kind(phase, track)));
-        write_bin(track, 2 * phase + 1, kind_weights(track_kind(phase, track)));
+        write_bin(track, bin, kind_weights(track_kind(bin < 2 ? bin : 2, track)));
       end
     end
   endtask
@@ -278,8 +254,9 @@ module round_saturate_top_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545_F491 ^ 32'(seed);
     origin = 4.0;
+    // Each partition's lanes lie two sixteenths later than the last one's
     for (int lane = 0; lane < LANES_UNDER_TEST; lane++) begin
-      lane_phase16[lane] = 4 + lane;
+      lane_phase16[lane] = 4 + lane % 4 + 2 * (lane / 4);
     end
     clear_checks();
     note($sformatf("cclk period %0.6f ns, seed %0d", period, seed));
@@ -312,7 +289,7 @@ module round_saturate_top_tb;
     // Second weights, switched while the lanes send zeros
     queue_zeros(1, 32);
     wait_zeros_taken(10);
-    servo_transfer(256);
+    servo_transfer(OFFSET_STEP);
     wait_queues_empty(40);
     wait_cycles(4 * LATENCY_LIMIT);
     settle_weights();
@@ -324,7 +301,7 @@ module round_saturate_top_tb;
     // Carry weights on every track
     queue_zeros(2, 32);
     wait_zeros_taken(10);
-    servo_transfer(512);
+    servo_transfer(2 * OFFSET_STEP);
     wait_queues_empty(40);
     wait_cycles(4 * LATENCY_LIMIT);
     settle_weights();
