@@ -1,16 +1,15 @@
 # Simulator commands of the directed rounding and saturation case in directed.mk
 
 SIM ?= poppy
-DIRECTED_THREADS ?= 4
+DIRECTED_THREADS := 4
 DIRECTED_TIMEOUT ?= 600
 DIRECTED_RUN = timeout $(DIRECTED_TIMEOUT) $(SIM) sim --threads $(DIRECTED_THREADS)
 
 # Design as simulator arguments: RTL in folder $(1); a partition netlist $(1); a top netlist $(1)
-# with the partitions' RTL in folder $(2)
+# with the partition netlist $(2) in its four places
 directed_rtl = $(1)/stc_pkg.sv -y $(1) -y model/cells -y model/macros +libext+.sv
 directed_partition_netlist = $(1) $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv
-directed_top_netlist = $(1) $(2)/stc_pkg.sv -y $(2) +libext+.sv $(SRAM_MODELS) $(CELL_MODELS) \
-	model/cells/ICGx1_ASAP7_75t_R.sv
+directed_top_netlist = $(1) $(2) $(SRAM_MODELS) $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv
 
 # Bench $(1) (partition or top) on design $(2), at a cclk period of $(3) ns, log $(4)
 directed_bench_partition := round_saturate_tb
