@@ -169,4 +169,4 @@ power-breakdown:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk directed.mk
+include ci.mk checks.mk directed.mk formal.mk

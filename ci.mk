@@ -4,7 +4,7 @@ include tools/equivalence.mk
 
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-directed ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
+CI_STEPS := ci-function ci-directed ci-formal ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
@@ -35,6 +35,13 @@ ci-function:
 .PHONY: ci-directed
 ci-directed:
 	$(MAKE) --no-print-directory directed directed-fault DIRECTED=$(CI)/directed
+
+# Release 1.3's RTL against release 1.2's with the clock gates held open, the SRAM gate properties,
+# and the planted faults of both
+.PHONY: ci-formal
+ci-formal:
+	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
+		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
 
 # The partition through global placement, and the top through synthesis
 .PHONY: ci-place

@@ -1,0 +1,130 @@
+# Formal jobs: the release 1.3 RTL against release 1.2's with every new clock gate held open, and the
+# clock gate properties of the SRAM wrappers
+
+include tools/rtl_equivalence.mk
+
+RTL_EQUIVALENCE ?= $(BUILD)/rtl_equivalence
+RTL_EQUIVALENCE_CASE := tests/cases/rtl_equivalence
+RTL_EQUIVALENCE_FAULTS := $(basename $(notdir $(wildcard $(RTL_EQUIVALENCE_CASE)/faults/*.patch)))
+
+# Release 1.2 as signed off: the RTL of its commit with the ECO patch that its make applied
+RELEASE_1_2 := c67f427
+RELEASE_1_2_PATCH := eco/release_1_2.patch
+
+# RTL files of design file $(2), written to $(1)/rtl_files
+rtl_files = python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' \
+	$(2) > $(1)/rtl_files
+
+# Release 1.2's RTL in folder $(1)
+define release_1_2_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	git archive $(RELEASE_1_2) rtl model designs/hayle_stc.json $(RELEASE_1_2_PATCH) | tar -x -C $(1)
+	patch -s -p1 -F0 -d $(1) < $(1)/$(RELEASE_1_2_PATCH)
+	$(call rtl_files,$(1),$(1)/designs/hayle_stc.json)
+endef
+
+# Release 1.3's RTL in folder $(1) with every clock gate held open, then patch $(2) if given
+define release_1_3_held_rtl
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(RTL_hayle_stc) $(1)/
+	patch -s -p1 -F0 -d $(1) < $(RTL_EQUIVALENCE_CASE)/hold_gates_open.patch
+	$(if $(2),patch -s -p1 -F0 -d $(1) < $(2))
+	echo "$(RTL_hayle_stc)" > $(1)/rtl_files
+endef
+
+# Both references and the held netlist in folder $(1), with patch $(2) on the release 1.3 copy. The
+# partitions are boxes on both sides, which proves nothing about them unless their RTL is release
+# 1.2's, so the job stops if it is not. The hold ties every clock gate that the top contains, which
+# holds only new gates while release 1.2's top has none of its own; the job stops if it has.
+define rtl_equivalence_inputs
+	$(call release_1_2_rtl,$(1)/release_1_2)
+	for file in $(RTL_stc_channel); do cmp -s $$file $(1)/release_1_2/$$file \
+		|| { echo "$$file differs from release 1.2, so the partitions cannot stay boxes"; exit 1; }; done
+	$(call release_1_3_held_rtl,$(1)/release_1_3,$(2))
+	$(call rtl_equivalence_reference,$(1)/release_1_2,$(1)/reference_1_2)
+	$(call rtl_equivalence_reference,$(1)/release_1_3,$(1)/reference_1_3)
+	test "$$($(call rtl_equivalence_gates,$(1)/reference_1_2/hayle_stc.v))" -eq 0 \
+		|| { echo "release 1.2's top has clock gates of its own, which the hold would change"; exit 1; }
+	mkdir -p $(1)/synth
+	cat $(call sdc_sources,hayle_stc) > $(1)/synth/flow.sdc
+	$(call rtl_equivalence_synth,$(1)/release_1_3,$(1)/synth)
+	echo "clock gates in the netlist: $$($(call rtl_equivalence_gates,$(1)/synth/hayle_stc.v))"
+endef
+
+# The held netlist acts as release 1.2's RTL and as release 1.3's held RTL, both proofs complete
+.PHONY: rtl-equivalence test-rtl-equivalence
+rtl-equivalence:
+	$(call rtl_equivalence_inputs,$(RTL_EQUIVALENCE),)
+	$(call rtl_equivalence_proof,$(RTL_EQUIVALENCE)/release_1_2_proof,$(RTL_EQUIVALENCE)/reference_1_2,$(RTL_EQUIVALENCE)/synth/hayle_stc.v)
+	$(call equivalence_result,$(RTL_EQUIVALENCE)/release_1_2_proof,release 1.2 RTL against the held netlist)
+	$(call rtl_equivalence_proof,$(RTL_EQUIVALENCE)/release_1_3_proof,$(RTL_EQUIVALENCE)/reference_1_3,$(RTL_EQUIVALENCE)/synth/hayle_stc.v)
+	$(call equivalence_result,$(RTL_EQUIVALENCE)/release_1_3_proof,release 1.3 held RTL against the held netlist)
+
+# Each fault patch on the held copy must make the release 1.2 proof find a difference at the points
+# that its Expect line names; no answer is not a catch
+test-rtl-equivalence: $(addprefix test-rtl-equivalence-,$(RTL_EQUIVALENCE_FAULTS))
+
+.PHONY: $(addprefix test-rtl-equivalence-,$(RTL_EQUIVALENCE_FAULTS))
+$(addprefix test-rtl-equivalence-,$(RTL_EQUIVALENCE_FAULTS)): test-rtl-equivalence-%:
+	$(call rtl_equivalence_inputs,$(RTL_EQUIVALENCE)/faults/$*,$(RTL_EQUIVALENCE_CASE)/faults/$*.patch)
+	$(call rtl_equivalence_proof,$(RTL_EQUIVALENCE)/faults/$*/proof,$(RTL_EQUIVALENCE)/faults/$*/reference_1_2,$(RTL_EQUIVALENCE)/faults/$*/synth/hayle_stc.v)
+	$(call expect_caught,$*,$(call equivalence_result,$(RTL_EQUIVALENCE)/faults/$*/proof,$*) \
+		> $(RTL_EQUIVALENCE)/faults/$*/result.txt,$(RTL_EQUIVALENCE)/faults/$*/result.txt,$$(sed -n 's/^Expect: //p' $(RTL_EQUIVALENCE_CASE)/faults/$*.patch))
+	cat $(RTL_EQUIVALENCE)/faults/$*/result.txt
+
+SRAM_GATE_PROOF ?= $(BUILD)/sram_gate_proof
+SRAM_GATE_CASE := tests/cases/sram_gate_proof
+SRAM_GATE_FAULTS := $(basename $(notdir $(wildcard $(SRAM_GATE_CASE)/*.patch)))
+SRAM_GATE_TIMEOUT := 600
+SRAM_GATE_FILES := rtl/stc_icg.sv rtl/stc_sram_128x64.sv rtl/stc_sram_256x32.sv model/cells/ICGx1_ASAP7_75t_R.sv \
+	model/macros/fakeram7_128x64.sv model/macros/fakeram7_256x32.sv
+
+# Wrappers, clock gate, models and the formal bench in folder $(1), with patch $(2) if given. The
+# formal reader takes no implication in a concurrent assertion, so each property
+# "@(edge) a |-> b" of the wrappers is rewritten as "@(edge) !(a) || (b)", which is the same
+# property while a and b are expressions of one sample. A property left unrewritten stops the job.
+define sram_gate_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(SRAM_GATE_FILES) $(1)/
+	cp $(SRAM_GATE_CASE)/sram_gate.sby $(SRAM_GATE_CASE)/sram_gate_env.sv $(1)/
+	$(if $(2),patch -s -p1 -F0 -d $(1) < $(2))
+	sed -i -E 's/^(\s*assert property \(@\([^)]*\)) (.*) \|-> (.*)\)$$/\1 !(\2) || (\3))/' $(1)/rtl/stc_sram_*.sv
+	! grep -n -E '\|->|\|=>|##' $(1)/rtl/stc_sram_*.sv
+endef
+
+# Property proof in folder $(1); every failed property is added to $(1)/checks.txt with its source
+define sram_gate_run
+( cd $(1) && { timeout $(SRAM_GATE_TIMEOUT) sby -f sram_gate.sby > sby.log 2>&1 && status=0 || status=$$?; }; \
+	sed -n 's/.*failed assertion .* at \([^ :]*\):\([0-9]*\)\.[0-9]*-\([0-9]*\)\..*/\1 \2 \3/p' sby.log \
+		| while read file first last; do \
+			echo "failed: $$(sed -n "$${first},$${last}p" rtl/$$file | tr -s ' \n' ' ')"; \
+		done >> checks.txt; \
+	exit $$status )
+endef
+
+# The gate model that the proof and the testbench use must act as the library cell, then both
+# wrappers' properties must hold
+sram_gate_checks = $(call equivalence_result,$(1)/gate_model,gate model against the library cell) > $(1)/checks.txt \
+	&& $(call sram_gate_run,$(1))
+
+.PHONY: sram-gate-proof test-sram-gate-proof
+sram-gate-proof:
+	$(call sram_gate_sources,$(SRAM_GATE_PROOF)/wrappers,)
+	$(call gate_model_proof,$(SRAM_GATE_PROOF)/wrappers/gate_model,$(SRAM_GATE_PROOF)/wrappers/model/cells/ICGx1_ASAP7_75t_R.sv)
+	$(call sram_gate_checks,$(SRAM_GATE_PROOF)/wrappers) || { cat $(SRAM_GATE_PROOF)/wrappers/checks.txt; \
+		tail -3 $(SRAM_GATE_PROOF)/wrappers/sby.log; exit 1; }
+	cat $(SRAM_GATE_PROOF)/wrappers/checks.txt
+	grep -h -E 'summary: (engine_0 .*returned|Elapsed clock)|DONE' $(SRAM_GATE_PROOF)/wrappers/sby.log | sed 's/^SBY [0-9:]* //'
+
+# Each fault patch must make one of the checks fail as its Expect line says
+test-sram-gate-proof: $(addprefix test-sram-gate-proof-,$(SRAM_GATE_FAULTS))
+
+.PHONY: $(addprefix test-sram-gate-proof-,$(SRAM_GATE_FAULTS))
+$(addprefix test-sram-gate-proof-,$(SRAM_GATE_FAULTS)): test-sram-gate-proof-%:
+	$(call sram_gate_sources,$(SRAM_GATE_PROOF)/faults/$*,$(SRAM_GATE_CASE)/$*.patch)
+	$(call gate_model_proof,$(SRAM_GATE_PROOF)/faults/$*/gate_model,$(SRAM_GATE_PROOF)/faults/$*/model/cells/ICGx1_ASAP7_75t_R.sv)
+	$(call expect_caught,$*,$(call sram_gate_checks,$(SRAM_GATE_PROOF)/faults/$*),$(SRAM_GATE_PROOF)/faults/$*/checks.txt,$$(sed -n 's/^Expect: //p' $(SRAM_GATE_CASE)/$*.patch))
+	cat $(SRAM_GATE_PROOF)/faults/$*/checks.txt
