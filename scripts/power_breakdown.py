@@ -3,9 +3,9 @@
 
 Usage: power_breakdown.py TOP_RUN PARTITION_RUN [--allowance MW] [--label TEXT]
 
-Each run folder holds report.json and power/instances.tsv. The top's sign-off counts each SRAM
-with ALLOWANCE mW on top of its Liberty power (the IR allowance of its limits); the table gives
-the Liberty power and states the allowance apart.
+Each run folder holds report.json and power/instances.tsv. The top's sign-off adds ALLOWANCE mW
+for each SRAM to its power figure (the IR allowance of its limits), which its table of instances
+leaves out; the table here gives the Liberty power and states the allowance apart.
 """
 
 import argparse
@@ -112,14 +112,11 @@ def main():
     groups = {}
     srams = []
     copies = 0
+    listed = 0.0
     for name, cell, internal, switching, leakage, total in top_rows:
+        listed += total
         if cell.startswith("fakeram"):
-            # The allowance is counted in the instance's total, not in its components
-            liberty = internal + switching + leakage
-            if abs(total - liberty - arguments.allowance) > 0.01:
-                fail(f"{name}: total {total:.3f} mW is not its Liberty power {liberty:.3f} mW "
-                     f"plus the allowance {arguments.allowance:.3f} mW")
-            srams.append((sram_label(name), [internal, switching, leakage, liberty]))
+            srams.append((sram_label(name), [internal, switching, leakage, total]))
             continue
         if cell == "stc_channel":
             copies += 1
@@ -129,6 +126,10 @@ def main():
                 fail(f"{name}: physical cell {cell} draws {total:.6f} mW")
             continue
         add(groups, top_group(name, cell), (internal, switching, leakage, total))
+    # The top's figure holds its instances and the SRAMs' allowance, which the table leaves out
+    if abs(listed + 12 * arguments.allowance - top_figures["power_mw"]) > 0.05:
+        fail(f"the top's instances add up to {listed:.3f} mW, which with the SRAMs' allowance of "
+             f"{12 * arguments.allowance:.2f} mW is not sign-off's {top_figures['power_mw']:.3f} mW")
     if len(srams) != 12:
         fail(f"{len(srams)} SRAM instances in the top's table, not 12")
     if copies != 4:
