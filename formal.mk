@@ -82,17 +82,18 @@ SRAM_GATE_FILES := rtl/stc_icg.sv rtl/stc_sram_128x64.sv rtl/stc_sram_256x32.sv 
 	model/macros/fakeram7_128x64.sv model/macros/fakeram7_256x32.sv
 
 # Wrappers, clock gate, models and the formal bench in folder $(1), with patch $(2) if given. The
-# formal reader takes no implication in a concurrent assertion, so each property
-# "@(edge) a |-> b" of the wrappers is rewritten as "@(edge) !(a) || (b)", which is the same
-# property while a and b are expressions of one sample. A property left unrewritten stops the job.
+# formal reader takes no implication or disable clause in a concurrent assertion, so each property
+# "@(edge) disable iff (r) a |-> b" of the wrappers is rewritten as "@(edge) (r) || !(a) || (b)",
+# which is the same property while r, a and b are expressions of one sample. A property left
+# unrewritten stops the job.
 define sram_gate_sources
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp --parents $(SRAM_GATE_FILES) $(1)/
 	cp $(SRAM_GATE_CASE)/sram_gate.sby $(SRAM_GATE_CASE)/sram_gate_env.sv $(1)/
 	$(if $(2),patch -s -p1 -F0 -d $(1) < $(2))
-	sed -i -E 's/^(\s*assert property \(@\([^)]*\)) (.*) \|-> (.*)\)$$/\1 !(\2) || (\3))/' $(1)/rtl/stc_sram_*.sv
-	! grep -n -E '\|->|\|=>|##' $(1)/rtl/stc_sram_*.sv
+	sed -i -E 's/^(\s*assert property \(@\([^)]*\)) disable iff \(([^()]*)\) (.*) \|-> (.*)\)$$/\1 (\2) || !(\3) || (\4))/' $(1)/rtl/stc_sram_*.sv
+	! grep -n -E '\|->|\|=>|##|disable iff' $(1)/rtl/stc_sram_*.sv
 endef
 
 # Property proof in folder $(1); every failed property is added to $(1)/checks.txt with its source

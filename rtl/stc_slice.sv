@@ -189,6 +189,7 @@ module stc_slice
 
   stc_sram_128x64 u_even (
     .clk     (clk),
+    .rst_n   (rst_n),
     .test_en (scan_en),
     .ce      (even_ce),
     .we      (even_we),
@@ -199,6 +200,7 @@ module stc_slice
 
   stc_sram_128x64 u_odd (
     .clk     (clk),
+    .rst_n   (rst_n),
     .test_en (scan_en),
     .ce      (odd_ce),
     .we      (odd_we),
@@ -329,6 +331,7 @@ module stc_slice
 
   stc_sram_256x32 u_buffer (
     .clk     (clk),
+    .rst_n   (rst_n),
     .test_en (scan_en),
     .ce      (buffer_ce),
     .we      (buffer_we),

@@ -4,6 +4,10 @@
 // its last read word.
 module stc_sram_256x32 (
   input  logic        clk,
+  // Read only by the assertions below
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_en,
   input  logic        ce,
   input  logic        we,
@@ -32,12 +36,15 @@ module stc_sram_256x32 (
 
   // Every access finds its gate open. ce changes only after a rising edge, so
   // at the falling edge its past value is the one that the macro sampled, and
-  // the gated clock is still high from that edge if the gate passed it.
-  assert property (@(negedge clk) $past(ce) |-> gated_clk)
+  // the gated clock is still high from that edge if the gate passed it. Both
+  // checks wait for the reset, because a random start state holds no access.
+  assert property (@(negedge clk) disable iff (!rst_n) $past(ce) |-> gated_clk)
     else $error("stc_sram_256x32: access with its clock gate closed");
 
-  // An idle cycle outside scan shift gets no edge
-  assert property (@(negedge clk) !$past(ce) && !$past(test_en) |-> !gated_clk)
+  // An idle cycle outside scan shift gets no edge. test_en is a port that may
+  // change at either edge, so it must be low at both falling edges around the
+  // rising edge, as the gate's latch saw it.
+  assert property (@(negedge clk) disable iff (!rst_n) !$past(ce) && !$past(test_en) && !test_en |-> !gated_clk)
     else $error("stc_sram_256x32: clock edge without an access");
 
 endmodule

@@ -1,6 +1,7 @@
 // Formal bench of the SRAM wrappers' clock gates
 module sram_gate_env (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        ce_next,
   input  logic        we_next,
   input  logic        test_en_next,
@@ -30,6 +31,7 @@ module sram_gate_env (
 
   stc_sram_128x64 u_bank (
     .clk     (clk),
+    .rst_n   (rst_n),
     .test_en (test_en),
     .ce      (ce),
     .we      (we),
@@ -40,6 +42,7 @@ module sram_gate_env (
 
   stc_sram_256x32 u_buffer (
     .clk     (clk),
+    .rst_n   (rst_n),
     .test_en (test_en),
     .ce      (ce),
     .we      (we),
