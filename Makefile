@@ -136,6 +136,19 @@ pictures:
 			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
 	done
 
+# Picture of the routed top with every clock gate and SRAM clock buffer framed (fillers and decaps
+# aside, which the picture does not draw)
+.PHONY: gate-pictures
+gate-pictures: hayle_stc-final
+	picture=$(BUILD)/hayle_stc/final/hayle_stc; \
+	awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && ($$3 ~ /^ICG/ || $$2 ~ /^sram_clock_buffer_/) {print $$2}' \
+		$$picture.def > $${picture}_gates.txt; \
+	test -s $${picture}_gates.txt; \
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.1 LEFS="$(PICTURE_LEFS)" DEF=$$picture.def CELLS=$${picture}_gates.txt \
+		BOXES=$${picture}_gate_boxes.txt PNG=$${picture}_plain.png \
+		openroad -exit -no_init -no_splash flow/scripts/save_marked_picture.tcl > $${picture}_picture.log 2>&1; \
+	python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_gate_boxes.txt $${picture}_gates.png
+
 # Every level from a clean checkout to GDS, the sign-off command on each, partition first, the
 # hand-off views, the own checks on the routed layouts and the directed case on their netlists. Its
 # failures are the next work. Eight cores for each sign-off run, so that both grades can run side by

@@ -1,4 +1,4 @@
-# Picture of an ECO layout over its die, with the boxes of the new cells in pixels beside it
+# Picture of a layout over its die, with the boxes of the named cells in pixels beside it
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -12,7 +12,7 @@ set y0 [expr { [$die yMin] / double($micron) }]
 set x1 [expr { [$die xMax] / double($micron) }]
 set y1 [expr { [$die yMax] / double($micron) }]
 
-# New cells, one name a line
+# Named cells, one a line
 set file [open $::env(CELLS)]
 set names [split [string trim [read $file]] \n]
 close $file
