@@ -59,6 +59,8 @@ CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|cclk_t|sram_clock)")
 def top_group(name, cell):
     if cell.startswith("fakeram"):
         return None
+    if cell.startswith("ICG") and ".u_interp." in name:
+        return "interpolator clock gates"
     if cell.startswith("ICG") or name.startswith("sram_clock_buffer"):
         return "SRAM clock gates and their pin buffers"
     if CLOCK_BUFFER.match(name):

@@ -69,7 +69,7 @@ export HOLD_SLACK_MARGIN = 10
 # lose slack between the repair after the tree and the routed layout
 export SETUP_SLACK_MARGIN = 40
 # On the routed database hold repair may take setup slack down to 10 ps, because a servo input's
-# hold at FF needed more delay than the 40 ps setup margin let it take (run 016, 1.25 GHz)
+# hold at FF needed more delay than the 40 ps setup margin let it take (run 017, 1.25 GHz)
 export ECO_SETUP_SLACK_MARGIN = 10
 
 # Final report
