@@ -227,6 +227,10 @@ module stc_slice
 
   stc_interp u_interp (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .load_first   (read_valid[1]),
+    .load_second  (read_valid[2]),
+    .load_result  (read_valid[3]),
     .even_set     (even_rdata[WEIGHT_SET_BITS-1:0]),
     .odd_set      (odd_rdata[WEIGHT_SET_BITS-1:0]),
     .lower_is_odd (read_lower_odd[1]),
