@@ -22,7 +22,8 @@ RTL_stc_channel := $(filter rtl/%,$(call design_files,stc_channel))
 RTL_hayle_stc := $(filter rtl/%,$(call design_files,hayle_stc))
 
 # Layout scripts that a level's settings name, and those that every level sources
-COMMON_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_swap.tcl write_def.tcl report_stage.tcl mode_sdc.tcl)
+COMMON_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_swap.tcl write_def.tcl report_stage.tcl mode_sdc.tcl \
+	port_buffers.tcl)
 ECO_SCRIPTS := flow/scripts/eco.tcl
 level_scripts = $(sort $(addprefix flow/scripts/,$(shell grep -o '[a-z_]*\.tcl' flow/$(1)/config.mk)) $(COMMON_SCRIPTS))
 

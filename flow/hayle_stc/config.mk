@@ -48,6 +48,8 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = cclk:7 pclk:1
 export SCAN_FIRST_CHAIN = 32
+# Every port keeps its buffer through the repairs (flow/scripts/port_buffers.tcl)
+export KEEP_PORT_BUFFERS = 1
 
 # Clock tree
 # The core clock trunk is built by hand from the west pin to one tap per slice, and the tree

@@ -1,18 +1,19 @@
 # After the clock tree: port budgets against it, SRAM clocks onto the tree, timing repair
 
 # The constraints read again with the tree in place, so that every port budget counts from the
-# register nearest the mean arrival. This comes before the SRAM clock gates rejoin the tree,
+# register nearest the mean arrival. This comes before the clock gates rejoin the tree,
 # because the router's timer does not take the SRAMs for macros here and could pick an SRAM's
 # clock pin as the reference, which sign-off never does.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
-# SRAM clock gates, off during the tree build. A gate and its pin buffer take longer than a leaf
+# Clock gates, off during the tree build. A gate with the buffers behind it takes longer than a leaf
 # buffer, so each gate is tapped higher up the tree of the register picked for it, on the net whose
-# arrival plus the gate's own delay comes nearest that register's arrival. The macro is then
-# clocked with the registers that launch into it and capture from it.
+# arrival plus the gate's own delay comes nearest that register's arrival. An SRAM is then clocked
+# with the registers that launch into it and capture from it, and a gated register group with the
+# rest of its slice.
 set_propagated_clock [all_clocks]
-if { [info exists ::sram_gate_taps] } {
+if { [info exists ::gate_taps] } {
   set block [ord::get_db_block]
 
   # Nets from the register's clock pin up to its slice's tap, each with its arrival at SS
@@ -34,27 +35,44 @@ if { [info exists ::sram_gate_taps] } {
     return $path
   }
 
-  proc clock_pin_arrival { inst_name pin_name } {
-    return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  # Clock pins behind a gate, through the buffers after it
+  proc gate_sinks { gate } {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while { [llength $nets] } {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } { continue }
+        set inst [$iterm getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          set next [[$inst findITerm Y] getNet]
+          if { $next ne "NULL" } { lappend nets $next }
+        } else {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    return $sinks
   }
 
-  foreach pair $::sram_gate_taps {
+  proc pin_arrival { name } {
+    return [get_property [get_pins $name] arrival_max_rise]
+  }
+
+  foreach pair $::gate_taps {
     lassign $pair gate_name register
     set gate [$block findInst $gate_name]
     set gate_clock [$gate findITerm CLK]
     set path [tree_path $block $register]
-    set target [clock_pin_arrival $register CLK]
+    set target [pin_arrival $register/CLK]
 
-    # The gate's own delay, measured on the register's leaf net
+    # The gate's own delay to the mean of its sinks, measured on the register's leaf net
     $gate_clock connect [lindex $path 0 0]
     estimate_parasitics -placement
-    set buffer_pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if { [$iterm isInputSignal] } { set iterm } else { continue } }] 0]
-    set buffer [[$buffer_pin getInst] getName]
-    set macro_pin [lindex [lmap iterm [[[[$buffer_pin getInst] findITerm Y] getNet] getITerms] {
-      if { [$iterm isInputSignal] } { set iterm } else { continue } }] 0]
-    set macro_name [[$macro_pin getInst] getName]
-    set gate_delay [expr { [clock_pin_arrival $macro_name clk] - [clock_pin_arrival $gate_name CLK] }]
+    set sinks [gate_sinks $gate]
+    set arrivals [lmap sink $sinks { pin_arrival $sink }]
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set gate_delay [expr { $mean - [pin_arrival $gate_name/CLK] }]
 
     set best {}
     foreach level $path {
@@ -65,8 +83,10 @@ if { [info exists ::sram_gate_taps] } {
     $gate_clock disconnect
     $gate_clock connect [lindex $best 0]
     estimate_parasitics -placement
-    puts [format "Clock: %s tapped on %s beside %s, macro %.1f ps against register %.1f ps" \
-      $gate_name [[lindex $best 0] getName] $register [clock_pin_arrival $macro_name clk] $target]
+    set arrivals [lmap sink $sinks { pin_arrival $sink }]
+    puts [format "Clock: %s tapped on %s beside %s, %d sinks %.1f to %.1f ps against register %.1f ps" \
+      $gate_name [[lindex $best 0] getName] $register [llength $sinks] [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] $target]
   }
 }
 

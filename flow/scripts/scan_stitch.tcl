@@ -155,3 +155,7 @@ dict for { port insts } $domains {
 
 # The port buffers are new cells, so their supply pins join the grid nets here
 global_connect
+
+if { [info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) } {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}

@@ -56,15 +56,21 @@ foreach inst [$block getInsts] {
   if { [string match cclk_t* [$inst getName]] } { $inst setDoNotTouch 1 }
 }
 
-# SRAM clock gates, found as the clock gates whose output reaches a macro clock pin
+# Clock gates of the top: those whose output reaches a macro clock pin gate an SRAM, the others a
+# group of registers
 set sram_gates {}
+set register_gates {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
   set gated_net [[$inst findITerm GCLK] getNet]
+  set macro_pin {}
   foreach iterm [$gated_net getITerms] {
-    if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
-      lappend sram_gates [list $inst $iterm]
-    }
+    if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } { set macro_pin $iterm }
+  }
+  if { $macro_pin ne {} } {
+    lappend sram_gates [list $inst $macro_pin]
+  } else {
+    lappend register_gates $inst
   }
 }
 
@@ -73,7 +79,7 @@ foreach inst [$block getInsts] {
 # a path inside one slice never runs between two taps' trees, even where the placer spreads the
 # slice's logic past the tap boundary. The common logic, the output registers and the partitions'
 # clock pins take the tap of the slice under which they lie.
-set gate_instances [lmap pair $sram_gates { lindex $pair 0 }]
+set gate_instances [concat [lmap pair $sram_gates { lindex $pair 0 }] $register_gates]
 set gates {}
 set registers {}
 foreach iterm $sinks {
@@ -126,23 +132,31 @@ foreach pair $sram_gates {
 }
 global_connect
 
-# The SRAM gates' clock inputs stay off until the tree is built, because the tree builder would give
-# the macros a tree of their own, clocked well apart from the registers that drive them. Each gate
-# is later tapped from the tree of the register nearest its macro, on its own slice's tap.
-set ::sram_gate_taps {}
+# The gates' clock inputs stay off until the tree is built. The tree builder would give the macros a
+# tree of their own, clocked well apart from the registers that drive them, and would hang each
+# register gate on a leaf, so that its registers came late by the gate and the tree behind it. Each
+# gate is later tapped from the tree of the register nearest its macro or itself, on its own
+# slice's tap. The tree builder grows a tree behind each register gate.
+set ::gate_taps {}
 foreach pair $gates {
   lassign $pair gate slice
-  set macro_pin [lindex [lsearch -inline -index 0 $sram_gates $gate] 1]
-  lassign [$macro_pin getAvgXY] found x y
+  set sram_pair [lsearch -inline -index 0 $sram_gates $gate]
+  if { $sram_pair ne {} } {
+    lassign [[lindex $sram_pair 1] getAvgXY] found x y
+  } else {
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  }
   set nearest [lindex [lsort -real -index 1 [lmap register $registers {
     if { [lindex $register 3] != $slice } { continue }
     list [lindex $register 0] [expr { abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y) }]
   }]] 0 0]
-  lappend ::sram_gate_taps [list [$gate getName] $nearest]
+  lappend ::gate_taps [list [$gate getName] $nearest]
 }
 
 # The tree builder grows the leaves from the taps and builds the APB clock's tree as usual
 set pclk_net [[$block findBTerm pclk] getNet]
+set gated_nets [lmap gate $register_gates { [[$gate findITerm GCLK] getNet] getName }]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat [lmap net $taps { $net getName }] \
-  [$pclk_net getName]]]]
-puts "Clock: trunk with $hops hops to the middle, taps [lmap net $taps { $net getName }]"
+  $gated_nets [$pclk_net getName]]]]
+puts "Clock: trunk with $hops hops to the middle, taps [lmap net $taps { $net getName }],\
+  [llength $sram_gates] SRAM gates, [llength $register_gates] register gates"
