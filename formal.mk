@@ -36,7 +36,7 @@ endef
 
 # Both references and the held netlist in folder $(1), with patch $(2) on the release 1.3 copy. The
 # partitions are boxes on both sides, which proves nothing about them unless their RTL is release
-# 1.2's, so the job stops if it is not. The hold ties every clock gate that the top contains, which
+# 1.2's, so the job stops if it is not. The hold opens every clock gate that the top contains, which
 # holds only new gates while release 1.2's top has none of its own; the job stops if it has.
 define rtl_equivalence_inputs
 	$(call release_1_2_rtl,$(1)/release_1_2)
