@@ -166,6 +166,8 @@ requirements, the plan and the change.
      - Neither grade adds power to the SRAMs. Their Liberty power stands for
        the specification's 3 mW and scales with the clock (about 3.5 mW at
        1.25 GHz). The IR-drop shares stay 1% and 2% at both grades.
+       Release 1.3 adds 3 mW a macro again for sign-off's power and IR,
+       because gating takes the Liberty power below 3 mW (P4).
      - run 008: the 1.12 GHz grade signed off again under the corrected
        limits, with its power and IR drop measured afresh
    * - G2
@@ -246,7 +248,8 @@ run in the last column was made in run 014: the ECO layouts, the cone
 comparison, the four ECO sign-off runs (SIGNOFF PASS at both levels and
 grades), the directed case on the patched RTL and the ECO netlists, and the
 own checks on the ECO layouts, the scan trace and shift and the views checks
-among them.
+among them. The ECO's scripts, configurations and cone comparison are part
+of release 1.2's commit (c67f427), not of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +345,7 @@ among them.
      - moderate
      - The interface page gives the rule of both releases, their examples
        and both ``ID`` values. The specification describes the round stage
-       and the ECO (Release 1.2 ECO).
+       and the ECO (Release 1.2).
      - directed case, whose checks follow the interface page's rule
    * - E9
      - At 1.25 GHz the partition's worst setup path (``partial[15]`` to
@@ -363,3 +366,147 @@ among them.
        carry (for example partial sums 4 + 4 + 0 and 3 + 3 + 2).
      - directed case; equivalence (``rtl`` and ``equiv``) and the random
        workload also cover it
+
+Release 1.3
+-----------
+
+Findings P1 to P4 come from the review of the plan for release 1.3's power
+recovery. One reviewer, who had no part in the plan, got the requirements,
+the plan with its power section, the released slice, clock gate, SRAM
+models and Liberty, the locked testbench and the sign-off command's notes
+on power, IR, logic and the lock, and worked the plan's power arithmetic
+and the SRAM paths through by hand. The arithmetic held within 2 mW (a
+saving of about 26.5 mW at 1.12 GHz and 29.6 mW at 1.25 GHz, so expected
+figures near 30 and 33 mW). Sign-off's power check does count gated clock
+edges, because it takes the activity of every pin, clock pins included,
+from the workload on the final netlist. Three points were left to the
+designers without a failing case: the setup of the gate enables at
+1.25 GHz, which sign-off's slack check times as gating checks, the
+scan-shift activity of the gated macros, whose gates are all open in
+shift, and the size of the buffer after each SRAM gate, which the
+electrical check judges.
+
+Findings R12-1 to R12-4 are weaknesses of release 1.2's checks, taken up in
+release 1.3. Run 018, the release run of release 1.3 at both grades,
+covers every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating the reload path by the reload's valid freezes registers that
+       APB shares. ``even_addr`` and ``odd_addr`` load ``sram_addr`` in
+       every cycle without ``bin_valid``, so an APB bank write would never
+       load its address, and firmware's table loads before the first servo
+       transfer would all land on the registers' power-up value. A ``ce``
+       or valid register gated the same way stays at 1 after the first
+       reload, and its SRAM gate never closes.
+     - serious
+     - Only the interpolators' three stages are gated, each by its own
+       next load (``read_valid[1]`` to ``read_valid[3]``). The bank
+       address, ``ce`` and ``we`` registers, every valid bit and all that
+       APB uses keep their enables.
+     - ``workload`` and ``apb_collide`` on the release 1.3 RTL and
+       netlists in the top's sign-off (bench and gatesim) at both grades;
+       the directed case, which loads the tables of all four partitions
+       over APB; run 018
+   * - P2
+     - A bare ``ICGx1`` cannot drive a macro clock pin. Into the 25 fF pin
+       its slew is about 330 ps at SS, over the macro's 227 ps limit, on
+       all 12 pins. Its delay (about 70 ps at FF and 164 ps at SS) clocks
+       each macro late against its registers, so the about 750 macro input
+       pins lose about 70 ps of hold at FF, where the top had 6.5 ps at
+       1.25 GHz. Release 1.2's step after the tree set aside only macro
+       pins on the ``cclk`` net, which the gate now hides.
+     - serious
+     - A ``BUFx4_ASAP7_75t_L`` after each gate drives the pin. Each gate
+       stands beside its macro and is tapped on the tree where gate and
+       buffer bring the macro's edge to the arrival of the nearest register
+       on its own slice's tap. The step after the tree works on the gates
+       (specification, Clocks).
+     - ``electrical`` and ``slack`` (hold at FF) in the top's sign-off at
+       both grades; ``make check-clocks`` with the 12 SRAM clock pins
+       counted; ``make check-flat-timing``, which gives the SRAM clock
+       arrivals and the worst setup and hold at the SRAM inputs; run 018
+   * - P3
+     - The lock held release 1.1's RTL and model. Release 1.2 existed only
+       as a patch on a copy, so release 1.3 built from ``rtl/`` would lose
+       its function (8 gives 1, -2056 gives -128, ``ID`` 0x5354_4301)
+       while the locked bench still passed against the release 1.1 model,
+       and folding the patch into ``rtl/`` would fail the lock check at
+       every landing.
+     - serious
+     - The lock holds release 1.2's model and no RTL. Release 1.2's patch
+       is folded into ``rtl/`` and ``model/``, and release 1.3 applies
+       none. The equivalence tool proves the release 1.3 RTL, with every
+       gate held open, equal to release 1.2's patched RTL, and the directed
+       case runs on the release 1.3 RTL and netlists.
+     - lock check at every landing; ``make rtl-equivalence`` (complete,
+       1,643 compare points with the SRAM gates alone) and its planted
+       faults; the directed case on ``rtl/`` and on both levels' netlists
+       at both grades; run 018
+   * - P4
+     - Gated SRAMs no longer stand for the 3 mW that the IR limit assumes.
+       After gating a bank draws about 1.3 mW and an idle buffer 0.13 mW by
+       Liberty, about 11 mW for the 12 macros against 36 mW at 3 mW each,
+       so the top's IR drop would fall for the wrong reason, and the basis
+       of G1 no longer holds.
+     - moderate
+     - The top's limits add 3 mW to every SRAM (3.35 mW at 1.25 GHz) for
+       sign-off's power and IR, and the goal ``block_power_mw`` takes the
+       allowance out again: ``power_mw - 36.0`` at most 36.0 mW, and
+       ``power_mw - 40.2`` at most 40.0 mW.
+     - ``ir`` and ``goals`` in the top's sign-off at both grades;
+       ``make power-breakdown``, which states the allowance apart; run 018
+   * - R12-1
+     - The directed rounding case drove partition 0 of the top only, so a
+       fault in partitions 1 to 3, or in the top's paths to and from them,
+       was left to the random workload, which seldom saturates.
+     - minor
+     - The top's bench drives and checks all four partitions, each with
+       the weight sets one track further on than the last, and counts the
+       outputs of each partition.
+     - ``make directed`` and ``make directed-netlist`` at both grades; a
+       top netlist with two of ``u_chan3``'s output nets swapped fails in
+       partition 3 alone (``make directed-netlist-fault``); run 018
+   * - R12-2
+     - The top's scan shift check stood in a fixed model for each
+       partition, so the top's chain lengths were derived by adding the
+       partition's, and a fault in the partition's chains as the top uses
+       them (a flop skipped) could not show at the top.
+     - moderate
+     - The partition's trace writes its chains, the top's trace joins
+       them where a top chain enters a partition, and the top's shift runs
+       through the partition's routed netlist in all four places.
+     - ``make check-scan`` at both grades, and the planted fault
+       ``partition_flop_skipped`` (``make test-check-scan``); run 018
+   * - R12-3
+     - Release 1.2's directed case ran on the patched copy and the ECO
+       netlists. With the patch folded into ``rtl/`` and the gates added,
+       nothing would show that release 1.3 still rounds as release 1.2
+       does.
+     - moderate
+     - The directed case runs on ``rtl/`` in CI and on both levels' routed
+       netlists in ``make signoff`` at both grades, with release 1.1's
+       rounding and ``ID`` as planted faults.
+     - ``make directed`` (CI), ``make directed-netlist`` at both grades,
+       ``make directed-fault`` and ``make directed-netlist-fault``;
+       run 018
+   * - R12-4
+     - Two mutants of the top survive from release 1.0: a track's shadow
+       weights kept through ``crst_n`` (``stc_weights``, partition 1,
+       track 2), and ``sram_wdata`` in ``stc_core_regs`` loaded in every
+       cycle except the first of a command. Both are argued to change
+       nothing at the top's pins, without a proof or a test.
+     - minor
+     - None in the design. The specification (Verification) gives the
+       reasons: the top raises ``w_switch`` only after the reload has
+       rewritten all eight shadow sets, and both uses of ``sram_wdata``
+       fall while the APB side holds ``req_wdata``.
+     - see run 018

@@ -426,6 +426,189 @@ at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
 The pin order files of the two grades are identical, which the release 1.1
 build checked by comparing them (run 012).
 
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels again at both grades to lower the block's
+power. It keeps release 1.2's function, so firmware sees no difference and
+``ID`` still reads 0x5354_4302, and it keeps the ports, pins, pin order,
+outline, port budgets, latency in cycles and samples, and throughput. Chip
+integration sees the lower power, new scan chains and new timing views.
+
+Power
+~~~~~
+
+Release 1.2 drew 56.3 mW at 1.12 GHz and 62.5 mW at 1.25 GHz on the
+workload at SS (run 014), two thirds of it at the SRAMs' clock pins, which
+were clocked in every cycle whether they were accessed or not. Release 1.3
+clocks each SRAM through its own clock gate, and each stage of the
+interpolators likewise (specification, Clock gates). The specification
+(Release 1.3 power recovery) gives the block's power by group before the
+change and the figures after it, against its limits of 36.0 mW at 1.12 GHz
+and 40.0 mW at 1.25 GHz.
+
+The figure depends on how the block is used. The workload runs no capture
+and sends one servo transfer every 19 to 24 cycles, which clocks each bank
+in about 40% of the cycles. A running capture clocks its buffer once a
+frame, every firmware access clocks its SRAM once, and a faster servo rate
+clocks the banks more often. With every macro clocked in every cycle the
+block would draw about release 1.2's power.
+
+The top's sign-off counts every SRAM at its Liberty power plus 3 mW
+(3.35 mW at 1.25 GHz), so that the static IR drop that it reports holds at
+the 3 mW per SRAM that the specification assumes, whatever the macros'
+use (specification, Power). The chip's own IR analysis should count each
+SRAM at 3 mW or more as well. The top's sign-off figure ``power_mw``
+therefore holds 36.0 mW (40.2 mW) that the block does not draw, and
+``block_power_mw`` is the block's own power.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+Nothing of the gating shows at the pins. The gates, and the buffers that
+drive the macros' clock pins, sit inside the top on its ``cclk`` tree, and
+the macros' clock pins count with the registers against the ``cclk``
+insertion and skew limits. A macro's read data is used only in the cycle
+after its access, as in release 1.2 (specification, SRAM clock gates). An
+idle macro now keeps its last word on its outputs, where the SRAM model
+gave unknown data after each idle edge of release 1.2. This changes nothing
+at the ports.
+
+``scan_en`` opens every clock gate, so in scan shift every macro is clocked
+in every cycle, as all of them were in release 1.2. The macros' ``ce`` and
+``we`` registers are scan flops, so a scan test can write the weight banks
+and the capture buffers in both releases, and firmware must load the
+tables again after one. With ``scan_en`` low the gates follow their
+enables, in test mode too.
+
+Scan chains
+~~~~~~~~~~~
+
+The tie flag registers of release 1.2 are now part of the RTL, and the
+chains of both levels are stitched afresh by location, so the chains are
+not those of release 1.2. A pattern set made for release 1.2 must be made
+again from the release 1.3 netlists. On the first release 1.3 layouts
+partition chains 0 to 3 held 585 flops each and inverted. Every scan flop
+inverts, so a chain inverts when its length is odd.
+
+The partition's chains, as ``scripts/scan_chains.tcl`` traces them in the
+final layouts, with their length in flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 24 24
+
+   * - Chain
+     - Clock
+     - Release 1.2, both grades
+     - Release 1.3, 1.12 GHz
+     - Release 1.3, 1.25 GHz
+   * - 0
+     - ``cclk``
+     - 585, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 1
+     - ``cclk``
+     - 586, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 2
+     - ``cclk``
+     - 586, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 3
+     - ``cclk``
+     - 583, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 4 to 7
+     - ``lclk[0]`` to ``lclk[3]``
+     - 327, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+
+Top chains 0 to 31 hold no flop of the top. ``scan_in[8p+k]`` runs to
+``scan_in[k]`` of ``u_chanp``, and its ``scan_out[k]`` to
+``scan_out[8p+k]``. The top's scan check now traces and shifts these chains
+through the partitions' routed netlists in all four places, so the lengths
+below are measured through the partitions and no longer derived from the
+partition's chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 20 18 18
+
+   * - Top chains
+     - Clock
+     - Release 1.2, both grades
+     - Release 1.3, 1.12 GHz
+     - Release 1.3, 1.25 GHz
+   * - 0, 8, 16, 24
+     - ``cclk``
+     - 585, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 1, 9, 17, 25
+     - ``cclk``
+     - 586, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 2, 10, 18, 26
+     - ``cclk``
+     - 586, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 3, 11, 19, 27
+     - ``cclk``
+     - 583, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 4 to 7, 12 to 15, 20 to 23, 28 to 31
+     - ``lclk[4p]`` to ``lclk[4p+3]``
+     - 327, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 32 to 37
+     - ``cclk``
+     - 433, inverts
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 38
+     - ``cclk``
+     - 432, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - 39
+     - ``pclk``
+     - 146, does not invert
+     - FIGURE-TBD
+     - FIGURE-TBD
+
+Views
+~~~~~
+
+``make views`` writes the views of release 1.3, with the files and names of
+Hand-off views. The outline and the pins are those of release 1.2. The
+views check holds each level's abstract and pin order file to a text
+reference made from release 1.2's views (``tests/cases/release_1_2_views``):
+the outline, every pin with its direction, layer and shapes, and the pin
+order. Release 1.2's two grades gave the same reference, so one serves
+both. The Liberty views, SPEF and standalone SDCs are new, because the
+layouts are. Every level's Liberty views are now timed with each input of
+a gate taken alone, as release 1.2's views were (Release 1.2, Views).
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit c67f427 and is built from there, because this commit
+holds neither release 1.1's RTL nor the ECO's patch and scripts. In a
+checkout of c67f427, ``make signoff`` and ``make signoff GRADE=1250``
+rebuild release 1.1, apply the ECO, sign off both and write release 1.2's
+views into ``build/eco/<level>/views`` (``build/1250/eco/<level>/views`` at
+1.25 GHz). Run 015 built it this way in about 90 minutes a grade.
+
 Release 1.2
 -----------
 
@@ -449,11 +632,9 @@ interface page (Interface of Hayle-STC, Output arithmetic and Register map).
 Views
 ~~~~~
 
-``make eco-views`` writes the views of release 1.2 from the ECO layouts and
-their sign-off runs (``build/signoff/<level>_eco``) into
-``build/eco/<level>/views``, and ``make eco-views GRADE=1250`` into
-``build/1250/eco/<level>/views``. The files and their names are those of
-release 1.1 (Hand-off views).
+Release 1.2's build (Release 1.3, Building release 1.2) writes its views
+from the ECO layouts and their sign-off runs. The files and their names are
+those of release 1.1 (Hand-off views).
 
 The Liberty views of release 1.2 are timed with every input of a gate taken
 alone, as sign-off times them. The router's own timing takes two inputs of
@@ -584,9 +765,11 @@ chains 32 to 39 did not change.
      - 146, does not invert
 
 The scan shift simulation passed on the four ECO layouts with these chains,
-shifting 200 bits through each. The top's run stands in a fixed model for
-each partition, so it checks the top's own part of chains 0 to 31 and not
-their new lengths, which the partition's run checks.
+shifting 200 bits through each. The top's run then stood in a fixed model
+for each partition, so it checked the top's own part of chains 0 to 31 and
+not their new lengths, which the partition's run checked. Since release 1.3
+the top's run shifts through the partitions' netlists (Release 1.3, Scan
+chains).
 
 Clocks and resets
 -----------------

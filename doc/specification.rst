@@ -13,7 +13,10 @@ west to east) under a top (``hayle_stc``) that holds the 12 SRAMs and the
 shared control.
 
 The ports and registers are specified in the interface page (Interface of
-Hayle-STC). This page explains how the block meets them.
+Hayle-STC). This page explains how the block meets them. It describes
+release 1.3, which has the function, pins and outline of release 1.2 and
+gates the clocks of the SRAMs and of the interpolators to save power
+(Release 1.3 power recovery).
 
 Units
 -----
@@ -57,7 +60,8 @@ Units
        reload port, capture buffer control, SRAM arbitration
    * - ``stc_interp``
      - top
-     - interpolation of nine weights
+     - interpolation of nine weights, each of its three stages behind its
+       own clock gate
    * - ``stc_lane_keep``
      - top
      - kept lane offsets and the common read window
@@ -70,7 +74,8 @@ Units
      - answer side of the crossing, ``cclk`` registers, SRAM requests
    * - ``stc_sync2``, ``stc_reset_sync``, ``stc_icg``, ``stc_sram_128x64``, ``stc_sram_256x32``
      - both
-     - wrappers: synchronizer, reset synchronizer, clock gate, SRAMs
+     - wrappers: synchronizer, reset synchronizer, clock gate, SRAMs (each
+       with the clock gate of its macro)
 
 Every cell that is not inferred sits inside a wrapper: the SRAM macros, the
 clock gate ``ICGx1_ASAP7_75t_R`` and the synchronizer flops.
@@ -142,7 +147,8 @@ so the sum-2 stage registers a flag, ``total_fraction_zero``, that is set
 when they are zero. Release 1.1 rounded ties upward, clamped to -128 and
 127, and never read bits 2:0. The rule and its examples are in the
 interface page (Output arithmetic). Release 1.2 made this change as an ECO
-at the gates (Release 1.2 ECO).
+on the layouts of release 1.1, and release 1.3 has it in the RTL
+(Release 1.2).
 
 Lane alignment
 --------------
@@ -296,10 +302,46 @@ its input straight through, so that scan controls the resets.
 Clock gates
 -----------
 
-Clock gates are instantiated through ``stc_icg`` where many flops load
-together and rarely: each FIFO entry (one gate per entry per lane), the
-shadow and the active weight set of each track, and the history of each
-track. ``scan_en`` drives the gates' test enable so every flop shifts.
+Every clock gate is an ``stc_icg``. Gates stand where many flops load
+together and rarely, and in front of every SRAM macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 40 12
+
+   * - Level
+     - Gated group
+     - Enable
+     - Gates
+   * - partition
+     - each FIFO entry of each lane (``lclk``)
+     - the write pointer on that entry
+     - 32
+   * - partition
+     - shadow weight set of each track
+     - a reload write of that track, or reset
+     - 8
+   * - partition
+     - active weight set of each track
+     - the switch, or reset
+     - 8
+   * - partition
+     - sample history of each track
+     - a new valid sample of that track, its clearing, or reset
+     - 8
+   * - top
+     - clock pin of each SRAM macro, inside its wrapper
+     - the registered ``ce`` that the macro samples at the same edge
+     - 12
+   * - top
+     - each of the three stages of each slice's interpolator
+     - the stage's next load: ``read_valid[1]``, ``read_valid[2]`` and
+       ``read_valid[3]`` of the slice
+     - 12
+
+``scan_en`` drives every gate's test enable, so every flop shifts and every
+macro is clocked in scan shift. The SRAM and interpolator gates are new in
+release 1.3 (Release 1.3 power recovery).
 
 Size
 ----
@@ -357,6 +399,15 @@ receivers, output pins on the north edge in track order above the combiner
 that drives them, and the clock, APB, servo, reset, frame and scan pins on
 the strip's part of the west edge.
 
+Each SRAM's clock gate stands beside the macro's clock pin, just outside the
+halo on the side of the macro's pins, and a ``BUFx4_ASAP7_75t_L`` (the flow
+setting ``SRAM_CLOCK_BUFFER``) after it drives the macro's 25 fF clock pin.
+The gate alone would give about 330 ps of slew there at SS, against the
+macro's limit of 227 ps (design review, P2). The clock script places both
+before the tree is built, and the legalizer moves them to free sites nearby.
+The interpolator gates stay where the placer put them, among their slice's
+logic.
+
 Inside a partition, each lane's 18 data pins sit on the south edge around
 its ``lclk`` pin, a quarter of the edge per lane. The ``cclk`` pin is in the
 middle of the north edge, the weight reload and capture pins east of it
@@ -374,13 +425,30 @@ The static IR-drop limit of 3% per rail is split between the levels,
 because their drops add: 1% inside a partition and 2% in the top, at both
 speed grades. Sign-off judges each level against its share.
 
-The 3 mW per SRAM that the IR-drop limit assumes is taken as the SRAM
-Liberty's own power: 2.69 pJ a cycle on the clock pin and 0.13 mW of
-leakage, which gives about 3.1 mW at 1.12 GHz and 3.5 mW at 1.25 GHz.
-Nothing is added to it. Up to release
-1.0 the limits added another 3 mW a macro, so the top's runs up to run 007
-counted about 6.1 mW for each SRAM, and their power and IR drop are high.
-Run 008 is the sign-off of the 1.12 GHz grade with the Liberty power alone.
+The IR-drop limit assumes 3 mW per SRAM. In release 1.1 and 1.2 that was
+taken as the SRAM Liberty's own power, with nothing added: 2.69 pJ a cycle
+on the clock pin and 0.13 mW of leakage, about 3.1 mW at 1.12 GHz and
+3.5 mW at 1.25 GHz, because every macro was clocked in every cycle (design
+review, G1). Up to release 1.0 the limits added another 3 mW a macro, so
+the top's runs up to run 007 counted about 6.1 mW for each SRAM, and their
+power and IR drop are high. Run 008 is the sign-off of the 1.12 GHz grade
+with the Liberty power alone.
+
+Release 1.3 gates the macros' clocks. On the workload a weight bank then
+draws about 1.3 mW by its Liberty and an idle capture buffer 0.13 mW, so
+the Liberty power no longer stands for the 3 mW that the IR limit assumes,
+and the top's drop would fall for the wrong reason. The top's limits
+therefore add 3 mW to every SRAM instance (3.35 mW at 1.25 GHz, scaled
+with the clock) for sign-off's power and IR checks, so that each macro
+counts at 3 mW or more (design review, P4). The sign-off figure
+``power_mw`` of the top then holds 36.0 mW (40.2 mW) that the block does
+not draw, and the power goal takes it out again::
+
+   block_power_mw = power_mw - 36.0     at most 36.0 mW at 1.12 GHz
+   block_power_mw = power_mw - 40.2     at most 40.0 mW at 1.25 GHz
+
+The power check's table of instances leaves the allowance out, and
+``scripts/power_breakdown.py`` states it apart.
 
 In the top, the supplies enter on M9 straps 1.6 um wide at a 21.6 um pitch,
 and an M8 mesh at half that pitch spreads them. From there M7 straps at a
@@ -400,24 +468,57 @@ Clocks
 ``BUFx16f`` buffers runs in the strip's bottom rows, just above the
 partitions' clock pins, from the pin to the middle of the die, and splits
 there twice, evenly, into one tap for each slice. Every ``cclk`` sink of the
-top and the ``cclk`` pin of the partition below each slice hang on that
-slice's tap, and the tree builder grows the leaves from the four taps with a
-skew bound of 30 ps. Because the trunk nets reach no register, the router
-keeps them on the clock layers, M6 and M7. The SRAM clock pins stay off the
-tree while it is built, because the tree builder would otherwise give the
-macros a tree of their own, clocked apart from the registers that feed them;
-each then gets a copy of the leaf buffer of the nearest register.
+top other than a clock gate, and the ``cclk`` pin of the partition below
+each slice, hang on that slice's tap, and the tree builder grows the leaves
+from the four taps with a skew bound of 30 ps. Because the trunk nets reach
+no register, the router keeps them on the clock layers, M6 and M7.
+
+The clock inputs of the top's 24 clock gates stay off the tree while it is
+built. The tree builder would otherwise give the macros a tree of their own,
+clocked apart from the registers that feed them, and hang each interpolator
+gate on a leaf, so that the flops behind it came late by the gate and the
+tree behind it. Instead it is given each interpolator gate's output net and
+grows a tree behind it. After the tree, each gate is tapped where its sinks
+arrive with the registers around them. For each gate the clock script
+takes the register nearest the gate (nearest the macro for an SRAM gate)
+among those on the gate's own slice's tap. With the gate hung on that
+register's leaf net, it measures the gate's delay to its sinks, through the
+pin buffer to the macro's pin for an SRAM gate and to the mean of its flops
+for an interpolator gate. It then moves the gate to the net on the path
+from that register up to the tap whose arrival plus that delay comes
+nearest the register's own arrival. An SRAM is thus clocked with the
+registers that launch into it and capture from it, and an interpolator
+stage with the rest of its slice. This replaces release 1.2's step after
+the tree, which hung each macro clock pin on a copy of the nearest
+register's leaf buffer. The macros' clock pins count with the registers
+against the ``cclk`` limits of 600 ps insertion and 100 ps skew.
 
 Inside a partition ``cclk`` comes from the middle of the north edge, and each
 ``lclk`` from its south pin drives only its lane's capture flops and FIFO
 entries, close to the lane's data pins, so the lane data and clock paths stay
 short and matched. After the tree the constraints are read again with the
-tree built, so that port budgets count from the real mean arrival, and
-timing is repaired.
+tree built, so that port budgets count from the real mean arrival. In the
+top this comes before the gates are tapped, because the router's timer
+does not take the SRAMs for macros at that point and could pick an SRAM
+clock pin as a budget's reference register, which sign-off never does.
+
+Timing is then repaired after the tree, and again on the routed database
+with extracted parasitics. The repair aims 40 ps past the setup target in
+the top, because the interpolators' paths into ``product_held`` lose slack
+between the repair after the tree and the routed layout, and 50 ps in the
+partition, which gets it from threshold voltage without area and keeps
+margin for flat timing at the top. Hold repair aims 10 ps past its target
+in the top and 15 ps in the partition, where flat timing reads hold a few
+ps worse than the partition alone. On the routed database the top's hold
+repair runs once more after the main repair and may then take setup slack
+down to 10 ps (``ECO_SETUP_SLACK_MARGIN``), because at 1.25 GHz a servo
+input's hold at FF needed more delay than the 40 ps margin let it take.
 
 ``pclk`` has an ordinary tree in the west end of the strip. Every flop that
 shifts in scan sits on one chain of its own clock, and the falling-edge
-capture flops come first in a lane's chain.
+capture flops come first in a lane's chain. The chains are stitched by
+location after the first global placement, so their lengths follow the
+layout (integration notes, Release 1.3).
 
 Speed grades
 ------------
@@ -730,287 +831,19 @@ which ``lane_stop`` sets up on purpose. The inverted ``read_valid`` and the
 unused state code show only when ``crst_n`` ends in one slot of four, which
 the runs with repeated core resets reach.
 
-Release 1.2 ECO
----------------
-
-Release 1.2 changes the output samples in two ways that the detectors asked
-for. Ties now round to even, because rounding them upward gives every
-output a mean bias of +1/32 LSB when the dropped bits are evenly spread,
-and the detectors' DC restore loop reads that as a baseline shift. The
-clamp now stops at -127, because the detectors take -128 as their erasure
-mark. ``ID`` moves from 0x5354_4301 to 0x5354_4302, so that firmware can tell a part
-that never sends -128 from one that can. Pins, outline, latency and
-throughput stay as in release 1.1 at both speed grades.
-
-The change is an ECO on the routed databases of release 1.1. The released
-RTL, model, testbench and layout scripts stay as they are, so ``make``
-still rebuilds release 1.1. The patch ``eco/release_1_2.patch`` changes the
-combiner, the APB slave's ``ID`` and the reference model, and
-``make eco-source`` applies it to a copy in ``build/eco/source``.
-``make eco`` (with ``GRADE=1250`` for the faster grade) edits the released
-netlists and layouts of both levels, and ``make eco-signoff`` signs them off
-with the ECO configurations (``signoff/stc_channel_eco.toml``,
-``signoff/hayle_stc_eco.toml`` and their ``_1250`` versions). These include
-the same locked limits as the released configurations, and add a
-``[frozen]`` table and the goals below.
-
-Logic edit
-~~~~~~~~~~
-
-A tie needs bits 2:0 of the total, and the released netlist has none of
-them. Release 1.1 added 8 and kept bits 16:4, so these three bits never
-reached an output, and synthesis removed them with their adder bits. The
-edit (``flow/scripts/eco_rounding_edit.tcl``) therefore forms them again
-from the three partial sums that the sum-1 stage registers. In each
-combiner it adds:
-
-- three full adders on the inverted low three bits of the partial sums. The
-  flops hold only their inverted output, and a full adder whose inputs are
-  all inverted gives the true sum and carry on its inverted outputs.
-- five gates that form the flag that bits 2:0 of the total are zero.
-- the flag register ``total_fraction_zero``, a scan flop on the clock net of
-  ``total[3]`` and placed beside it, so that it loads on the sum-2 edge
-  with the total.
-- thirteen gates that form the new next value of ``out_data[0]`` from the
-  released next values of ``out_data[7:0]``, the inverted ``total`` bits 3,
-  4 and 11 to 15, and the flag.
-
-The last group corrects the released result instead of the quotient. A tie
-(``total[3]`` and the flag set) clears bit 0, unless the even value lies
-above +127. That case shows as a released next value of 0x7F with
-``total[4]`` or one of bits 11 to 15 set, which means a sum of 2040 or
-more. A released next value of 0x80 gets bit 0 set and leaves as -127.
-This makes 22 cells per combiner (3 + 5 + 1 + 13) and 44 per partition.
-
-At the top, an ``ID`` read must load 0x5354_4302 into the read data
-registers. It is the only load of those registers in the first access cycle
-with ``apb_sel`` high, a read, address zero, no request waiting and
-``apb_ready`` low. Eight gates decode ``apb_sel``, ``apb_write`` and
-``apb_addr[15:2]`` beside the west input buffers, and four gates beside the
-read data registers move that load's bit 0 to bit 1, with one new net
-between the two groups. That is 12 cells.
-
-``flow/scripts/eco_rounding_netlist.tcl`` makes the same edit on the
-released synthesized netlist of each level, which then stands as the ECO's
-synthesized netlist (see Equivalence below).
-
-The flag register sits in the sum-2 stage beside ``total``, and the gates on
-``out_data[0]`` lie inside the round stage, so no stage is added. The
-latency (22.2 cycles for the worst track, Speed grades) and the throughput
-(8 track-samples per cycle) are as in release 1.1, and G2 of the design
-review still holds.
-
-Each flag flop joins the scan chain of the nearest scan flop on its clock
-net, just ahead of that flop. At both grades combiner 0's flag went into
-partition chain 1 and combiner 1's into chain 2, so these chains, and the
-top's chains through them, grow by one flop and no longer invert. The
-integration notes (Release 1.2) list every chain.
-
-Layout
-~~~~~~
-
-``flow/scripts/eco_rounding.tcl`` applies the edit to the released final
-database of either level and grade. Each new cell goes into free sites
-beside the start cells that the edit names for it, and only the fillers and
-decaps under a new cell are removed. The script stitches the flag flops into
-their chains, routes the changed nets and extracts. It then runs the
-released repair steps (design rules, setup, hold) with every start cell and
-every untouched net held, routes what the repair changed and fills the rows
-again. No start cell is moved, resized or removed.
-
-The goals of the ECO configurations come from counting the edit, with room
-for the repair: hold buffers on the two new scan hops and on the new paths,
-and buffers on long new nets. Per combiner the edit makes 24 new nets (five
-full-adder outputs, five gates, the flag and thirteen output gates) and
-changes the pins of 27 existing ones: nine partial-sum outputs, seven total
-outputs, eight released next values of ``out_data``, the clock and
-scan-enable nets of ``total[3]``, and the chain net ahead of the flag. That
-is 51 nets per combiner and 102 per partition. The top makes 12 new nets and
-changes 20: 14 address bits, ``apb_sel``, ``apb_write``, the inverted
-outputs of ``waiting`` and ``apb_ready``, and the two released next values
-of the read data.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 12 12 56
-
-   * - Goal
-     - Partition
-     - Top
-     - Derivation
-   * - ``cells_added``
-     - 56
-     - 24
-     - the edit's 44 and 12 cells, and 12 cells for the repair
-   * - ``cells_moved``
-     - 0
-     - 0
-     - no start cell moves
-   * - ``cells_removed``
-     - 0
-     - 0
-     - no start cell is removed. Fillers and decaps are physical cells,
-       which the check does not compare.
-   * - ``nets_rerouted``
-     - 130
-     - 48
-     - the edit's 102 and 32 nets. The partition has about a quarter more
-       for the repair. At the top that would be 8, less than one net for
-       each of the 12 repair cells, so it has 16.
-
-Run 014 made the ECO layouts of both levels and grades. The table gives the
-figures of its ECO logs, with the flow's extraction at SS, before the edit
-and after the refill.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 12 12 10 10 15 15
-
-   * - Level
-     - Grade
-     - Cells, edit and repair
-     - Fillers and decaps removed
-     - Nets routed again
-     - Start cells moved
-     - Setup (ps), before and after
-     - Hold (ps), before and after
-   * - ``stc_channel``
-     - 1.12 GHz
-     - 44 + 0
-     - 51
-     - 102
-     - 0
-     - +85.8, +85.7
-     - +15.1, +15.1
-   * - ``stc_channel``
-     - 1.25 GHz
-     - 44 + 0
-     - 51
-     - 102
-     - 0
-     - +64.9, +47.0
-     - +15.1, +15.1
-   * - ``hayle_stc``
-     - 1.12 GHz
-     - 12 + 0
-     - 17
-     - 32
-     - 0
-     - +71.4, +71.4
-     - +10.2, +10.2
-   * - ``hayle_stc``
-     - 1.25 GHz
-     - 12 + 1
-     - 12
-     - 33
-     - 0
-     - +42.7, +42.7
-     - +10.1, +10.1
-
-The one repair cell is a buffer on a long new net of the top at 1.25 GHz.
-The partition at 1.25 GHz loses 17.9 ps of setup. Its worst path now runs
-from ``partial[15]`` to ``total[15]`` in combiner 0, because the flag's
-full adder hangs a third load (3.7 fF) on ``partial[15]``, whose flop is a
-weak SDFHx1, and the repair may not resize a start cell. The path still
-meets with 47.0 ps to spare in the flow and 52.1 ps at sign-off (design
-review, E9).
-
-The ECO sign-off runs of run 014 gave SIGNOFF PASS for all four
-configurations. Their setup slack at SS and hold slack at FF, against release
-1.1's:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Setup (ps)
-     - Hold (ps)
-     - Cells added
-     - Nets rerouted
-   * - ``stc_channel_eco``
-     - +92.1 (+92.3)
-     - +14.2 (+14.2)
-     - 44
-     - 106
-   * - ``hayle_stc_eco``
-     - +73.3 (+73.3)
-     - +8.4 (+8.4)
-     - 12
-     - 32
-   * - ``stc_channel_1250_eco``
-     - +52.1 (+69.0)
-     - +14.0 (+14.0)
-     - 44
-     - 109
-   * - ``hayle_stc_1250_eco``
-     - +51.4 (+51.4)
-     - +6.5 (+6.5)
-     - 13
-     - 33
-
-The sign-off count of rerouted nets is a few above the edit's, because the
-router also moved some neighbours' wires.
-
-Equivalence
-~~~~~~~~~~~
-
-The sign-off command's ``equiv`` check proves the layout's netlist against
-the synthesized netlist of the configuration (``files.synth``), and its
-``rtl`` check proves that netlist against the RTL. A fresh synthesis of the
-patched RTL would make a poor reference, because it maps the multipliers
-differently. ``scripts/compare_cones.py`` compares the input cones of the
-product registers of two netlists. Against the released netlists, a
-resynthesis with the released script and settings keeps 18 of the
-partition's 234 product cones at 1.12 GHz and none at 1.25 GHz, and none of
-the top's 288 interpolator product cones at either grade. Release 1.1's
-``rtl`` check already left some product points to random runs, and
-``equiv`` has no such fallback, so a reference with other multipliers would
-fail it. The released synthesized netlist with the same edit is therefore
-the ECO's ``files.synth``, and ``equiv`` meets the same multipliers on both
-sides.
-
-The ``rtl`` check then holds that netlist to the patched RTL. The edit
-touches no product cone. Release 1.1 left 46 of the partition's compare
-points at 1.12 GHz and 54 at 1.25 GHz (combiner product bits), and 288 of
-the top's (interpolator product bits), to 20,000 random cycles. In the
-partition's ECO sign-off at 1.12 GHz, 43 of 11,175 compare points, all
-combiner product bits, rest on random cycles, with no difference in 64
-random runs. In a separate run, the equivalence tool proved the edited
-netlists of both levels at 1.12 GHz equal to the patched RTL. That proof was
-not run at 1.25 GHz.
-
-Checks of the ECO
-~~~~~~~~~~~~~~~~~
-
-- The locked testbench runs unchanged against the patched model and RTL in
-  the ECO configurations, with every run of the release, so each valid
-  output of the random workload is checked against the new rule.
-- The directed case in ``tests/cases/round_saturate`` drives chosen sums
-  through the combiners, because the random workload seldom saturates. It
-  covers the examples of the interface page at both signs,
-  ties at odd and even quotients, the edges of the range, the largest sums,
-  and ties whose partial sums carry out of their low three bits (for
-  example 4 + 4 + 0 and 3 + 3 + 2). Its top bench reads ``ID``. It runs on
-  the patched RTL and on the ECO netlists, and in the ECO configurations.
-  On the released RTL it must fail on ties, on -128 and on ``ID``.
-- Mutants and coverage run on the patched RTL in the ECO configurations.
-  In the partition's ECO sign-off at 1.12 GHz all ten bench runs pass and
-  the bench catches 30 of 30 mutants and 20 of 20 in control logic.
-  Coverage gave no figure there, because its compile was killed.
-- The scan trace and the scan shift simulation ran on the four ECO layouts
-  of run 014, and every chain of both levels at both grades shifted 200
-  bits with the length and inversion that the trace gave. The top's
-  simulation stands in a fixed model for each partition, so the partitions'
-  new lengths are shifted only in the partition's own run.
+The checks that release 1.3 added, for its clock gates and for release 1.2's
+function, are listed under Release 1.3 power recovery (Checks).
 
 Release 1.3 power recovery
 --------------------------
 
 Release 1.3 keeps release 1.2's function, pins, pin order, outline, port
 budgets, latency and throughput at both grades, and lowers the block's
-power. Release 1.2's rounding and ``ID`` are now part of ``rtl/`` and
-``model/``, so release 1.3 applies no patch. Release 1.2 itself is built
-from its own commit (see the README).
+power. Release 1.2's rounding and ``ID`` are part of ``rtl/`` and
+``model/``, so release 1.3 applies no patch. Both levels are laid out again
+at both grades from the new RTL, with the same floorplan, pin and
+power-grid scripts. Release 1.2 itself is built from its own commit
+(Release 1.2).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1072,30 +905,67 @@ the SRAM Liberty charges 1.345 pJ on each clock edge, 2.69 pJ a cycle,
 whether ``ce_in`` is high or not, and every macro is clocked in every cycle.
 Yet the capture buffers are never accessed in the workload, and the banks
 only while a reload walks its slice: eight cycles of every servo transfer,
-one transfer every 19 to 24 cycles with back-to-back updates.
+one transfer every 19 to 24 cycles with back-to-back updates. Among the
+rest, the interpolators' 1,360 flops are the largest register group of the
+top, and they load nothing but reload words. Release 1.3 gates these two
+groups.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
 Each SRAM wrapper clocks its macro through its own ``stc_icg``. The gate's
-enable is the registered ``ce`` that the macro samples at the same edge:
+enable is the registered ``ce`` that the macro samples at the same edge.
 ``ce`` changes right after a rising edge, the gate's latch takes it while
 the clock is low, and the next rising edge passes only when it is high. No
-cycle is added, and every access finds its gate open. Two assertions in
-the wrapper check, at each falling edge, that the macro's clock rose at the
-last edge if ``ce`` was high, and stayed low if ``ce`` and ``test_en`` were
-both low. They run in every bench run. ``test_en`` is ``scan_en``, as at
-the other gates, so every macro is clocked in scan shift.
+cycle is added, and every access finds its gate open. ``test_en`` is
+``scan_en``, as at the other gates, so every macro is clocked in scan
+shift. Placement and tapping are described under Floorplan and Clocks.
+
+Two assertions in the wrapper check the gate at each falling edge of the
+clock:
+
+- If ``ce`` was high at the last rising edge, the macro's clock rose there.
+- If ``ce`` was low and ``test_en`` was low at both falling edges around
+  that rising edge, the macro's clock stayed low.
+
+``test_en`` comes from a port that may change at either edge, and the
+gate's latch sees it while the clock is low, which is why the second
+assertion looks at both falling edges. Both assertions are off while the
+core reset is asserted (the wrapper's ``rst_n`` port is read by them
+alone), because from a random start state, as in sign-off's gate-level
+runs, a gate and its enable hold no access until the reset has acted. They
+are checked in every bench run in which the wrappers are RTL.
 
 Read data of an idle macro. In release 1.2 the macro was clocked with
 ``ce_in`` low, and the SRAM model drives unknown read data after such an
 edge. Now an idle macro sees no edge and keeps the word of its last access
 on ``rd_out``. Nothing reads a macro's output outside the cycle after its
-access: the interpolator's first stage loads it in every cycle, but its
-results reach the reload port only with ``wl_valid``, which follows the
-reads; and ``sram_rdata`` loads only two edges after a firmware grant. So
-the rule is that read data is valid in the cycle after an access only, in
-both releases, and the outputs at the pins do not change.
+access. The interpolator's first stage loads the banks' outputs only with
+``read_valid[1]``, in the cycle after a reload read (in release 1.2 it
+loaded them in every cycle, but its results reached the reload port only
+with ``wl_valid``), and ``sram_rdata`` loads only two edges after a
+firmware grant. The rule is therefore that read data is valid only in the
+cycle after an access, in both releases, and the outputs at the pins do
+not change.
+
+Interpolator gates
+~~~~~~~~~~~~~~~~~~
+
+Each slice's interpolator has three register stages: the difference and the
+lower weight right behind the SRAM outputs, the product with the fraction,
+and the rounded result that drives ``wl_data``. Their 1,360 flops drew
+1.52 mW at 1.12 GHz and 1.69 mW at 1.25 GHz in release 1.2 (run 016). In
+release 1.3 each stage is clocked through its own ``stc_icg``, enabled by
+the stage's own next load: ``read_valid[1]`` for the first stage,
+``read_valid[2]`` for the second and ``read_valid[3]`` for the result.
+Between reloads the stages hold their last word. The partition takes
+``wl_data`` only with ``wl_valid``, so it sees no difference.
+
+The bank address, ``ce`` and ``we`` registers, every valid bit and
+everything that APB uses stay on their present enables. Firmware loads the
+banks through them before the first servo transfer, and a gated address or
+``ce`` would lose those writes or leave an SRAM gate open for good (design
+review, P1). No other group is gated.
 
 Expected power
 ~~~~~~~~~~~~~~
@@ -1111,10 +981,131 @@ buffers that clocked the macros before (0.17 mW), at about the same cost.
 With the top's other cells (6.3 mW) and the partitions (12.2 mW) unchanged,
 the block is expected near 29.8 mW at 1.12 GHz. At 1.25 GHz the same
 count gives 8 x (0.40 x 3.36 + 0.13) + 4 x 0.13 + 7.1 + 13.5 = 32.9 mW.
-The targets are 36.0 and 40.0 mW.
+The targets are 36.0 and 40.0 mW of ``block_power_mw`` (Power).
 
-The sign-off limits of the top add 3 mW to every SRAM (3.35 mW at
-1.25 GHz) for the power and IR checks, because the IR limit assumes 3 mW a
-macro and a gated macro's Liberty power is far below that. The power goal
-takes the same 36.0 or 40.2 mW out again, so ``block_power_mw`` is the
-block's own power.
+These figures were derived before the interpolator gates were added and
+leave them out. The interpolators' stages are loaded in as many cycles as
+the banks are clocked, so their gates can save at most about 60% of the
+group's power, 0.9 mW at 1.12 GHz and 1.0 mW at 1.25 GHz, less the cost of
+the 12 gates.
+
+On the release 1.3 layouts (run 018) the block draws FIGURE-TBD mW at
+1.12 GHz and FIGURE-TBD mW at 1.25 GHz (``block_power_mw``). The run's
+record gives the table by group again, and ``make power-breakdown`` makes it
+from any pair of sign-off runs.
+
+Checks
+~~~~~~
+
+Release 1.3 adds these checks. Planted faults are named by their folder
+under ``tests/cases``, whose README describes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 38 22
+
+   * - Check
+     - Run by
+     - What it holds
+     - Planted faults
+   * - SRAM gate assertions
+     - every bench run with the wrappers in RTL: sign-off's bench, the
+       partition's gate-level runs and the directed case on ``rtl/``
+     - the two properties of each SRAM wrapper (SRAM clock gates)
+     - ``sram_gate_faults``, as ``[[fault]]`` entries of both top
+       configurations: a gate that closes on odd-word accesses, and a
+       capture buffer's gate left open. The bench must fail on each.
+   * - SRAM gate proof
+     - ``make sram-gate-proof`` (CI)
+     - both properties of both wrappers, proved unbounded by SymbiYosys,
+       and the gate's simulation model proved equal to the library cell by
+       the equivalence tool
+     - ``sram_gate_proof``: a bank gate that opens a cycle late, a buffer
+       gate tied open, a gate model whose latch is open while the clock is
+       high (``make test-sram-gate-proof``)
+   * - RTL equivalence
+     - ``make rtl-equivalence`` (CI)
+     - the release 1.3 RTL with every clock gate held open (the gate
+       wrapper's test enable tied high) equal to release 1.2's patched RTL
+       at the top's outputs and the pins of the macros and partitions. Only
+       a complete proof passes. With the SRAM gates alone it compared 1,643
+       points. The partitions are boxes, and the job stops unless their RTL
+       is release 1.2's text.
+     - ``rtl_equivalence``: gates that follow their enables, and two bank
+       address bits swapped (``make test-rtl-equivalence``)
+   * - Directed rounding case
+     - ``make directed`` on ``rtl/`` (CI), ``make directed-netlist`` on the
+       routed netlists of both levels (``make signoff``)
+     - ties, saturation and ``ID`` of release 1.2, with the top's bench
+       driving and checking all four partitions
+     - ``round_saturate``: release 1.1's rounding and ``ID`` in the RTL, a
+       lost carry in the partition netlist, and swapped output bits in the
+       partition and top netlists
+   * - Views against release 1.2
+     - ``make check-views``
+     - outline, every pin's direction, layer and shapes, and the pin order
+       of each level, against ``release_1_2_views`` (written by
+       ``make pin-reference`` from release 1.2's views of both grades)
+     - ``views_faults``: six faults of the reference and a missing
+       reference
+   * - Scan shift of the top
+     - ``make check-scan``
+     - the top's chains shifted through the partitions' routed netlists in
+       all four places, with the partition's traced chains joined into the
+       top's trace
+     - ``scan_faults``: a partition flop skipped, which the earlier fixed
+       stand-in of the partition could not show
+   * - Clock figures
+     - ``make check-clocks``
+     - ``cclk`` insertion and skew over the registers and the 12 SRAM clock
+       pins together. The top fails unless it finds 12 such pins.
+     -
+   * - Flat timing
+     - ``make check-flat-timing``
+     - also prints the SRAM clock arrivals and the worst setup and hold
+       over the SRAM input pins, and fails unless it finds 12 clock pins
+       and some inputs
+     -
+   * - Power by group
+     - ``make power-breakdown`` (``make signoff``)
+     - the table of Where the power goes, from the sign-off runs of both
+       levels. It fails when the top's instances and the allowance do not
+       add up to sign-off's figure.
+     -
+
+The last three have no planted fault for what release 1.3 added to them.
+The clock figures and flat timing keep the planted faults that they had
+before.
+
+Release 1.2
+-----------
+
+Release 1.2 changed the output samples in two ways that the detectors asked
+for. Ties round to even, because rounding them upward gives every output a
+mean bias of +1/32 LSB when the dropped bits are evenly spread, and the
+detectors' DC restore loop reads that as a baseline shift. The clamp stops
+at -127, because the detectors take -128 as their erasure mark. ``ID``
+moved from 0x5354_4301 to 0x5354_4302, so that firmware can tell a part
+that never sends -128 from one that can. Pins, outline, latency and
+throughput stayed as in release 1.1 at both speed grades.
+
+The change was made as an ECO on the routed layouts of release 1.1 at both
+grades, with release 1.1's RTL, model and layout scripts left as they were.
+A patch changed the combiner, the APB slave's ``ID`` and the reference
+model in a copy. A script on the released final databases added 22 cells to
+each combiner (the flag register ``total_fraction_zero``, the adders that
+form it and the new next value of ``out_data[0]``) and 12 cells at the top
+for the ``ID`` read, without moving a start cell. Each flag joined the
+chain of the nearest scan flop, so partition chains 1 and 2 grew to 586
+flops. The ECO had sign-off configurations of its own, with a ``[frozen]``
+table and goals for the cells and nets that it changed, which gave SIGNOFF
+PASS at both levels and grades (run 014).
+
+Release 1.3 has release 1.2's function in its RTL (``stc_combiner``,
+``stc_apb_if``) and its model, so the ECO's patch, scripts and
+configurations are not part of it. Release 1.2 is built from its own
+commit, c67f427. In a checkout of that commit ``make signoff`` and
+``make signoff GRADE=1250`` rebuild release 1.1, apply the ECO and sign off
+both, as run 015 did with every sign-off figure of run 014. The ECO's edit,
+layouts and checks are recorded in runs 014 and 015 and in the design
+review (Release 1.2 ECO).
