@@ -14,6 +14,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
+
+# Port budgets counted again from the mean arrival on the routed tree, as sign-off counts them. The
+# reference registers that the constraints picked after the tree can lie tens of picoseconds from
+# the routed mean, and a port path whose setup and hold both bind is then repaired against the
+# wrong window.
+if { [info exists ::env(ECO_BUDGETS_ROUTED)] && $::env(ECO_BUDGETS_ROUTED) } {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
