@@ -128,10 +128,15 @@ def main():
                 fail(f"{name}: physical cell {cell} draws {total:.6f} mW")
             continue
         add(groups, top_group(name, cell), (internal, switching, leakage, total))
-    # The top's figure holds its instances and the SRAMs' allowance, which the table leaves out
-    if abs(listed + 12 * arguments.allowance - top_figures["power_mw"]) > 0.05:
+    # The top's figure holds its instances and the SRAMs' allowance, which the table leaves out, and
+    # in a whole run also the four partition copies at their own run's power
+    expected = listed + 12 * arguments.allowance
+    copies_power = 4 * partition_figures["power_mw"]
+    if min(abs(expected - top_figures["power_mw"]),
+           abs(expected + copies_power - top_figures["power_mw"])) > 0.05:
         fail(f"the top's instances add up to {listed:.3f} mW, which with the SRAMs' allowance of "
-             f"{12 * arguments.allowance:.2f} mW is not sign-off's {top_figures['power_mw']:.3f} mW")
+             f"{12 * arguments.allowance:.2f} mW, with or without the partitions' {copies_power:.3f} mW, "
+             f"is not sign-off's {top_figures['power_mw']:.3f} mW")
     if len(srams) != 12:
         fail(f"{len(srams)} SRAM instances in the top's table, not 12")
     if copies != 4:
