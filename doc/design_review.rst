@@ -508,5 +508,7 @@ covers every row.
      - None in the design. The specification (Verification) gives the
        reasons: the top raises ``w_switch`` only after the reload has
        rewritten all eight shadow sets, and both uses of ``sram_wdata``
-       fall while the APB side holds ``req_wdata``.
-     - see run 018
+       fall while the APB side holds ``req_wdata``. A proof of each with the
+       equivalence tool, or a killing test, was worked on and did not land
+       in release 1.3, so the finding stays open in ``signoff/pending``.
+     - open; both still survive in run 018 at both grades

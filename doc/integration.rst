@@ -506,28 +506,28 @@ final layouts, with their length in flops:
    * - 0
      - ``cclk``
      - 585, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 1
      - ``cclk``
      - 586, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 2
      - ``cclk``
      - 586, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 3
      - ``cclk``
      - 583, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 4 to 7
      - ``lclk[0]`` to ``lclk[3]``
      - 327, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 327, inverts
+     - 327, inverts
 
 Top chains 0 to 31 hold no flop of the top. ``scan_in[8p+k]`` runs to
 ``scan_in[k]`` of ``u_chanp``, and its ``scan_out[k]`` to
@@ -548,43 +548,43 @@ partition's chains.
    * - 0, 8, 16, 24
      - ``cclk``
      - 585, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 1, 9, 17, 25
      - ``cclk``
      - 586, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 2, 10, 18, 26
      - ``cclk``
      - 586, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 3, 11, 19, 27
      - ``cclk``
      - 583, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 585, inverts
+     - 585, inverts
    * - 4 to 7, 12 to 15, 20 to 23, 28 to 31
      - ``lclk[4p]`` to ``lclk[4p+3]``
      - 327, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 327, inverts
+     - 327, inverts
    * - 32 to 37
      - ``cclk``
      - 433, inverts
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 433, inverts
+     - 433, inverts
    * - 38
      - ``cclk``
      - 432, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 432, does not invert
+     - 432, does not invert
    * - 39
      - ``pclk``
      - 146, does not invert
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 146, does not invert
+     - 146, does not invert
 
 Views
 ~~~~~

@@ -177,6 +177,34 @@ with ideal clocks and counts for nothing.
      - 0
      - as 014
 
+   * - 016
+     - both levels, both grades
+     - release 1.2 rebuilt; power check only
+     - as 015
+     - 0
+     - as 015
+     - 0
+     - not run
+     - as 015
+   * - 017
+     - hayle_stc, both grades
+     - sign-off, slack, electrical, clocks, power and IR only
+     - +59.1 / +39.8 (SRAM gates only)
+     - 0 / 0
+     - +7.9 / -4.2 (FF)
+     - 0
+     - not run
+     - 3,096 um2 cells (1.12 GHz)
+   * - 018
+     - both levels, both grades
+     - sign-off (whole run), views, own checks
+     - top +55.3 / +3.4; partition +81.6 / +75.9
+     - 0
+     - top +7.7 / +7.5; partition +13.7 / +14.5 (FF)
+     - 0
+     - 0
+     - 3,096 and 2,282 um2 cells (1.12 GHz)
+
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
@@ -190,7 +218,8 @@ in the repair and the threshold-voltage plan), 012 (release 1.1: both grades
 signed off from a clean checkout, with the views and own checks), 013 (the
 release commit built again from a clean checkout), 014 (the release 1.2 ECO
 on the release 1.1 layouts of both grades), 015 (release 1.2 built from a
-clean checkout).
+clean checkout), 016 (release 1.2's power by group), 017 (the first release
+1.3 layouts), 018 (release 1.3 signed off at both grades).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
