@@ -61,8 +61,16 @@ export TAP_BUFFER = BUFx16f_ASAP7_75t_L
 # Each SRAM clock gate drives its macro's 25 fF clock pin through this buffer
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export TRUNK_HOP = 60
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# The leaves are grown from BUFx8 and BUFx12f. With BUFx4 in the list the tree builder put it on
+# the second and third levels below taps 0 and 1, which brought those slices' registers about 60 ps
+# after those of taps 2 and 3 and set the block's register skew at 1.25 GHz (run 019).
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_size 16 -repair_clock_nets
+# A clock gate whose nearest tree level leaves its sinks more than GATE_TAP_TOLERANCE ps after its
+# register is tapped a level earlier, with up to GATE_DELAY_BUFFERS of these in front of it
+export GATE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export GATE_DELAY_BUFFERS = 3
+export GATE_TAP_TOLERANCE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(LEVEL_BUILD)/flow.sdc
