@@ -4,7 +4,7 @@ include tools/equivalence.mk
 
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-directed ci-formal ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
+CI_STEPS := ci-function ci-directed ci-formal ci-mutant-proofs ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
@@ -42,6 +42,16 @@ ci-directed:
 ci-formal:
 	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
 		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
+
+# The mutant cases that have an answer, four at a time: mutants 14 and 19 proved equal at the pins,
+# and the planted changes that must differ. Mutant 94's two cases give no proof (no answer in the
+# whole design, and a difference that the cut slices allow on the crossing alone), so make
+# mutant-proofs runs them and CI does not.
+CI_MUTANT_PROOFS := survivor_14 planted_14 survivor_19 planted_19 planted_94 planted_94_crossing
+
+.PHONY: ci-mutant-proofs
+ci-mutant-proofs:
+	$(MAKE) --no-print-directory -j4 $(addprefix mutant-proof-,$(CI_MUTANT_PROOFS)) MUTANT_PROOFS=$(CI)/mutant_proofs
 
 # The partition through global placement, and the top through synthesis
 .PHONY: ci-place

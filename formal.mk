@@ -129,3 +129,6 @@ $(addprefix test-sram-gate-proof-,$(SRAM_GATE_FAULTS)): test-sram-gate-proof-%:
 	$(call gate_model_proof,$(SRAM_GATE_PROOF)/faults/$*/gate_model,$(SRAM_GATE_PROOF)/faults/$*/model/cells/ICGx1_ASAP7_75t_R.sv)
 	$(call expect_caught,$*,$(call sram_gate_checks,$(SRAM_GATE_PROOF)/faults/$*),$(SRAM_GATE_PROOF)/faults/$*/checks.txt,$$(sed -n 's/^Expect: //p' $(SRAM_GATE_CASE)/$*.patch))
 	cat $(SRAM_GATE_PROOF)/faults/$*/checks.txt
+
+# Proofs that the top's surviving mutants change nothing at its pins (tests/cases/mutant_proofs)
+include mutant_proofs.mk

@@ -387,8 +387,8 @@ shift, and the size of the buffer after each SRAM gate, which the
 electrical check judges.
 
 Findings R12-1 to R12-4 are weaknesses of release 1.2's checks, taken up in
-release 1.3. Run 018, the release run of release 1.3 at both grades,
-covers every row.
+release 1.3. Run 018, the first release run of release 1.3 at both grades,
+covers every row but R12-4, which run 019 covers.
 
 .. list-table::
    :header-rows: 1
@@ -505,10 +505,48 @@ covers every row.
        cycle except the first of a command. Both are argued to change
        nothing at the top's pins, without a proof or a test.
      - minor
-     - None in the design. The specification (Verification) gives the
-       reasons: the top raises ``w_switch`` only after the reload has
-       rewritten all eight shadow sets, and both uses of ``sram_wdata``
-       fall while the APB side holds ``req_wdata``. A proof of each with the
-       equivalence tool, or a killing test, was worked on and did not land
-       in release 1.3, so the finding stays open in ``signoff/pending``.
-     - open; both still survive in run 018 at both grades
+     - None in the design. ``make mutant-proofs`` states each mutant as a
+       patch on a copy of the RTL and asks the model checker whether the
+       top's pins (or, where named, the registers that read the mutated
+       one) ever differ, under the interface page's clock and reset rules;
+       each has a planted change beside it that must differ. Mutant 14 is
+       proved equal, and so is the new survivor 19 (the capture-buffer
+       model writing with ``ce_in`` low, stated at the macro's pins).
+       Mutant 94 is not decided: no answer on the whole top, and a
+       difference on the register crossing alone that needs its cut
+       slices to hold a request for 44 cycles (specification,
+       Verification; the case's notes).
+     - ``make mutant-proofs``; CI runs the six cases with an answer; run
+       019. Open for mutant 94 in ``signoff/pending``
+
+Findings on release 1.3
+-----------------------
+
+R13-1 was found while the mutant proofs of R12-4 were written. It is a
+weakness of the function since release 1.0 and is not fixed in release 1.3,
+whose function is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - A ``crst_n`` pulse of four ``cclk`` cycles, which the interface
+       allows, falls between two ``pclk`` edges while an APB access to an
+       SRAM waits. The ``cclk`` side leaves its reset before the next
+       ``pclk`` edge clears ``req_toggle``, sees the toggle, runs the
+       dropped command, and runs it a second time when the toggle clears,
+       while APB answers ``apb_slverr``. R3's rule that a pending request is
+       dropped holds only for core resets that span a ``pclk`` edge.
+     - moderate
+     - None in release 1.3. Holding the ``cclk`` side's request state in
+       reset until the APB side has seen the reset would change the
+       function, so it is left to a release of its own.
+     - The trace of the crossing case in ``tests/cases/mutant_proofs``
+       (run 019) and a simulation of the RTL described there; open in
+       ``signoff/pending`` (``short-crst``)
