@@ -137,12 +137,12 @@ pictures:
 			openroad -exit -no_init -no_splash flow/scripts/save_picture.tcl > $${def%.def}_picture.log 2>&1; \
 	done
 
-# Picture of the routed top with every clock gate and SRAM clock buffer framed (fillers and decaps
-# aside, which the picture does not draw)
+# Picture of the routed top with every clock gate, SRAM clock buffer and gate delay buffer framed
+# (fillers and decaps aside, which the picture does not draw)
 .PHONY: gate-pictures
 gate-pictures: hayle_stc-final
 	picture=$(BUILD)/hayle_stc/final/hayle_stc; \
-	awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && ($$3 ~ /^ICG/ || $$2 ~ /^sram_clock_buffer_/) {print $$2}' \
+	awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && ($$3 ~ /^ICG/ || $$2 ~ /^sram_clock_buffer_/ || $$2 ~ /^gate_delay_/) {print $$2}' \
 		$$picture.def > $${picture}_gates.txt; \
 	test -s $${picture}_gates.txt; \
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.1 LEFS="$(PICTURE_LEFS)" DEF=$$picture.def CELLS=$${picture}_gates.txt \

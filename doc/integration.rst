@@ -291,6 +291,16 @@ partition's early outputs are up to 8.5 ps late in its view at SS and 3.9 ps at
 FF, which the top's timing with that view does not see. The flat timing of the
 top with the partition's netlist covers those paths.
 
+On the release 1.3 layouts of run 019 the check passes on both levels at
+1.12 GHz (``apb_rdata[0]`` within 3.4 ps), and at 1.25 GHz on all but the
+top's slow view. There ``apb_rdata[0]`` leaves its register through the port
+buffer and four repair buffers, and the view gives its ``pclk``
+clock-to-output 16.3 ps (late, rising) and 15.3 ps (early, rising) above
+the layout: about 8 ps from the flow's extraction, which reads that path
+longer than sign-off's, and about 8 ps from the table as above. At the
+1.25 GHz grade the chip should keep 16 ps of hold margin on the APB read
+data against that view; ``signoff/pending`` lists the miss.
+
 Pins
 ----
 
@@ -780,6 +790,16 @@ taken from it. The lanes of a drive should arrive within two ``cclk`` cycles
 of each other at the pins; the block then sends samples of one instant in
 one output frame on every track (Interface of Hayle-STC, Latency). The three
 resets are asynchronous and must be low together at power-up.
+
+A core reset shorter than a ``pclk`` period has a known weakness (design
+review, R13-1). If ``crst_n`` is low for only a few ``cclk`` cycles between two
+``pclk`` edges while an APB access to an SRAM waits, the access ends with
+``apb_slverr`` as the interface says, but the ``cclk`` side runs the dropped
+command after the reset, twice. A dropped write may thus take effect, as the
+interface allows, and a dropped read does no harm. By that analysis a reset
+that spans a ``pclk`` edge clears the request on both sides before the
+``cclk`` side leaves its reset, so a chip that holds ``crst_n`` low for more
+than one ``pclk`` period does not meet it; this is argued, not simulated.
 
 Reset release rate
 ~~~~~~~~~~~~~~~~~~

@@ -470,8 +470,13 @@ partitions' clock pins, from the pin to the middle of the die, and splits
 there twice, evenly, into one tap for each slice. Every ``cclk`` sink of the
 top other than a clock gate, and the ``cclk`` pin of the partition below
 each slice, hang on that slice's tap, and the tree builder grows the leaves
-from the four taps with a skew bound of 30 ps. Because the trunk nets reach
-no register, the router keeps them on the clock layers, M6 and M7.
+from the four taps with a skew bound of 30 ps, out of ``BUFx8`` and
+``BUFx12f`` buffers. The tree builder balances each tap's tree on its own,
+not the four against each other; with ``BUFx4`` also in its list it had put
+that buffer on the second and third levels below taps 0 and 1, whose
+registers then came about 60 ps after those of taps 2 and 3 (run 019).
+Because the trunk nets reach no register, the router keeps them on the
+clock layers, M6 and M7.
 
 The clock inputs of the top's 24 clock gates stay off the tree while it is
 built. The tree builder would otherwise give the macros a tree of their own,
@@ -486,7 +491,12 @@ register's leaf net, it measures the gate's delay to its sinks, through the
 pin buffer to the macro's pin for an SRAM gate and to the mean of its flops
 for an interpolator gate. It then moves the gate to the net on the path
 from that register up to the tap whose arrival plus that delay comes
-nearest the register's own arrival. An SRAM is thus clocked with the
+nearest the register's own arrival. A tree level is 20 to 40 ps at SS, so
+where that net leaves the gate's sinks more than 8 ps after the register
+(``GATE_TAP_TOLERANCE``), the script also tries the latest net that brings
+them early, with one to three ``BUFx2`` delay buffers in front of the gate
+(``GATE_DELAY_BUFFERS``), each measured in turn, and keeps whichever brings
+the sinks nearest the register. An SRAM is thus clocked with the
 registers that launch into it and capture from it, and an interpolator
 stage with the rest of its slice. This replaces release 1.2's step after
 the tree, which hung each macro clock pin on a copy of the nearest
@@ -806,16 +816,32 @@ pointer synchronizer without its reset, a lane's ``cclk`` reset released one
 cycle early or not clearing the alignment logic, ``read_valid`` inverted, a
 measurement that ended after 12 transitions, a measured slot taken before the
 last transition, and a lane state that passed through an unused code after
-reset. At the top 29 of 30 and 19 of 20 are caught, and two survive because
-they change nothing at the top's pins. One keeps a track's shadow weights
-through ``crst_n`` (``stc_weights``, partition 1, track 2). The top raises
-``w_switch`` only after the reload has rewritten all eight shadow sets of the
-partition, so the stale set never reaches an active set, and only a bench of
-the partition alone could see it. The other loads ``sram_wdata`` in
-``stc_core_regs`` in every cycle except the first cycle of a command. The APB
-side holds ``req_wdata`` from the request until the acknowledge, and both
-uses of ``sram_wdata`` fall in that time (a register write in the cycle after
-the start, and a bank write at its grant), so the value used is the same.
+reset. At the top, on the release 1.3 RTL, 28 of 30 and 19 of 20 are
+caught. Two of the three survivors are release 1.0's. One keeps a track's
+shadow weights through ``crst_n`` (``stc_weights``, partition 1, track 2).
+The top raises ``w_switch`` only after the reload has rewritten all eight
+shadow sets of the partition, so the stale set never reaches an active set,
+and only a bench of the partition alone could see it. The other loads
+``sram_wdata`` in ``stc_core_regs`` in every cycle except the first cycle of
+a command. The APB side holds ``req_wdata`` from the request until the
+acknowledge, and both uses of ``sram_wdata`` fall in that time (a register
+write in the cycle after the start, and a bank write at its grant), so the
+value used is the same. The third is new: the capture buffer's SRAM model
+writing whenever ``we_in`` is high, ``ce_in`` or not, which the clock gate
+makes unreachable, since it passes no edge while ``ce`` is low.
+
+``make mutant-proofs`` asks the model checker about each survivor, under the
+interface page's rules for clocks and resets, with a planted change beside
+each that must show a difference (``tests/cases/mutant_proofs`` gives the
+cases and what each compares). In run 019 the shadow-weight mutant and the
+SRAM-model mutant are proved equal at the top's pins, and every planted
+change differs. The ``sram_wdata`` mutant is not decided: on the whole top
+the search finds no difference up to step 168 and the unbounded proof gives
+no answer, each in an hour, and on the register crossing alone, with the slices cut, it differs
+only through a cut slice that holds a request for 44 cycles, which a real
+slice does not. That trace also shows weakness R13-1 (design review): a
+``crst_n`` pulse that falls between two ``pclk`` edges lets the ``cclk`` side
+run a dropped SRAM command after its reset.
 
 We found two weaknesses on the way. A stopped lane keeps its write pointer
 until its next edge, because a lane reset without a clock cannot clear it. If
@@ -989,8 +1015,9 @@ the banks are clocked, so their gates can save at most about 60% of the
 group's power, 0.9 mW at 1.12 GHz and 1.0 mW at 1.25 GHz, less the cost of
 the 12 gates.
 
-On the release 1.3 layouts (run 018) the block draws 19.5 mW at
-1.12 GHz and 21.1 mW at 1.25 GHz (``block_power_mw``). The run's
+On the release 1.3 layouts the block draws 19.5 mW at 1.12 GHz and
+21.1 mW at 1.25 GHz in run 018, and 19.5 and 21.3 mW in run 019, whose
+clock tree has stronger leaf buffers (``block_power_mw``). Each run's
 record gives the table by group again, and ``make power-breakdown`` makes it
 from any pair of sign-off runs.
 
@@ -1072,8 +1099,18 @@ under ``tests/cases``, whose README describes them.
        levels. It fails when the top's instances and the allowance do not
        add up to sign-off's figure.
      -
+   * - Mutant proofs
+     - ``make mutant-proofs``; CI runs the six cases with an answer
+     - each surviving mutant of the top equal to the design at the top's
+       pins (or at the registers that read the mutated one) under the
+       interface page's clock and reset rules, by register
+       correspondence, a bounded search and PDR; no answer passes neither
+       way
+     - ``mutant_proofs``: a planted change beside each mutant that must
+       differ
 
-The last three have no planted fault for what release 1.3 added to them.
+The clock figures, flat timing and power table have no planted fault for
+what release 1.3 added to them.
 The clock figures and flat timing keep the planted faults that they had
 before.
 

@@ -204,6 +204,15 @@ with ideal clocks and counts for nothing.
      - 0
      - 0
      - 3,096 and 2,282 um2 cells (1.12 GHz)
+   * - 019
+     - both levels, both grades
+     - sign-off (whole run), views, own checks, planted faults
+     - top +76.7 / +14.4; partition +81.6 / +75.9
+     - 0
+     - top +8.3 / +8.3; partition +13.7 / +14.5 (FF)
+     - 0
+     - 0
+     - 3,053 and 2,282 um2 cells (1.12 GHz)
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -219,7 +228,8 @@ signed off from a clean checkout, with the views and own checks), 013 (the
 release commit built again from a clean checkout), 014 (the release 1.2 ECO
 on the release 1.1 layouts of both grades), 015 (release 1.2 built from a
 clean checkout), 016 (release 1.2's power by group), 017 (the first release
-1.3 layouts), 018 (release 1.3 signed off at both grades).
+1.3 layouts), 018 (release 1.3 signed off at both grades), 019 (release 1.3's
+top clock tree balanced between the taps, and the mutant proofs).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An

@@ -52,7 +52,7 @@ def read_run(folder):
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)")
-CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|cclk_t|sram_clock)")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|cclk_t|sram_clock|gate_delay_)")
 
 
 # Group of a top instance
