@@ -291,15 +291,18 @@ partition's early outputs are up to 8.5 ps late in its view at SS and 3.9 ps at
 FF, which the top's timing with that view does not see. The flat timing of the
 top with the partition's netlist covers those paths.
 
-On the release 1.3 layouts of run 019 the check passes on both levels at
-1.12 GHz (``apb_rdata[0]`` within 3.4 ps), and at 1.25 GHz on all but the
-top's slow view. There ``apb_rdata[0]`` leaves its register through the port
-buffer and four repair buffers, and the view gives its ``pclk``
-clock-to-output 16.3 ps (late, rising) and 15.3 ps (early, rising) above
-the layout: about 8 ps from the flow's extraction, which reads that path
-longer than sign-off's, and about 8 ps from the table as above. At the
-1.25 GHz grade the chip should keep 16 ps of hold margin on the APB read
-data against that view; ``signoff/pending`` lists the miss.
+Since run 019 the top's Liberty views are written a second time by
+``make views``, on the parasitics that the top's sign-off run extracted at
+each corner, once that run is seen to have judged the same DEF; the
+partition's keep the flow's extraction, because the top is laid out against
+them before any sign-off run. On the release 1.3 layouts of run 019, with
+the views written on the flow's extraction, the 1.25 GHz top's slow view
+gave ``apb_rdata[0]``'s ``pclk`` clock-to-output 16.3 ps above the layout,
+over the check's 15 ps: the path leaves its register through the port
+buffer and four repair buffers, which the flow's extraction reads 8 ps
+longer than sign-off's. On sign-off's parasitics the top's arcs agree with
+the layout within 8.0 ps at SS and 7.3 ps at FF at 1.25 GHz, the largest
+being ``apb_rdata[0]``, which the table puts about 8 ps late, as above.
 
 Pins
 ----

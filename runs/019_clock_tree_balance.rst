@@ -20,6 +20,9 @@ Verdicts::
    SIGNOFF PASS hayle_stc_1250: 30 passed; not applicable: frozen, antenna, rebuilt, record
    own checks at 1.12 GHz: 21 of 21 passed
    own checks at 1.25 GHz: 20 of 21 passed (the top's slow timing view, one arc 1.3 ps over)
+   after the top's views were written on sign-off's parasitics:
+   own checks at 1.12 GHz: 21 of 21 passed
+   own checks at 1.25 GHz: 21 of 21 passed
 
 The partitions' layouts are those of run 018's commit built again here
 (same DEFs at both grades), since the changed clock step does nothing in a
@@ -183,12 +186,13 @@ power; the power tables are in ``power/`` beside this file
 clock network, not with the gates; the table's script learned their name in
 this run and was run again on the same sign-off runs.
 
-The miss at 1.25 GHz
---------------------
+The top's timing views
+----------------------
 
 The view check compares each level's Liberty views with the routed layout
-timed with sign-off's parasitics, 15 ps allowed. At 1.25 GHz the top's slow
-view gives ``apb_rdata[0]``'s ``pclk`` clock-to-output 16.3 ps (late rise) and
+timed with sign-off's parasitics, 15 ps allowed. In the release run, with
+the views written on the flow's extraction, the 1.25 GHz top's slow view
+gave ``apb_rdata[0]``'s ``pclk`` clock-to-output 16.3 ps (late rise) and
 15.3 ps (early rise) above the layout::
 
    FAIL model arc apb_rdata[0] pclk clock to output, late rise at slow: model 454.5 ps, layout 438.3 ps
@@ -196,14 +200,22 @@ view gives ``apb_rdata[0]``'s ``pclk`` clock-to-output 16.3 ps (late rise) and
 
 The path leaves ``u_apb_if.apb_rdata[0]`` through the port buffer and four
 repair buffers to the west pin. Timed on the same netlist, the flow's
-extraction, from which the views are written, makes the path 8.3 ps longer
-than sign-off's (497.4 against 489.1 ps at the pin), and the view's table
-adds about 8 ps more. The pin's falling arcs read 14.9 and 14.1 ps and
-every other arc 13.2 ps at most; at 1.12 GHz the same arc is within 3.4 ps.
-No attempt was made at it; it is listed in ``signoff/pending``. For
-integration, the view makes this output up to 16 ps later than the layout,
-which is pessimistic for setup and optimistic for hold against its 5 ns
-output budget.
+extraction makes the path 8.3 ps longer than sign-off's (497.4 against
+489.1 ps at the pin), and the view's table adds about 8 ps more; at
+1.12 GHz the same arc was within 3.4 ps, and every other arc of both grades
+within 15 ps.
+
+``make views`` now writes the top's three Liberty views a second time, on
+the parasitics that the top's sign-off run extracted at each corner, after
+checking that the run judged the same DEF (commit a57a990). The
+partition's views keep the flow's extraction, since the top is laid out
+against them before any sign-off run. ``make views`` and ``make checks`` were
+then run again at both grades on the same layouts and sign-off runs: the
+1.25 GHz top's arcs agree with the layout within 8.0 ps at SS and 7.3 ps at
+FF (``apb_rdata[0]`` in both), and the ``cclk`` arcs within about 1 ps.
+At 1.12 GHz the top's arcs agree within 3.5 ps at SS and 3.3 ps at FF.
+The planted faults of the view check (``make test-checks``) plant their
+faults in the partition's views, which did not change.
 
 Mutant proofs
 -------------
