@@ -4,7 +4,7 @@ include tools/equivalence.mk
 
 comma := ,
 CI := $(BUILD)/ci
-CI_STEPS := ci-function ci-directed ci-formal ci-mutant-proofs ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
+CI_STEPS := ci-function ci-directed ci-formal ci-place ci-placed ci-floorplan ci-equivalence ci-early ci-grade
 
 # Mutants count on every landing once the bench passes, and coverage from RTL freeze on
 CI_MUTANTS ?= 1
@@ -25,11 +25,24 @@ ci:
 	done; \
 	exit $$status
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources. The top's run takes about 12 minutes, most of it
+# mutants, so the partition's run and the mutant proofs run beside it, each with THREADS threads and
+# its own log; the step fails if any of the three does.
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function
-	$(SIGNOFF) run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function
+	mkdir -p $(CI)
+	set +e; \
+	$(SIGNOFF) run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function \
+		> $(CI)/hayle_stc_function.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function \
+		> $(CI)/stc_channel_function.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory ci-mutant-proofs > $(CI)/mutant_proofs.log 2>&1; proofs=$$?; \
+	wait $$partition; partition=$$?; \
+	wait $$top; top=$$?; \
+	cat $(CI)/stc_channel_function.log $(CI)/hayle_stc_function.log; \
+	grep -h -E '^[a-z0-9_]+: (equal|differs|no answer|expected)' $(CI)/mutant_proofs.log; \
+	echo "partition function checks exit $$partition, top function checks exit $$top, mutant proofs exit $$proofs"; \
+	test $$partition -eq 0 && test $$top -eq 0 && test $$proofs -eq 0
 
 # The directed rounding and saturation case on the RTL, and its planted faults
 .PHONY: ci-directed
@@ -43,8 +56,8 @@ ci-formal:
 	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
 		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
 
-# The mutant cases that have an answer, four at a time: mutants 14 and 19 proved equal at the pins,
-# and the planted changes that must differ. Mutant 94's two cases give no proof (no answer in the
+# The mutant cases that have an answer, four at a time, beside the function checks (ci-function):
+# mutants 14 and 19 proved equal at the pins, and the planted changes that must differ. Mutant 94's two cases give no proof (no answer in the
 # whole design, and a difference that the cut slices allow on the crossing alone), so make
 # mutant-proofs runs them and CI does not.
 CI_MUTANT_PROOFS := survivor_14 planted_14 survivor_19 planted_19 planted_94 planted_94_crossing
