@@ -428,12 +428,15 @@ covers every row but R12-4, which run 019 covers.
      - A ``BUFx4_ASAP7_75t_L`` after each gate drives the pin. Each gate
        stands beside its macro and is tapped on the tree where gate and
        buffer bring the macro's edge to the arrival of the nearest register
-       on its own slice's tap. The step after the tree works on the gates
-       (specification, Clocks).
+       on its own slice's tap, with up to three delay buffers in front of
+       the gate where a whole tree level is too coarse (run 019). The step
+       after the tree works on the gates (specification, Clocks).
      - ``electrical`` and ``slack`` (hold at FF) in the top's sign-off at
        both grades; ``make check-clocks`` with the 12 SRAM clock pins
        counted; ``make check-flat-timing``, which gives the SRAM clock
-       arrivals and the worst setup and hold at the SRAM inputs; run 018
+       arrivals and the worst setup and hold at the SRAM inputs; runs 018
+       and 019 (the skew with the SRAM pins 104 ps at 1.25 GHz in run 018,
+       62 ps in run 019)
    * - P3
      - The lock held release 1.1's RTL and model. Release 1.2 existed only
        as a patch on a copy, so release 1.3 built from ``rtl/`` would lose
