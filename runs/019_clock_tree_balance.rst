@@ -239,6 +239,20 @@ planted faults was caught at both grades (reset, floorplan, scan, SLVT,
 clocks, acceptance, flat timing, views, model arcs and standalone
 constraints).
 
+Clean checkout
+--------------
+
+A clean checkout of commit 1685ec3 in a new folder, four threads a stage,
+laid out both levels of both grades again: all four routed DEFs came out
+with the SHA-256 sums of the release run, and the partition's Liberty views
+of every corner were the same files. Its sign-off runs were not repeated,
+since they judge these same files. The sums::
+
+   e69f0d3e6088061aeb450cae0ac6313e98fc9aa7bcfd647867d914d4f5796795  1120 MHz stc_channel.def
+   c3494d118840df2ef6ca627b6c1211be488f3113848c862757996e8e89a84d7e  1120 MHz hayle_stc.def
+   51aef24b4fe500900d5664ad61fd80526f1baf91f031e1726c5e179e6d864480  1250 MHz stc_channel.def
+   de018ebc485e127568030db2c0fd5d70f21293e03ef1d9805bb93b0efe600f5a  1250 MHz hayle_stc.def
+
 What was not run
 ----------------
 
