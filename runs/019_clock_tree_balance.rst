@@ -253,6 +253,15 @@ since they judge these same files. The sums::
    51aef24b4fe500900d5664ad61fd80526f1baf91f031e1726c5e179e6d864480  1250 MHz stc_channel.def
    de018ebc485e127568030db2c0fd5d70f21293e03ef1d9805bb93b0efe600f5a  1250 MHz hayle_stc.def
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 1685ec3 with an empty environment:
+9 passed, 0 failed, 0 skipped in 18 min 34 s, with the function checks, the
+partition's and the mutant proofs side by side (744 s for that step). The
+same CI on commit 7712db6, with the mutant proofs as a step of their own,
+took 24 min 20 s.
+
 What was not run
 ----------------
 
