@@ -245,8 +245,13 @@ Clean checkout
 A clean checkout of commit 1685ec3 in a new folder, four threads a stage,
 laid out both levels of both grades again: all four routed DEFs came out
 with the SHA-256 sums of the release run, and the partition's Liberty views
-of every corner were the same files. Its sign-off runs were not repeated,
-since they judge these same files. The sums::
+of every corner were the same files. ``make signoff`` then ran in that
+checkout at each grade, where the lock check has nothing to compare: SIGNOFF
+PASS for all four configurations (lock not applicable), every figure within
+the record check's 2% of ``runs/signoff.csv``, own checks 21 of 21 at both
+grades (the top's views written on sign-off's parasitics by the target
+itself), the directed case on both levels' netlists with none wrong, and
+block power 19.50 and 21.28 mW. The sums::
 
    e69f0d3e6088061aeb450cae0ac6313e98fc9aa7bcfd647867d914d4f5796795  1120 MHz stc_channel.def
    c3494d118840df2ef6ca627b6c1211be488f3113848c862757996e8e89a84d7e  1120 MHz hayle_stc.def
