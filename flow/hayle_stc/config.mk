@@ -45,9 +45,31 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = cclk:7 pclk:1
 export SCAN_FIRST_CHAIN = 32
+
+# Spare cells, twelve clusters of one mix. Two sit beside the handshake reset synchronizers at the
+# west edge, so that the request crossing's reset can be mended twice in metal; the others beside
+# the request crossing, the APB interface, the servo input and each slice's reload control, and
+# then at the register groups left farthest from any cluster.
+export SPARE_CELLS_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_MIX = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+  DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 12
+export SPARE_ANCHORS = handshake=u_core_handshake_reset.*,u_apb_handshake_reset.* \
+  apb_reset=u_apb_reset.* \
+  crossing=u_apb_if.req_toggle*,u_core_regs.u_request_sync.*,u_apb_if.u_ack_sync.* \
+  apb=u_apb_if.* \
+  servo=u_servo_in.* \
+  reload0=g_slice\[0\].u_slice.*valid*,g_slice\[0\].u_slice.*track* \
+  reload1=g_slice\[1\].u_slice.*valid*,g_slice\[1\].u_slice.*track* \
+  reload2=g_slice\[2\].u_slice.*valid*,g_slice\[2\].u_slice.*track* \
+  reload3=g_slice\[3\].u_slice.*valid*,g_slice\[3\].u_slice.*track*
 # Every port keeps its buffer through the repairs (flow/scripts/port_buffers.tcl)
 export KEEP_PORT_BUFFERS = 1
 

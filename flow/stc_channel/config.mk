@@ -43,9 +43,25 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = cclk:4 lclk[0]:1 lclk[1]:1 lclk[2]:1 lclk[3]:1
 export SCAN_FIRST_CHAIN = 0
+
+# Spare cells, clusters of one mix beside each lane's alignment and each combiner's control, and
+# then wherever a register group has no cluster within SPARE_REACH um
+export SPARE_CELLS_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_MIX = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+  DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
+export SPARE_CLUSTERS = 6
+export SPARE_REACH = 15
+export SPARE_ANCHORS = lane0=g_lane\[0\].u_align.* lane1=g_lane\[1\].u_align.* \
+  lane2=g_lane\[2\].u_align.* lane3=g_lane\[3\].u_align.* \
+  combiner0=g_combiner\[0\].u_combiner.*valid*,g_combiner\[0\].u_combiner.*tag* \
+  combiner1=g_combiner\[1\].u_combiner.*valid*,g_combiner\[1\].u_combiner.*tag*
 
 # Clock tree
 # One tree per clock from its own pin: cclk from the north edge, each lclk from the south edge to
