@@ -202,4 +202,4 @@ power-breakdown:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk directed.mk formal.mk
+include ci.mk checks.mk directed.mk formal.mk eco.mk
