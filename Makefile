@@ -109,26 +109,28 @@ endef
 # past the top's south and north edges, where it leaves no way into the M5 pins because M6 above them
 # is obstructed too. The top's obstructions are therefore clipped to its outline. The partition's
 # abstract stays as the top was built against it.
-# The top's Liberty views, written again on the parasitics that its sign-off run in $(SIGNOFF_OUT)
-# with suffix $(1) extracted at each corner, once the run is seen to have judged this layout (its
-# DEF is the same file). The views stage writes them on the flow's own extraction, which read the
-# 1.25 GHz top's apb_rdata[0] 8 ps longer than sign-off's and put the slow view's arc 16.3 ps from
-# the layout (run 019). The partition's views stay as the top was laid out against them.
-top_run = $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)$(1)
-define top_signoff_liberty
-	cmp -s $(call top_run,$(1))/layout/final.def $(BUILD)/hayle_stc/final/hayle_stc.def \
-		|| { echo "views of hayle_stc: $(call top_run,$(1)) did not judge this layout"; exit 1; }
+# The Liberty views of each level, written again on the parasitics that its sign-off run in
+# $(SIGNOFF_OUT) with suffix $(2) extracted at each corner, once the run is seen to have judged this
+# layout (its DEF is the same file). The views stage writes them on the flow's own extraction, which
+# read the 1.25 GHz top's apb_rdata[0] 8 ps longer than sign-off's and put the slow view's arc
+# 16.3 ps from the layout (run 019). The top is laid out and signed off against the partition's
+# views of the views stage; these are the ones handed off.
+level_run = $(SIGNOFF_OUT)/$(call signoff_name,$(1))$(2)
+define signoff_liberty
+	cmp -s $(call level_run,$(1),$(2))/layout/final.def $(BUILD)/$(1)/final/$(1).def \
+		|| { echo "views of $(1): $(call level_run,$(1),$(2)) did not judge this layout"; exit 1; }
 	for corner in slow typical fast; do \
 		case $$corner in slow) flavor=SS;; fast) flavor=FF;; *) flavor=TT;; esac; \
-		cp $(call top_run,$(1))/parasitics/$$flavor.spef $(call results,hayle_stc)/6_9_views.spef; \
-		$(call view_orfs,hayle_stc) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
-			> $(BUILD)/hayle_stc/views/$${corner}_signoff_parasitics.log 2>&1; \
-		cp $(call results,hayle_stc)/hayle_stc_$$corner.lib $(BUILD)/hayle_stc/views/; \
+		cp $(call level_run,$(1),$(2))/parasitics/$$flavor.spef $(call results,$(1))/6_9_views.spef; \
+		$(call view_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_9_views CORNERS=$$corner \
+			> $(BUILD)/$(1)/views/$${corner}_signoff_parasitics.log 2>&1; \
+		cp $(call results,$(1))/$(1)_$$corner.lib $(BUILD)/$(1)/views/; \
 	done
 endef
 
 define hand_off_views
-	$(call top_signoff_liberty,$(2))
+	$(call signoff_liberty,stc_channel,$(2))
+	$(call signoff_liberty,hayle_stc,$(2))
 	awk '/^ *SIZE /{w=$$2; h=$$4} /^  OBS/{obs=1} /^  END$$/{obs=0} obs && $$1=="RECT"{$$0=sprintf("     RECT  %.3f %.3f %.3f %.3f ;", ($$2<0?0:$$2), ($$3<0?0:$$3), ($$4>w?w:$$4), ($$5>h?h:$$5))} {print}' \
 		$(1)/hayle_stc/orfs/results/asap7/hayle_stc/base/hayle_stc.lef > $(1)/hayle_stc/views/hayle_stc.lef
 	$(call pin_order,stc_channel,$(1))

@@ -14,9 +14,10 @@ shared control.
 
 The ports and registers are specified in the interface page (Interface of
 Hayle-STC). This page explains how the block meets them. It describes
-release 1.3, which has the function, pins and outline of release 1.2 and
-gates the clocks of the SRAMs and of the interpolators to save power
-(Release 1.3 power recovery).
+release 1.4, which has the function, pins and outline of release 1.3 with
+spare cells in both levels and a fix of the short core reset (Release 1.4
+spare cells and short core reset). Release 1.3 gates the clocks of the SRAMs
+and of the interpolators to save power (Release 1.3 power recovery).
 
 Units
 -----
@@ -286,7 +287,10 @@ are reset by either reset: the reset that reaches them is the AND of
 ``crst_n`` and ``prst_n``, synchronized in each domain. The ``pclk`` side sees
 ``core_ready`` through ``stc_sync2``, and this signal is forced low at once by
 that reset, so a request pending at a reset of either domain ends with
-``apb_slverr`` and is never answered by a matching toggle parity.
+``apb_slverr`` and is never answered by a matching toggle parity. In release
+1.4 the ``cclk`` side's reset also waits for the ``pclk`` side's, so that a
+core reset shorter than a ``pclk`` period cannot leave a dropped request in
+the toggle (Short core reset).
 
 Resets
 ------
@@ -859,6 +863,77 @@ the runs with repeated core resets reach.
 
 The checks that release 1.3 added, for its clock gates and for release 1.2's
 function, are listed under Release 1.3 power recovery (Checks).
+
+Release 1.4 spare cells and short core reset
+--------------------------------------------
+
+Release 1.4 does two things, in this order. Both levels are laid out again at
+both grades from release 1.3's RTL with spare cells placed beside the control
+logic, so that a later fix can be made in metal only. Then a weakness of the
+APB request crossing (design review, R13-1) is fixed in RTL as a patch on a
+copy of ``rtl/`` and in the top's routed layout as a metal-only ECO that
+connects two of those spares. The partition does not change in the ECO. Pins,
+pin order, outline, port budgets, latency, throughput and the power goal stay
+those of release 1.3.
+
+Short core reset
+~~~~~~~~~~~~~~~~
+
+A core reset drops any APB request that is pending or in flight. After
+``crst_n`` ends, the ``cclk`` side runs no request that was launched before
+it, and no request runs more than once. A request that the ``cclk`` side
+already ran before the reset may have taken effect, and the ``pclk`` side
+ends that access with ``apb_slverr``.
+
+Release 1.3 met that rule only for core resets that span a ``pclk`` edge.
+The ``pclk`` side clears its request toggle with a synchronous reset, while
+the ``cclk`` side's handshake reset synchronizer releases two ``cclk`` edges
+after ``crst_n`` rises. A ``crst_n`` pulse of four ``cclk`` cycles that falls
+between two ``pclk`` edges while a request waits therefore lets the ``cclk``
+side leave reset with ``ack_toggle`` at 0 and the toggle still at 1, so it
+runs the dropped command. At the next ``pclk`` edge the toggle clears to 0,
+which the ``cclk`` side takes as a new request and runs the command again.
+
+Two fixes fit the spare mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fix
+     - Cells and wiring
+     - New timing paths
+   * - A spare flop with an asynchronous reset takes over ``req_toggle``,
+       with ``apb_handshake_rst_n`` on its reset pin, so the toggle reads 0
+       before any ``pclk`` edge
+     - ``DFFASRHQNx1``, an inverter for its ``QN`` output, and a new sink on
+       the ``pclk`` tree, joined to the nearest leaf by metal
+     - a new launch flop into the ``cclk`` synchronizer, a recovery check
+       and hold at FF on the flop's own ``pclk`` paths, and a new clock sink
+       in the own clock check
+   * - A NAND2 and an inverter hold the ``cclk`` side's handshake reset
+       until the ``pclk`` side has left its own
+     - ``NAND2x1`` and ``INVx1``, no clock pin
+     - one reset path from ``u_apb_handshake_reset`` into the ``cclk``
+       reset synchronizer, which already resynchronizes its release
+
+We take the second. It uses two combinational spares, adds no register
+and no clock sink, and leaves the scan chains and the clock trees as they
+are. Its only new path ends on the asynchronous reset pins of a reset
+synchronizer, whose release is resynchronized to ``cclk`` in any case, so
+no setup or hold margin of either grade is spent on it. The ``cclk`` side's
+handshake synchronizer now takes ``crst_n && prst_n && apb_handshake_rst_n``.
+The ``pclk`` side's handshake reset is asserted at once by the same pins and
+is released two ``pclk`` edges after they rise, and ``req_toggle`` is cleared
+at the first of those edges. The ``cclk`` side therefore leaves reset with
+the toggle at 0 and nothing to run. With ``test_mode`` high the pclk side's
+synchronizer passes its input straight through, so the ``cclk`` side again
+takes the pins alone.
+
+The cost is time: ``core_ready`` now rises later after a core reset, because
+the ``cclk`` side waits for the ``pclk`` side's release. The interface page
+gives the figure. A reset of ``prst_n`` alone already reset both ends of the
+handshake, and behaves as before.
 
 Release 1.3 power recovery
 --------------------------
