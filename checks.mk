@@ -99,9 +99,10 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 		|| { grep '^FAIL' $(CHECKS)/floorplan/$*.log; exit 1; }
 	grep -h '^floorplan check' $(CHECKS)/floorplan/$*.log
 
-# A turned SRAM, a wide channel and a broken chain in the top must each fail the check
+# A turned SRAM, a wide channel, a broken chain and damaged spare clusters in the top, and a
+# register group out of the spares' reach in the partition, must each fail the check
 test-check-floorplan:
-	scripts/test_check_floorplan.sh "$(FLOORPLAN_LEFS)" $(call layout_def,hayle_stc)
+	scripts/test_check_floorplan.sh "$(FLOORPLAN_LEFS)" $(call layout_def,hayle_stc) $(call layout_def,stc_channel)
 
 # Simulation models of the standard cells, from the functions in their Liberty files. The clock
 # gate has none there, so its model comes from model/cells.

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level, read from its DEF and its flow settings.
+# Floorplan, scan and spare targets of a placed level, read from its DEF and its flow settings.
 # Run in openroad with LEVEL, LEFS, CONFIG and DEF set; PART is utilization (on the floorplan
 # stage's DEF) or layout (on the placed DEF).
 
@@ -25,7 +25,11 @@ proc um { value } {
 # Flow settings
 set settings [dict create]
 set config [open $::env(CONFIG)]
-foreach line [split [read $config] "\n"] {
+set text [read $config]
+
+# Lines continued with a backslash are joined first
+regsub -all {\\\n\s*} $text " " text
+foreach line [split $text "\n"] {
   if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
     dict set settings $name $value
   }
@@ -424,6 +428,15 @@ if { [llength $loose] > 0 } {
 } else {
   pass "every scan flop is on a chain"
 }
+
+# Spare cells. An ECO's list of the spares it took comes from the environment, because the
+# level's own settings describe the base.
+source [file join [file dirname [file normalize [info script]]] spare_plan.tcl]
+set spare_settings [dict filter $settings key SPARE_*]
+if { [info exists ::env(SPARE_USED)] } {
+  dict set spare_settings SPARE_USED $::env(SPARE_USED)
+}
+check_spare_plan $block $spare_settings 0
 
 puts "floorplan check of $level: $checked passed, $failures failed"
 if { $failures > 0 || $checked == 0 } {

@@ -1,4 +1,4 @@
-# Placed level against its functional constraints, its placement rules and its supplies.
+# Placed level against its functional constraints, its placement rules, its supplies and its spares.
 # Run in the router or openroad with PLACED (.odb, or .def with LEFS), SDC, SLOW_LIB_FILES and OUT set.
 
 set failures 0
@@ -80,10 +80,35 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# A spare flop's clock pin is tied low until an ECO takes the flop, so it is unclocked by plan
+proc tied_spare_clock { pin } {
+  if { ![regexp {^(spare_[^/]+)/CLK$} $pin -> name] || ![info exists ::env(SPARE_TIE_LOW)] } { return 0 }
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } { return 0 }
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } { return 0 }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(SPARE_TIE_LOW) } { return 1 }
+  }
+  return 0
+}
+
 # A reset input has no input delay, because its set_max_delay bounds it. Such an input passes
 # when a path from it has a finite slack.
 set open_findings 0
 dict for { finding objects } $findings {
+  if { [string match "*unclocked register/latch pins*" $finding] } {
+    set tied {}
+    set unclocked {}
+    foreach pin $objects {
+      if { [tied_spare_clock $pin] } { lappend tied $pin } else { lappend unclocked $pin }
+    }
+    if { [llength $tied] > 0 } {
+      pass "[llength $tied] unclocked register pins are spare flop clocks on their tie"
+    }
+    if { [llength $unclocked] == 0 } { continue }
+    set objects $unclocked
+  }
   if { [string match "*input ports missing set_input_delay*" $finding] } {
     set untimed {}
     foreach port $objects {
@@ -180,6 +205,14 @@ foreach net [$block getNets] {
     pass "grid of [$net getName] is joined"
   }
 }
+
+# Spare cells, from the level's settings
+source [file join [file dirname [file normalize [info script]]] spare_plan.tcl]
+set spare_settings [dict create]
+foreach name {SPARE_MIX SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_CLUSTERS SPARE_REACH SPARE_USED} {
+  if { [info exists ::env($name)] } { dict set spare_settings $name $::env($name) }
+}
+check_spare_plan $block $spare_settings [expr { [file extension $::env(PLACED)] ne ".def" }]
 
 puts "placed check of $level: $checked passed, $failures failed"
 if { $failures > 0 || $checked == 0 } {

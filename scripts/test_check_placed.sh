@@ -11,6 +11,9 @@ expected=(
   "shifted_cell.tcl:illegal placement"
   "lost_supply.tcl:supply pins not on a supply net"
   "turned_macro.tcl:illegal macros"
+  "spare_flop_dont_touch.tcl:spare flops are dont_touch"
+  "spare_gate_free.tcl:combinational spares or ties are not dont_touch"
+  "spare_clock_open.tcl:unclocked register/latch pins: spare_"
 )
 status=0
 for entry in "${expected[@]}"; do
