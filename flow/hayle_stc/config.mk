@@ -103,9 +103,11 @@ export SETUP_SLACK_MARGIN = 40
 # On the routed database hold repair may take setup slack down to 10 ps, because a servo input's
 # hold at FF needed more delay than the 40 ps setup margin let it take (run 017, 1.25 GHz)
 export ECO_SETUP_SLACK_MARGIN = 10
-# At 1.25 GHz the servo inputs' setup at SS and hold at FF both bind, so the routed-database repair
-# reads the port budgets again from the routed tree (run 018)
-export ECO_BUDGETS_ROUTED = $(if $(filter 1250,$(GRADE)),1,0)
+# The routed-database repair reads the port budgets again from the routed tree, as sign-off counts
+# them. At 1.25 GHz the servo inputs' setup at SS and hold at FF both bind (run 018); at 1.12 GHz
+# the budgets picked after the tree left frame_ref and a servo input 4.5 ps short of hold at FF
+# in the flow's report and 0.8 ps over it at sign-off (run 020).
+export ECO_BUDGETS_ROUTED = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
