@@ -171,6 +171,20 @@ gate-pictures: hayle_stc-final
 		openroad -exit -no_init -no_splash flow/scripts/save_marked_picture.tcl > $${picture}_picture.log 2>&1; \
 	python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_gate_boxes.txt $${picture}_gates.png
 
+# Pictures of both routed levels with every spare cell framed
+.PHONY: spare-pictures
+spare-pictures: stc_channel-final hayle_stc-final
+	for level in $(LEVELS); do \
+		picture=$(BUILD)/$$level/final/$${level}_spares; \
+		awk '/^COMPONENTS/{c=1;next} /^END COMPONENTS/{c=0} c && $$1=="-" && $$2 ~ /^spare_/ {print $$2}' \
+			$(BUILD)/$$level/final/$$level.def > $$picture.txt; \
+		test -s $$picture.txt; \
+		QT_QPA_PLATFORM=offscreen RESOLUTION=$$([ $$level = hayle_stc ] && echo 0.1 || echo 0.05) LEFS="$(PICTURE_LEFS)" \
+			DEF=$(BUILD)/$$level/final/$$level.def CELLS=$$picture.txt BOXES=$${picture}_boxes.txt PNG=$${picture}_plain.png \
+			openroad -exit -no_init -no_splash flow/scripts/save_marked_picture.tcl > $${picture}_picture.log 2>&1; \
+		python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_boxes.txt $$picture.png; \
+	done
+
 # Every level from a clean checkout to GDS, the sign-off command on each, partition first, the
 # hand-off views, the own checks on the routed layouts and the directed case on their netlists. Its
 # failures are the next work. Eight cores for each sign-off run, so that both grades can run side by
