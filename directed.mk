@@ -1,5 +1,5 @@
-# Directed rounding and saturation case on the RTL and on both levels' routed netlists, with release
-# 1.1's rounding and ID as its planted faults
+# Directed cases on the RTL and on both levels' routed netlists: rounding and saturation, with release
+# 1.1's rounding and ID as its planted faults, and the short core reset of release 1.4
 
 include tools/directed.mk
 
@@ -92,3 +92,62 @@ directed-netlist-fault: $(CELL_MODELS)
 	$(call directed_fault_partitions,swapped_partition_pins_top,$(DIRECTED)/netlist_fault/partition_top.log,0 1 2 3)
 	$(call directed_fault,swapped_top_pins,top,$(call directed_top_netlist,$(DIRECTED)/netlist_fault/hayle_stc.v,$(DIRECTED_PARTITION_NETLIST)),$(DIRECTED)/netlist_fault/top.log,$(DIRECTED_OUTPUT_MISS))
 	$(call directed_fault_partitions,swapped_top_pins,$(DIRECTED)/netlist_fault/top.log,3)
+
+# Short core reset case of release 1.4. The patched RTL must pass it, and release 1.3's RTL, its
+# planted fault, must fail it with requests run after their reset and run twice. The netlist runs
+# take the routed netlists that the two variables name, a top and the partition in its four places,
+# and give each pulse start one kind of request in turn to stay short.
+SHORT_RESET_CASE := tests/cases/short_reset
+SHORT_RESET ?= build/short_reset$(if $(grade_suffix),/$(GRADE))
+
+SHORT_RESET_LATE := ^requests run after the end of a reset that followed them: [1-9]
+SHORT_RESET_TWICE := ^requests run more than once: [1-9]
+SHORT_RESET_SUMMARY := ^(crst_n|prst_n|SRAM requests|macro accesses|requests run|CAP_CTRL writes|BENCH (PASS|FAIL:))
+
+# Design $(1), log $(2), more plusargs $(3): the case must pass
+define short_reset_case
+	$(call run_short_reset,$(1),$(2),$(3)) || { tail -n 5 $(2); exit 1; }
+	$(call directed_passed,$(2)) || { grep -m 8 '^BENCH FAIL at' $(2); grep -E '$(SHORT_RESET_SUMMARY)' $(2); exit 1; }
+	grep -h -E '$(SHORT_RESET_SUMMARY)' $(2)
+endef
+
+# Fault $(1) on design $(2), log $(3), more plusargs $(4): the case must fail with requests run late
+# and twice
+define short_reset_fault
+	$(call expect_caught,$(1),$(call run_short_reset,$(2),$(3),$(4)) && $(call directed_passed,$(3)),$(3),$(SHORT_RESET_LATE))
+	grep -Eq '$(SHORT_RESET_TWICE)' $(3) || { echo "fault $(1): NOT caught, no request run twice in $(3)"; exit 1; }
+	grep -m 4 '^BENCH FAIL at' $(3)
+	grep -h -E '$(SHORT_RESET_SUMMARY)' $(3)
+endef
+
+define short_reset_netlists
+	test -n "$(SHORT_RESET_TOP_NETLIST)" -a -n "$(SHORT_RESET_PARTITION_NETLIST)" \
+		|| { echo "give SHORT_RESET_TOP_NETLIST and SHORT_RESET_PARTITION_NETLIST"; exit 1; }
+	test -f $(SHORT_RESET_TOP_NETLIST) || { echo "no top netlist at $(SHORT_RESET_TOP_NETLIST)"; exit 1; }
+	test -f $(SHORT_RESET_PARTITION_NETLIST) || { echo "no partition netlist at $(SHORT_RESET_PARTITION_NETLIST)"; exit 1; }
+endef
+
+.PHONY: short-reset short-reset-fault short-reset-netlist short-reset-netlist-fault
+
+short-reset: eco-source
+	rm -rf $(SHORT_RESET)/eco
+	mkdir -p $(SHORT_RESET)/eco
+	$(call short_reset_case,$(call directed_rtl,$(ECO_SOURCE)/rtl),$(SHORT_RESET)/eco/sim.log,)
+
+short-reset-fault:
+	rm -rf $(SHORT_RESET)/released
+	mkdir -p $(SHORT_RESET)/released
+	$(call short_reset_fault,released_1_3_rtl,$(call directed_rtl,rtl),$(SHORT_RESET)/released/sim.log,)
+
+short-reset-netlist: $(CELL_MODELS)
+	$(call short_reset_netlists)
+	rm -rf $(SHORT_RESET)/netlist
+	mkdir -p $(SHORT_RESET)/netlist
+	$(call short_reset_case,$(call directed_top_netlist,$(SHORT_RESET_TOP_NETLIST),$(SHORT_RESET_PARTITION_NETLIST)),$(SHORT_RESET)/netlist/sim.log,+rotate_kinds)
+
+# The same run on netlists that must fail it, such as release 1.3's
+short-reset-netlist-fault: $(CELL_MODELS)
+	$(call short_reset_netlists)
+	rm -rf $(SHORT_RESET)/netlist_fault
+	mkdir -p $(SHORT_RESET)/netlist_fault
+	$(call short_reset_fault,released_netlists,$(call directed_top_netlist,$(SHORT_RESET_TOP_NETLIST),$(SHORT_RESET_PARTITION_NETLIST)),$(SHORT_RESET)/netlist_fault/sim.log,+rotate_kinds)

@@ -334,7 +334,23 @@ an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 (``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
 ``apb_slverr``. A request that is pending when either ``crst_n`` or ``prst_n``
 asserts is dropped, and if ``prst_n`` did not end the transfer, it ends with
-``apb_slverr``. A dropped write may or may not have taken effect.
+``apb_slverr``. A dropped request may already have run once in ``cclk``, so a
+dropped write may or may not have taken effect. After the reset ends, ``cclk``
+runs no request that was issued before it, and no request ever runs twice,
+because the ``cclk`` side of the crossing leaves its reset only after the
+``pclk`` side has left its own and cleared the request.
+
+``STATUS.core_ready`` rises at the fourth rising edge of ``pclk`` after
+``crst_n`` or ``prst_n`` rises, 30 to 40 ns after the release. The ``pclk``
+side of the crossing leaves its reset at the second edge. The ``cclk`` side
+follows two ``cclk`` edges later and sets ``core_up`` at the next one, at most
+three ``cclk`` periods (2.7 ns, or 2.4 ns at 1.25 GHz) after that ``pclk``
+edge, so the two-flop synchronizer of ``core_up`` samples it at the third edge
+and passes it on at the fourth. An access decoded at the fourth edge or
+earlier therefore still sees ``core_ready`` low (a ``STATUS`` read returns 0
+in bit 0, a ``cclk`` access ends with ``apb_slverr``), and one decoded at the
+fifth edge or later sees it high. A release that falls in the setup window of
+a ``pclk`` edge may count from the next edge.
 
 Register map
 ~~~~~~~~~~~~
@@ -523,12 +539,15 @@ Resets alone
        the servo path, the capture controllers and the status registers.
        ``servo_ready`` and every ``out_valid`` are low. After release the frame
        takes the same phase from ``frame_ref`` and each lane aligns with its
-       kept offset, on the same latency as before.
+       kept offset, on the same latency as before. A request that waits in
+       the APB crossing is dropped and never runs after the release (APB).
+       ``STATUS.core_ready`` is low from the assertion until the fourth
+       ``pclk`` edge after the release.
    * - ``prst_n``
      - The APB side and its request state are reset, and a held low half is
        released. The datapath, every ``cclk`` register and the kept offsets
        stay as they are. ``STATUS.core_ready`` is low from the assertion until
-       a few ``pclk`` cycles after the release, and an access to a ``cclk``
+       the fourth ``pclk`` edge after the release, and an access to a ``cclk``
        location in that time ends with ``apb_slverr``.
 
 No port accepts a transfer while the logic behind it is in reset: ``servo_ready``
