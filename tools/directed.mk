@@ -1,4 +1,4 @@
-# Simulator commands of the directed rounding and saturation case in directed.mk
+# Simulator commands of the directed cases in directed.mk
 
 SIM ?= poppy
 DIRECTED_THREADS := 4
@@ -18,4 +18,13 @@ directed_bench_top := round_saturate_top_tb
 define run_directed
 	$(DIRECTED_RUN) $(2) -I $(DIRECTED_CASE) $(DIRECTED_CASE)/$(directed_bench_$(1)).sv \
 		--top $(directed_bench_$(1)) +period_ns=$(3) > $(4) 2>&1
+endef
+
+# Short reset case on design $(1), log $(2), with more plusargs $(3)
+SHORT_RESET_TIMEOUT ?= 300
+
+define run_short_reset
+	timeout $(SHORT_RESET_TIMEOUT) $(SIM) sim --threads $(DIRECTED_THREADS) $(1) \
+		$(SHORT_RESET_CASE)/short_reset_probe.sv $(SHORT_RESET_CASE)/short_reset_tb.sv \
+		--top short_reset_tb +period_ns=$(DIRECTED_PERIOD) $(3) > $(2) 2>&1
 endef
