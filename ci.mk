@@ -44,10 +44,14 @@ ci-function:
 	echo "partition function checks exit $$partition, top function checks exit $$top, mutant proofs exit $$proofs"; \
 	test $$partition -eq 0 && test $$top -eq 0 && test $$proofs -eq 0
 
-# The directed rounding and saturation case on the RTL, and its planted faults
+# The directed rounding and saturation case on the RTL, and its planted faults; the short reset
+# case on the release 1.4 patched RTL, with release 1.3's RTL as its planted fault; and the
+# ECO configuration's function checks on the patched RTL
 .PHONY: ci-directed
 ci-directed:
 	$(MAKE) --no-print-directory directed directed-fault DIRECTED=$(CI)/directed
+	$(MAKE) --no-print-directory short-reset short-reset-fault SHORT_RESET=$(CI)/short_reset
+	$(SIGNOFF) run signoff/hayle_stc_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hayle_stc_eco_function
 
 # Release 1.3's RTL against release 1.2's with the clock gates held open, the SRAM gate properties,
 # and the planted faults of both
