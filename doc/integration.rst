@@ -439,6 +439,62 @@ at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
 The pin order files of the two grades are identical, which the release 1.1
 build checked by comparing them (run 012).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function with one fix, on new layouts that
+hold spare cells. Chip integration sees no change at the pins, the pin
+order, the outline or the port budgets. Firmware sees one change: a core
+reset now drops a pending APB request in every case, also when the reset is
+shorter than a ``pclk`` period (Interface of Hayle-STC, Resets). ``ID``
+still reads 0x5354_4302.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold clusters of spare cells, placed beside the control logic
+when the levels were laid out (specification, Spare cells). Every cluster
+has the same mix: two ``INVx1``, a ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``, a ``DFFHQNx1``, a ``DFFASRHQNx1`` and a
+low and a high tie cell, all RVT. Every spare input is tied (the flops'
+asynchronous set and reset pins high, every other input and the flops'
+clock pins low), every output is open, and no spare is in a scan chain.
+Their names begin with ``spare_NN_`` and the name of the logic they serve,
+so that a script finds them by query. A partition holds 10 clusters (100
+spares and 20 ties) and the top 12 (120 spares and 24 ties), so the block
+holds 520 spares and 104 tie cells in all, counting the four partition
+copies.
+
+The spares draw only leakage, and they change no figure that the chip
+sees. Their instances are in the netlists and the DEFs that are handed off,
+and the Liberty views know nothing of them.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix of the function can be made in the masks of M1 to M5 and V1 to
+V4 alone, as release 1.4's own fix was (specification, Metal-only ECO). The
+steps are those of ``flow/scripts/eco_handshake.tcl`` and
+``flow/scripts/eco_route_nets.tcl``:
+
+#. Write the fix as a patch on a copy of the RTL, and state it as a netlist
+   edit in terms of the spares of one cluster.
+#. On the routed top's DEF, take the chosen spares' inputs off their tie
+   net, connect them, and move the loads that the fix takes over.
+#. Route the changed nets in a session of their own from that DEF, with
+   every other net held as special wiring and M5 as the top layer, and
+   splice their wiring into the patched DEF. Routing them on the routed
+   database instead lets the router move neighbours and the clock trunk.
+#. Sign off with a configuration that holds V5 and the layers above it
+   and every cell in place (``[frozen]``), and that bounds any new crossing
+   or reset path by a query on the spares used.
+
+A spare flop needs its clock pin joined to the nearest leaf of its clock by
+metal, and the own clock check then counts it. The fix of release 1.4 used
+a NAND2 and an inverter of cluster ``spare_00_handshake`` in the top. That
+cluster's flops, XOR2, AOI22, OAI22, NOR2, buffer and second inverter, and
+the whole of ``spare_01_apb_reset`` beside it, are still free.
+
 Release 1.3
 -----------
 

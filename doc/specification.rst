@@ -935,6 +935,140 @@ the ``cclk`` side waits for the ``pclk`` side's release. The interface page
 gives the figure. A reset of ``prst_n`` alone already reset both ends of the
 handshake, and behaves as before.
 
+Spare cells
+~~~~~~~~~~~
+
+Every spare cluster holds one fixed mix, chosen so that the usual small
+fixes (an inverted or gated enable, a mux, a compare bit, a held or reset
+register) can be built from one or two clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Input ties
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1`` (RVT)
+     - 1 each
+     - low
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - ``D`` and ``CLK`` low
+   * - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1
+     - ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high
+   * - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - 1 each
+     - the cluster's ties
+
+The flow places the clusters after global placement
+(``flow/scripts/spare_cells.tcl``), after the scan chains are stitched, so
+no spare is in a chain. A cluster goes first to the mean place of each group
+of control registers that the level names (``SPARE_ANCHORS``), and then to
+the register group farthest from every cluster, until the level has its
+count. A register group is every flop of one module instance. In the
+partition the clusters sit beside each lane's alignment and each combiner's
+control, and every register group must have a cluster within 15 um
+(``SPARE_REACH``), which took four more clusters. In the top they sit beside
+the handshake reset synchronizers (two clusters, at the west edge), the
+request crossing, the APB interface, the servo input and each slice's
+reload control, and three go to the groups left farthest away. Detailed
+placement then legalizes them beside the logic that they serve. The
+combinational spares and the ties are ``dont_touch``, so that repair never
+takes them. The flops are not, because the tree builder stops on a
+``dont_touch`` flop, and their tied clock pins keep them off every tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (run 020)
+     - Partition
+     - Top
+     - Block
+   * - Clusters
+     - 10
+     - 12
+     - 52
+   * - Spares and ties
+     - 100 and 20
+     - 120 and 24
+     - 520 and 104
+   * - Share of the level's synthesized cells
+     - 1.2%
+     - 1.0%
+     -
+   * - Area
+     - 15.6 um2
+     - 18.7 um2
+     - 81.1 um2
+   * - Leakage
+     - 0.014 uW (TT)
+     - 0.19 uW (SS)
+     - under 0.3 uW
+   * - Cell area of the routed level, with and without spares (1.12 GHz)
+     - 2,304 and 2,288 um2 (67.3% and 66.8% of the outline)
+     - 3,130 and 3,112 um2
+     -
+
+The partition's utilization target of 58% is measured as before, on the
+synthesized netlist at the floorplan against the frozen outline, so the
+spares do not change it (Floorplan). The pictures of both levels with
+every spare framed are in ``runs/pictures`` (``*_spares.png``), made by
+``make spare-pictures``.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The fix is made on the routed base top of each grade by a scripted stage
+(``make eco``), which changes wires and vias only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Changed net
+     - Change
+   * - ``handshake_in_n``
+     - loses the ``RESETN`` pins of both stages of
+       ``u_core_handshake_reset`` and its ``u_pin_gate`` input, and gains
+       the spare NAND2's ``A``
+   * - ``apb_handshake_rst_n``
+     - gains the spare NAND2's ``B``
+   * - ``core_handshake_in``
+     - new, from the NAND2 to the spare inverter
+   * - ``core_handshake_in_n``
+     - new, from the inverter to the three pins that ``handshake_in_n``
+       lost
+   * - the cluster's low tie net
+     - loses the inputs of the two spares
+
+The NAND2 and the inverter are the free pair of the cluster nearest
+``u_core_handshake_reset`` (``spare_00_handshake`` at both grades). So the
+ECO adds, moves and removes no cell and reroutes exactly these five nets,
+which are the goals of the ECO configurations. The changed nets are routed
+in a session of their own from the patched DEF, with every other net held
+as special wiring and M5 as their top layer, and their wiring is spliced
+into the patched DEF, because the router on the routed database moves
+neighbours and the ``cclk`` trunk (design review, S1). The ECO
+configurations (``hayle_stc_eco``, ``hayle_stc_1250_eco``) hold the base's
+ports, pins, pin order, outline, cells and fill, and V5 and every layer
+above it.
+
+The new path runs from ``u_apb_handshake_reset.stage2`` in ``pclk`` through
+the two spares into the reset pins of the ``cclk`` synchronizer. The ECO's
+own mode constraints bound it to one ``cclk`` period with
+``set_max_delay -ignore_clock_latency`` and cut its removal check, both
+found by a query on the spares (design review, S2). The equivalence
+reference is the base's synthesized netlist with the same edit and the two
+spares, and the ``rtl`` check holds the ECO netlist to the patched RTL
+(design review, S3).
+
 Release 1.3 power recovery
 --------------------------
 
