@@ -40,7 +40,7 @@ ci-function:
 	wait $$partition; partition=$$?; \
 	wait $$top; top=$$?; \
 	cat $(CI)/stc_channel_function.log $(CI)/hayle_stc_function.log; \
-	grep -h -E '^[a-z0-9_]+: (equal|differs|no answer|expected)' $(CI)/mutant_proofs.log; \
+	grep -h -E '^[a-z0-9_]+: (equal|differs|no answer|expected|proved|fails)' $(CI)/mutant_proofs.log; \
 	echo "partition function checks exit $$partition, top function checks exit $$top, mutant proofs exit $$proofs"; \
 	test $$partition -eq 0 && test $$top -eq 0 && test $$proofs -eq 0
 
@@ -66,9 +66,13 @@ ci-formal:
 # mutant-proofs runs them and CI does not.
 CI_MUTANT_PROOFS := survivor_14 planted_14 survivor_19 planted_19 planted_94 planted_94_crossing
 
+# Release 1.4: the request crossing's property on the patched RTL, failing on release 1.3's RTL and
+# on a planted fault, and mutant 94 on the patched RTL with the slice properties behind its bound
 .PHONY: ci-mutant-proofs
 ci-mutant-proofs:
 	$(MAKE) --no-print-directory -j4 $(addprefix mutant-proof-,$(CI_MUTANT_PROOFS)) MUTANT_PROOFS=$(CI)/mutant_proofs
+	$(MAKE) --no-print-directory -j4 crossing-proof mutant-proofs-r14 CROSSING_PROOF=$(CI)/crossing_proof \
+		MUTANT_PROOFS_R14=$(CI)/mutant_proofs_r14
 
 # The partition through global placement, and the top through synthesis
 .PHONY: ci-place

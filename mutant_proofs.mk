@@ -85,3 +85,134 @@ $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES)): mutant-proof-%:
 	expected="$$($(call case_field,$*,Expect))"; \
 	grep -q ": $$expected" $(MUTANT_PROOFS)/$*/result.txt \
 		|| { echo "$*: expected $$expected"; exit 1; }
+
+# Property proofs: a harness around a cut of one module's RTL, a bounded search for a failure, then
+# PDR. A case file names the top, the base RTL, the instances cut to pins, the nets made visible,
+# the harness and its parameters, and may carry a patch for the copy. Base release_1_3 is rtl/,
+# release_1_4 the copy with the release 1.4 patch (make eco-source).
+PROPERTY_PROOF_SECONDS ?= 600
+PROPERTY_PROOF_STEPS ?= 300
+
+property_field = sed -n 's/^$(2): //p' $(1)
+
+# RTL of base $(2) copied into folder $(1)
+define property_base
+	case $(2) in \
+		release_1_3) cp --parents $(RTL_hayle_stc) $(1)/ ;; \
+		release_1_4) cd $(ECO_SOURCE) && cp --parents $(RTL_hayle_stc) $(abspath $(1))/ ;; \
+		*) echo "unknown base '$(2)'"; exit 1 ;; \
+	esac
+endef
+
+# Case file $(1) built into an AIGER model in folder $(2)
+define property_proof_model
+	rm -rf $(2)
+	mkdir -p $(2)/design
+	$(call property_base,$(2)/design,$$($(call property_field,$(1),Base)))
+	if grep -q '^--- ' $(1); then patch -s -p1 -F0 -d $(2)/design < $(1); fi
+	top="$$($(call property_field,$(1),Top))"; \
+	cut="$$(for instance in $$($(call property_field,$(1),Cut)); do printf '%s/%s ' $$top $$instance; done)"; \
+	nets="$$(for net in $$($(call property_field,$(1),Expose)); do printf 'w:%s ' $$net; done)"; \
+	yosys -q -l $(2)/cut.log -p "read_verilog -sv -lib $(MUTANT_PROOF_CASE)/macro_boxes.v; \
+		read_slang --top $$top --single-unit --ignore-timing --ignore-assertions --best-effort-hierarchy \
+			-I$(2)/design/rtl $(addprefix $(2)/design/,$(RTL_hayle_stc)) $(MUTANT_PROOF_CELLS); \
+		hierarchy -top $$top; proc; $${cut:+expose -evert $$cut;} flatten; opt_clean; \
+		$${nets:+expose $$nets;} expose -evert t:fakeram7_*; opt_clean; write_rtlil $(2)/cut.il"
+	harness="$(dir $(1))$$($(call property_field,$(1),Harness))"; \
+	top="$$(sed -n 's/^module \([a-z_]*\).*/\1/p' $$harness)"; \
+	parameters="$$(for setting in $$($(call property_field,$(1),Parameters)); do \
+		printf -- '-set %s %s ' $${setting%%=*} $${setting#*=}; done)"; \
+	yosys -q -w "like .anyseq" -l $(2)/model.log -p "read_rtlil $(2)/cut.il; read_verilog -sv -formal $$harness; \
+		$${parameters:+chparam $$parameters $$top;} hierarchy -top $$top; proc; flatten; \
+		setundef -undriven -expose; setundef -zero; clk2fflogic; opt_clean; setundef -init -zero; \
+		opt -fast; techmap; opt -fast; dffunmap; aigmap; write_rtlil $(2)/model.il; \
+		write_aiger -zinit -ywmap $(2)/model.ywa $(2)/model.aig"
+endef
+
+# A bounded search for a failure, then PDR, on the model in folder $(1); one line in result.txt,
+# with the time of each engine. A failure is replayed into failure.vcd.
+define property_proof_run
+	cd $(1) && start=$$(date +%s); \
+	timeout $$(($(PROPERTY_PROOF_SECONDS) + 60)) yosys-abc -c "read_aiger model.aig; scleanup; \
+		bmc3 -F $(PROPERTY_PROOF_STEPS) -T $(PROPERTY_PROOF_SECONDS) -v; write_cex -a failure.aiw" > search.log 2>&1 || true; \
+	search=$$(($$(date +%s) - start)); \
+	if grep -q 'was asserted in frame' search.log; then \
+		echo "$(2): fails in step $$(grep -o 'frame [0-9]*' search.log | head -1 | cut -d' ' -f2) (search $$search s)" > result.txt; \
+	else \
+		start=$$(date +%s); \
+		timeout $$(($(PROPERTY_PROOF_SECONDS) + 60)) yosys-abc -c "read_aiger model.aig; scleanup; \
+			pdr -T $(PROPERTY_PROOF_SECONDS); write_cex -a failure.aiw" > proof.log 2>&1 || true; \
+		proof=$$(($$(date +%s) - start)); \
+		reached=$$(grep -E '^ *[0-9]+ [+:]' search.log | tail -1 | awk '{print $$1}'); \
+		if grep -q '^Property proved' proof.log; then \
+			echo "$(2): proved by PDR in $$proof s, no failure up to step $$reached in $$search s" > result.txt; \
+		elif grep -q 'was asserted in frame' proof.log; then \
+			echo "$(2): fails in step $$(grep -o 'frame [0-9]*' proof.log | head -1 | cut -d' ' -f2) (PDR $$proof s)" > result.txt; \
+		else echo "$(2): no answer, no failure up to step $$reached in $$search s, PDR undecided in $$proof s" > result.txt; fi; \
+	fi
+	cd $(1) && if [ -s failure.aiw ] && grep -q fails result.txt; then \
+		yosys-witness aiw2yw failure.aiw model.ywa failure.yw > witness.log 2>&1 \
+		&& yosys -q -p "read_rtlil model.il; sim -r failure.yw -scope $$(sed -n 's/^module \([a-z_]*\).*/\1/p' \
+			$(abspath $(dir $(3)))/$$($(call property_field,$(abspath $(3)),Harness))) -vcd failure.vcd -w" > replay.log 2>&1; fi
+endef
+
+# Case file $(1) in folder $(2), checked against its Expect line; no answer passes neither
+define property_proof
+	$(call property_proof_model,$(1),$(2))
+	$(call property_proof_run,$(2),$(basename $(notdir $(1))),$(1))
+	cat $(2)/result.txt
+	expected="$$($(call property_field,$(1),Expect))"; \
+	grep -q ": $$expected" $(2)/result.txt || { echo "$(basename $(notdir $(1))): expected $$expected"; exit 1; }
+endef
+
+# The request crossing after a core or APB reset (tests/cases/crossing_proof): proved on release 1.4,
+# failing on release 1.3 within the interface page's rules, and failing with a planted fault
+CROSSING_PROOF ?= $(BUILD)/crossing_proof
+CROSSING_PROOF_CASE := tests/cases/crossing_proof
+CROSSING_PROOF_NAMES := $(basename $(notdir $(wildcard $(CROSSING_PROOF_CASE)/*.case)))
+
+.PHONY: crossing-proof $(addprefix crossing-proof-,$(CROSSING_PROOF_NAMES))
+crossing-proof: $(addprefix crossing-proof-,$(CROSSING_PROOF_NAMES))
+
+$(addprefix crossing-proof-,$(CROSSING_PROOF_NAMES)): crossing-proof-%: eco-source
+	$(call property_proof,$(CROSSING_PROOF_CASE)/$*.case,$(CROSSING_PROOF)/$*)
+
+# Mutant 94 on release 1.4 (tests/cases/mutant_proofs/release_1_4). The property cases come first:
+# how long a slice holds a bank request, and how far apart the servo starts two reloads, which the
+# slice case assumes. A mutant case with an Answer line then holds every cut slice to the proved
+# answer time; the others leave the slices' answers free, as run 019 did.
+MUTANT_PROOFS_R14 ?= $(BUILD)/mutant_proofs_r14
+MUTANT_PROOF_R14_CASE := $(MUTANT_PROOF_CASE)/release_1_4
+MUTANT_PROOF_R14_PROPERTIES := $(basename $(notdir $(wildcard $(MUTANT_PROOF_R14_CASE)/*.case)))
+MUTANT_PROOF_R14_NAMES := $(basename $(notdir $(wildcard $(MUTANT_PROOF_R14_CASE)/*.patch)))
+
+# The answer time of the mutant cases and the reload gap of the slice case must be those proved
+r14_parameter = $(call property_field,$(MUTANT_PROOF_R14_CASE)/$(1).case,Parameters) | tr ' ' '\n' | sed -n 's/^$(2)=//p'
+
+.PHONY: mutant-proofs-r14 $(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_PROPERTIES) $(MUTANT_PROOF_R14_NAMES))
+mutant-proofs-r14: $(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_PROPERTIES) $(MUTANT_PROOF_R14_NAMES))
+
+$(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_PROPERTIES)): mutant-proof-r14-%: eco-source
+	$(call property_proof,$(MUTANT_PROOF_R14_CASE)/$*.case,$(MUTANT_PROOFS_R14)/$*)
+
+$(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_NAMES)): MUTANT_PROOF_SECONDS = 1800
+$(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_NAMES)): mutant-proof-r14-%: \
+		$(addprefix mutant-proof-r14-,$(MUTANT_PROOF_R14_PROPERTIES))
+	answer="$$($(call case_field,release_1_4/$*,Answer))"; \
+	test -z "$$answer" || test "$$answer" = "$$($(call r14_parameter,slice_answer,ANSWER_CYCLES))" \
+		|| { echo "$*: answer time differs from the one proved on the slice"; exit 1; }
+	test "$$($(call r14_parameter,slice_answer,RELOAD_GAP))" = "$$($(call r14_parameter,reload_gap,RELOAD_GAP))" \
+		|| { echo "$*: the slice case assumes another reload gap than the one proved"; exit 1; }
+	rm -rf $(MUTANT_PROOFS_R14)/$*
+	mkdir -p $(MUTANT_PROOFS_R14)/$*/base $(MUTANT_PROOFS_R14)/$*/design
+	$(call property_base,$(MUTANT_PROOFS_R14)/$*/base,release_1_4)
+	cp -r $(MUTANT_PROOFS_R14)/$*/base/rtl $(MUTANT_PROOFS_R14)/$*/design/
+	patch -s -p1 -F0 -d $(MUTANT_PROOFS_R14)/$*/design < $(MUTANT_PROOF_R14_CASE)/$*.patch
+	$(call mutant_proof_read,$(MUTANT_PROOFS_R14)/$*/base,gold,$(MUTANT_PROOFS_R14)/$*/gold.il,release_1_4/$*)
+	$(call mutant_proof_read,$(MUTANT_PROOFS_R14)/$*/design,gate,$(MUTANT_PROOFS_R14)/$*/gate.il,release_1_4/$*)
+	$(call mutant_proof_model,$(MUTANT_PROOFS_R14)/$*,release_1_4/$*)
+	$(call mutant_proof_run,$(MUTANT_PROOFS_R14)/$*,$*)
+	cat $(MUTANT_PROOFS_R14)/$*/result.txt
+	expected="$$($(call case_field,release_1_4/$*,Expect))"; \
+	grep -q ": $$expected" $(MUTANT_PROOFS_R14)/$*/result.txt \
+		|| { echo "$*: expected $$expected"; exit 1; }

@@ -24,6 +24,7 @@ for line in open(miter_file):
         ports.append((words[-1][1:], width, "input" if "input" in words else "output"))
 
 compares = [line.split()[1:] for line in open(case_file) if line.startswith("Compare: ")]
+answers = [int(line.split()[1]) for line in open(case_file) if line.startswith("Answer: ")]
 
 
 def name(net):
@@ -79,6 +80,23 @@ lines.append("""
            crst_last=CRST_STEPS - 1, prst=PRST_PCLK_EDGES, free_pclk=name("free_in_pclk"),
            free_crst=name("free_in_crst_n"), free_prst=name("free_in_prst_n")))
 
+# Cut slices answer a bank request within the given number of cycles: sram_done is free until the
+# request has been held that long, and then high. The count advances with each rising edge of cclk.
+# A capture read stays unbounded, as the slice's own case bounds bank requests only.
+answered = {}
+for answer in answers:
+    slices = sorted(net[3:-len(".sram_done")] for net, width, direction in ports
+                    if direction == "input" and net.startswith("in_") and net.endswith(".u_slice.sram_done"))
+    for index, instance in enumerate(slices):
+        request = "(%s && !%s)" % (name("out_gold_" + instance + ".sram_req"), name("out_gold_" + instance + ".sram_capture"))
+        lines.append("  reg [4:0] answer_age%d = 0;" % index)
+        lines.append("  always @($global_clock) if (!cclk) answer_age%d <= !%s ? 5'd0 : answer_age%d == %d ? answer_age%d : answer_age%d + 5'd1;"
+                     % (index, request, index, answer, index, index))
+        answered["in_" + instance + ".sram_done"] = "%s || %s && answer_age%d == %d" % (
+            name("free_in_" + instance + ".sram_done"), request, index, answer)
+    if not slices:
+        sys.exit("no cut slice to answer")
+
 outputs = {}
 connections = []
 for net, width, direction in ports:
@@ -90,6 +108,8 @@ for net, width, direction in ports:
         connections.append(".%s(%s)" % (name(net), held[net]))
     elif net in made:
         connections.append(".%s(%s)" % (name(net), made[net]))
+    elif net in answered:
+        connections.append(".%s(%s)" % (name(net), answered[net]))
     elif net in during_reset:
         connections.append(".%s(reset_phase ? %s : %s)" % (name(net), during_reset[net], name("free_" + net)))
     else:
