@@ -553,3 +553,129 @@ whose function is release 1.2's.
      - The trace of the crossing case in ``tests/cases/mutant_proofs``
        (run 019) and a simulation of the RTL described there; open in
        ``signoff/pending`` (``short-crst``)
+
+Release 1.4
+-----------
+
+Findings S1 to S3 come from the review of the plan for release 1.4. One
+reviewer, who had no part in the plan, got the requirements, the whole plan
+with its release 1.4 section, release 1.3's README, interface page and
+design review, the RTL of the APB request crossing and its reset
+synchronizers, and the sign-off command's notes on ``[frozen]``, ECOs and
+the lock, and worked the four-cycle ``crst_n`` pulse through the crossing.
+Both fixes that the plan names can be built from the spare mix.
+Utilization, the cell ceilings, the own clock and scan checks and the run
+time held. Three points were left to the designers without a failing case:
+which fix is taken, the hold of a spare flop's new path at FF, and the
+placement of the clusters. The specification (Short core reset) takes the
+NAND2 and inverter, which has no flop and so no such path, and places the
+clusters from the control logic (Spare cells).
+
+Findings R13-2 and R13-3 are weaknesses of release 1.3's hand-off and
+documents, taken up with R13-1 and R12-4 in release 1.4. Runs 020 and 021
+cover every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ``cclk`` trunk runs on M6 and M7 over the west end, where the
+       APB crossing and its spares sit. Rewiring a spare and running the
+       detailed router on the routed database also moves neighbouring
+       wires and the trunk, so V5 to M7 differ from the base, and the count
+       of rerouted nets exceeds any count derived from the touched nets
+       (run 014 counted 106 and 109 against 102 edited).
+     - serious
+     - The five changed nets are routed in a session of their own from
+       the patched DEF, every other net held as special wiring with
+       exactly its shapes and M5 as the top layer, and their wiring is
+       spliced into the patched DEF. ``[frozen]`` holds V5 to M9, and the
+       goal for rerouted nets is the five that the edit lists.
+     - ``frozen`` and ``goals`` in ``hayle_stc_eco`` and
+       ``hayle_stc_1250_eco`` (5 nets rerouted, no cell added, moved or
+       removed); the route check on the spliced DEF and its planted fault
+       (``make test-eco``); run 021
+   * - S2
+     - The SDC bounds the request crossing by name. A spare that takes
+       over a crossing or reset path matches none of those names, so the
+       new path is timed as a plain ``pclk`` to ``cclk`` path or not at
+       all, and a held reset from a ``pclk`` flop into ``cclk`` reset pins
+       is covered by neither the port reset exceptions nor the crossing
+       list.
+     - serious
+     - The ECO configurations read their own mode constraints
+       (``eco/hayle_stc_eco.sdc``), which bound the path from
+       ``u_apb_handshake_reset.stage2`` through the spares into
+       ``u_core_handshake_reset`` to one ``cclk`` period and cut its
+       removal check, found by a query on the spares, each with its
+       reason, and a crossing entry of scheme ``reset`` for the new
+       source.
+     - ``constrained``, ``exceptions``, ``sdc`` and ``crossings`` in both
+       ECO configurations; run 021
+   * - S3
+     - A new synthesis of the patched RTL maps the interpolators' and
+       combiners' product cones differently from the base, as in release
+       1.2 (E3), and ``equiv`` fails on every undecided point.
+     - moderate
+     - The ECO's reference netlist is the base's synthesized netlist with
+       the same edit and the two spares under their layout names
+       (``flow/scripts/eco_handshake_netlist.tcl``). The ``rtl`` check
+       holds the ECO netlist to the patched RTL.
+     - ``equiv`` and ``rtl`` in both ECO configurations; run 021
+   * - R13-1
+     - As above (Findings on release 1.3): a ``crst_n`` pulse of four
+       ``cclk`` cycles between two ``pclk`` edges runs a dropped command
+       after the reset, twice.
+     - moderate
+     - The ``cclk`` side's handshake reset synchronizer takes
+       ``crst_n && prst_n && apb_handshake_rst_n``, so it leaves reset only
+       after the ``pclk`` side has cleared the toggle (specification,
+       Short core reset). A patch in ``eco/`` on a copy of the RTL, and a
+       metal-only ECO on the top with a spare NAND2 and inverter.
+     - ``make short-reset`` and ``make short-reset-fault`` (CI), the same
+       case on the ECO netlists and on the base's in ``make signoff``;
+       ``make crossing-proof`` (CI); run 021
+   * - R13-2
+     - The partition's Liberty views were timed on the flow's extraction,
+       while the top's are on sign-off's parasitics since run 019. The
+       flow's extraction read the top's ``apb_rdata[0]`` 8 ps longer than
+       sign-off's.
+     - minor
+     - ``make partition-liberty`` writes the partition's views at each
+       corner on its sign-off run's parasitics, after checking that the
+       run judged the same DEF, and ``make signoff`` does so before the
+       tops are signed off, so that they are judged against the views
+       handed off.
+     - the own views check and the standalone SDC check in ``make checks``
+       at both grades; run 021
+   * - R13-3
+     - Release 1.3's README table of targets lost rows that release 1.2's
+       had: ``lclk`` insertion and capture skew, partition utilization,
+       channels, the four-state reset check, coverage and the
+       synchronizers' MTBF.
+     - minor
+     - The README's table gives every target of the specification against
+       its figure and run at both grades, port budgets and clock
+       uncertainties among them.
+     - README, Release 1.4
+   * - R12-4
+     - As above: mutant 94 of the top neither proved nor killed after two
+       attempts.
+     - minor
+     - Third attempt: from the slice's RTL a bank request is answered
+       within 12 cycles, which is proved on ``stc_slice`` alone (11
+       cycles fails), with the slice's own input assumptions proved on
+       the servo path and the crossing. With every cut slice held to that
+       bound, mutant 94's crossing case on the release 1.4 RTL is proved
+       equal by PDR (418 s), and without the bound too (133 s), because
+       the fix removes the only way to launch while a command is held.
+       Settled for release 1.4. On release 1.3's RTL it stays undecided,
+       since its differences pass through R13-1.
+     - ``make mutant-proofs-r14`` (CI), each case with a planted fault
+       that fails; run 021
