@@ -89,10 +89,15 @@ endif
 # failed.
 ECO_CHECK_CONFIG := check_config=$$(call signoff_name,$$(1))$$(if $$(filter hayle_stc,$$(1)),_eco)
 
-.PHONY: eco-signoff
+.PHONY: eco-signoff eco-checks
 eco-signoff: eco
 	status=0; \
 	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc)_eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	status=0; \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) checks LAYOUT_STAGE=final CHECK_BUILD=$(ECO_BUILD) CHECK_CONFIG_SUFFIX=_eco '$(ECO_CHECK_CONFIG)' || status=1; \
 	exit $$status
@@ -106,3 +111,22 @@ test-eco: hayle_stc-eco-eco
 		stem=$(ECO_BUILD)/hayle_stc/eco_faults/$$(basename $$fault .tcl); \
 		$(call expect_caught,$$fault,$(call eco_route_check,$(ECO_BUILD)/hayle_stc/eco/hayle_stc.def,$$stem,$$fault) > $$stem.out,$$stem.out,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
+
+# Picture of the west end of the ECO top, with the used spares and every cell on a changed net
+# framed (the router's own nets of the ECO are the wires between them)
+ECO_PICTURE_AREA := 0 62 16 78
+
+.PHONY: eco-pictures
+eco-pictures: hayle_stc-eco-final
+	picture=$(ECO_BUILD)/hayle_stc/final/hayle_stc_eco; \
+	nets=$$(tr '\n' '|' < $(ECO_BUILD)/hayle_stc/eco/changed_nets.txt | sed 's/|$$//; s/\[/\\[/g; s/\]/\\]/g'); \
+	awk -v nets="^($$nets)$$" '/^NETS/{n=1;next} /^END NETS/{n=0} n && $$1=="-" {keep = ($$2 ~ nets)} \
+		n && keep { for (i = 1; i <= NF; i++) { if ($$i == "+") { keep = 0; break } \
+			if ($$i == "(" && $$(i+1) != "PIN") print $$(i+1) } }' \
+		$(ECO_BUILD)/hayle_stc/final/hayle_stc.def | sort -u > $$picture.txt; \
+	test -s $$picture.txt; \
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.008 AREA="$(ECO_PICTURE_AREA)" LEFS="$(ECO_LEFS)" \
+		DEF=$(ECO_BUILD)/hayle_stc/final/hayle_stc.def CELLS=$$picture.txt BOXES=$${picture}_boxes.txt \
+		PNG=$${picture}_plain.png openroad -exit -no_init -no_splash flow/scripts/save_marked_picture.tcl \
+		> $${picture}_picture.log 2>&1; \
+	python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_boxes.txt $$picture.png

@@ -12,6 +12,11 @@ set y0 [expr { [$die yMin] / double($micron) }]
 set x1 [expr { [$die xMax] / double($micron) }]
 set y1 [expr { [$die yMax] / double($micron) }]
 
+# Part of the die only, as x0 y0 x1 y1 in um
+if { [info exists ::env(AREA)] } {
+  lassign $::env(AREA) x0 y0 x1 y1
+}
+
 # Named cells, one a line
 set file [open $::env(CELLS)]
 set names [split [string trim [read $file]] \n]
@@ -23,6 +28,10 @@ foreach name $names {
     error "no cell $name in $::env(DEF)"
   }
   set box [$inst getBBox]
+  if { [$box xMax] / double($micron) < $x0 || [$box xMin] / double($micron) > $x1
+       || [$box yMax] / double($micron) < $y0 || [$box yMin] / double($micron) > $y1 } {
+    continue
+  }
   puts $boxes [format "%d %d %d %d" \
     [expr { int(([$box xMin] / double($micron) - $x0) / $resolution) }] \
     [expr { int(($y1 - [$box yMax] / double($micron)) / $resolution) }] \
