@@ -214,6 +214,25 @@ with ideal clocks and counts for nothing.
      - 0
      - 3,053 and 2,282 um2 cells (1.12 GHz)
 
+   * - 020
+     - both levels, both grades
+     - release 1.4 bases with spares: sign-off (whole run)
+     - top +74.3 / +33.8; partition +80.2 / +71.8
+     - 0
+     - top +8.6 / +8.5; partition +14.2 / +14.0 (FF)
+     - 0
+     - 0
+     - 3,130 and 2,304 um2 cells (1.12 GHz), spares 18.7 and 15.6 um2
+   * - 021
+     - hayle_stc, both grades
+     - release 1.4 ECO; bases and ECO signed off whole, views, own checks
+     - ECO top +74.3 / +33.8 (as the bases)
+     - 0
+     - +8.6 / +8.5 (FF)
+     - 0 (5 nets routed apart)
+     - 0
+     - no cell added, moved or removed; 5 nets rerouted
+
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
@@ -229,7 +248,9 @@ release commit built again from a clean checkout), 014 (the release 1.2 ECO
 on the release 1.1 layouts of both grades), 015 (release 1.2 built from a
 clean checkout), 016 (release 1.2's power by group), 017 (the first release
 1.3 layouts), 018 (release 1.3 signed off at both grades), 019 (release 1.3's
-top clock tree balanced between the taps, and the mutant proofs).
+top clock tree balanced between the taps, and the mutant proofs), 020 (the
+release 1.4 bases with spare cells), 021 (the release 1.4 ECO and the
+release layouts signed off).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
