@@ -4,8 +4,10 @@ Interface of Hayle-STC
 This page gives everything that can be seen at the ports of ``hayle_stc`` and of
 its channel partition ``stc_channel``, including the register map, so that the
 block can be verified from it alone. Cycle numbers count rising edges of
-``cclk`` unless a line says otherwise. The page holds for releases 1.2 and
-1.3 alike. Release 1.1 differs only in the rounding of the output samples
+``cclk`` unless a line says otherwise. The page describes release 1.4.
+Releases 1.2 and 1.3 differ only in that a ``crst_n`` pulse falling between
+two ``pclk`` edges could run a dropped request after the reset, and twice
+(APB). Release 1.1 also differs in the rounding of the output samples
 (Output arithmetic) and in the value of ``ID``.
 
 Clocks and resets
