@@ -552,7 +552,7 @@ whose function is release 1.2's.
        function, so it is left to a release of its own.
      - The trace of the crossing case in ``tests/cases/mutant_proofs``
        (run 019) and a simulation of the RTL described there; open in
-       ``signoff/pending`` (``short-crst``)
+       release 1.3, fixed in release 1.4 (below)
 
 Release 1.4
 -----------
