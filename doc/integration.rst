@@ -39,9 +39,9 @@ at SS, which the view gives 16.2 ps larger than the layout (Timing models).
    * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - both
      - SS, TT, FF, functional mode
-     - ``write_timing_model`` on the routed database and the flow's own
-       extraction, in one session for each corner, from ``func.sdc`` without its
-       ``set_driving_cell`` lines
+     - ``write_timing_model`` on the routed database and the parasitics that
+       the level's sign-off run extracted, in one session for each corner,
+       from ``func.sdc`` without its ``set_driving_cell`` lines
    * - ``<level>.v``
      - both
      -
@@ -293,9 +293,14 @@ top with the partition's netlist covers those paths.
 
 Since run 019 the top's Liberty views are written a second time by
 ``make views``, on the parasitics that the top's sign-off run extracted at
-each corner, once that run is seen to have judged the same DEF; the
-partition's keep the flow's extraction, because the top is laid out against
-them before any sign-off run. On the release 1.3 layouts of run 019, with
+each corner, once that run is seen to have judged the same DEF. Since
+release 1.4 the partition's are too (``make partition-liberty``), and
+``make signoff`` writes them before the tops are signed off, so that the top
+is judged against the partition views that are handed off. The top is still
+laid out against the partition's views on the flow's extraction, which come
+before any sign-off run. On the release 1.4 layouts (run 021) the top's
+setup and hold at sign-off did not move between the two, and the top's
+standalone SDC agrees with sign-off in all 228 path groups within 0.0 ps. On the release 1.3 layouts of run 019, with
 the views written on the flow's extraction, the 1.25 GHz top's slow view
 gave ``apb_rdata[0]``'s ``pclk`` clock-to-output 16.3 ps above the layout,
 over the check's 15 ps: the path leaves its register through the port
