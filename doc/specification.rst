@@ -930,9 +930,13 @@ the toggle at 0 and nothing to run. With ``test_mode`` high the pclk side's
 synchronizer passes its input straight through, so the ``cclk`` side again
 takes the pins alone.
 
-The cost is time: ``core_ready`` now rises later after a core reset, because
-the ``cclk`` side waits for the ``pclk`` side's release. The interface page
-gives the figure. A reset of ``prst_n`` alone already reset both ends of the
+The ``cclk`` side now waits for the ``pclk`` side's release, two ``pclk``
+edges after the pins rise, but ``core_ready`` still rises at the fourth
+``pclk`` edge after the release, as in release 1.3. The ``cclk`` side sets
+``core_up`` within three ``cclk`` periods of the second edge, well before the
+``pclk`` synchronizer samples it at the third (Interface of Hayle-STC, APB).
+The locked testbench gives the same figures and lines on the patched RTL as
+on release 1.3's. A reset of ``prst_n`` alone already reset both ends of the
 handshake, and behaves as before.
 
 Spare cells
