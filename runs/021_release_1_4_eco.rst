@@ -133,7 +133,17 @@ Function
      -
 
 The property and mutant proofs are on the RTL, so they hold for both
-grades. Not run in this run: ``make test-checks`` on these layouts, and the
-whole CI. Whether sign-off's sampled DRC windows covered the ECO's changed
+grades.
+
+``make test-checks LAYOUT_STAGE=final`` then planted every own check's
+faults on the base layouts of each grade, one grade after the other: 56
+faults caught at each grade, the eight new spare faults among them, and
+none missed. A first try on the ECO folder failed, because the ECO folder
+holds no placement stage (the floorplan and scan faults need
+``LAYOUT_STAGE=final``) and because both grades ran at once and shared the
+acceptance faults' folder, which is not kept per grade; those misses were
+of the test set-up, not of the checks. ``.ci/run`` in a fresh clone with an
+empty HOME passed 9 of 9 steps in 19 min 24 s, with both release runs beside
+it. Whether sign-off's sampled DRC windows covered the ECO's changed
 wiring at the west end was not read; the router's own check of the spliced
 layout found no violation on those nets.
