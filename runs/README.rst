@@ -233,6 +233,16 @@ with ideal clocks and counts for nothing.
      - 0
      - no cell added, moved or removed; 5 nets rerouted
 
+   * - 022
+     - both levels, both grades
+     - clean checkout of the release 1.4 commit, ``make signoff``
+     - as 021
+     - 0
+     - as 021
+     - (same DEFs as 021)
+     - 0
+     - as 021
+
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
 partition), 003 (first whole sign-off of the top), 004 (both levels rebuilt,
@@ -250,7 +260,7 @@ clean checkout), 016 (release 1.2's power by group), 017 (the first release
 1.3 layouts), 018 (release 1.3 signed off at both grades), 019 (release 1.3's
 top clock tree balanced between the taps, and the mutant proofs), 020 (the
 release 1.4 bases with spare cells), 021 (the release 1.4 ECO and the
-release layouts signed off).
+release layouts signed off), 022 (release 1.4 from a clean checkout).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
