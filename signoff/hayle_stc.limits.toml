@@ -93,8 +93,10 @@ output_ns = [0.0, 5.0]
 figure = "bench_track_samples_per_cycle"
 min = 8.0
 
+# Lane pin to output pin, at most 23 cycles: the worst over every bench run, so that a run with the worst
+# lane placement and drift that the specification allows is judged, not the workload's placement alone
 [[goal]]
-figure = "bench_lane_latency_cycles"
+figure = "bench_max_lane_latency_cycles"
 max = 23
 
 [[goal]]
