@@ -21,6 +21,7 @@
     "rtl/stc_sram_256x32.sv",
     "rtl/stc_sync2.sv",
     "rtl/stc_sync3.sv",
+    "rtl/stc_sync3_fall.sv",
     "rtl/stc_weights.sv",
     "model/macros/fakeram7_128x64.sv",
     "model/macros/fakeram7_256x32.sv"

@@ -11,6 +11,7 @@
     "rtl/stc_reset_sync.sv",
     "rtl/stc_sync2.sv",
     "rtl/stc_sync3.sv",
+    "rtl/stc_sync3_fall.sv",
     "rtl/stc_weights.sv"
   ],
   "inc": [],

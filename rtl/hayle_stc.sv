@@ -49,6 +49,7 @@ module hayle_stc
   logic                              apb_handshake_rst_n;
   logic                              keep_rst_n;
   logic                              handshake_in_n;
+  logic                              core_handshake_in_n;
   logic                              keep_in_n;
 
   logic [1:0]                        slot;
@@ -103,7 +104,7 @@ module hayle_stc
   logic [7:0]                        channel_valid;
   logic [15:0]                       channel_tag;
   logic [63:0]                       channel_data;
-  logic [47:0]                       lane_phase;
+  logic [63:0]                       lane_phase;
   logic [15:0]                       lane_aligned;
   logic [15:0]                       lane_err;
 
@@ -111,6 +112,12 @@ module hayle_stc
   // kept lane registers only when both are low together.
   assign handshake_in_n = crst_n && prst_n;
   assign keep_in_n = crst_n || prst_n;
+
+  // The cclk side of the handshake leaves reset only after the pclk side has. A core reset that
+  // falls between two pclk edges would otherwise release the cclk side while the request toggle
+  // still holds a dropped request, which the cclk side would then run, and run again once the
+  // pclk side clears the toggle.
+  assign core_handshake_in_n = handshake_in_n && apb_handshake_rst_n;
 
   stc_reset_sync u_core_reset (
     .clk       (cclk),
@@ -128,7 +135,7 @@ module hayle_stc
 
   stc_reset_sync u_core_handshake_reset (
     .clk       (cclk),
-    .rst_in_n  (handshake_in_n),
+    .rst_in_n  (core_handshake_in_n),
     .test_mode (test_mode),
     .rst_out_n (core_handshake_rst_n)
   );
@@ -310,7 +317,7 @@ module hayle_stc
     .out_data          (channel_data[15:0]),
     .cap_valid         (cap_valid[0]),
     .cap_data          (cap_data[0]),
-    .lane_phase        (lane_phase[11:0]),
+    .lane_phase        (lane_phase[15:0]),
     .lane_aligned      (lane_aligned[3:0]),
     .lane_err          (lane_err[3:0]),
     .test_mode         (test_mode),
@@ -339,7 +346,7 @@ module hayle_stc
     .out_data          (channel_data[31:16]),
     .cap_valid         (cap_valid[1]),
     .cap_data          (cap_data[1]),
-    .lane_phase        (lane_phase[23:12]),
+    .lane_phase        (lane_phase[31:16]),
     .lane_aligned      (lane_aligned[7:4]),
     .lane_err          (lane_err[7:4]),
     .test_mode         (test_mode),
@@ -368,7 +375,7 @@ module hayle_stc
     .out_data          (channel_data[47:32]),
     .cap_valid         (cap_valid[2]),
     .cap_data          (cap_data[2]),
-    .lane_phase        (lane_phase[35:24]),
+    .lane_phase        (lane_phase[47:32]),
     .lane_aligned      (lane_aligned[11:8]),
     .lane_err          (lane_err[11:8]),
     .test_mode         (test_mode),
@@ -397,7 +404,7 @@ module hayle_stc
     .out_data          (channel_data[63:48]),
     .cap_valid         (cap_valid[3]),
     .cap_data          (cap_data[3]),
-    .lane_phase        (lane_phase[47:36]),
+    .lane_phase        (lane_phase[63:48]),
     .lane_aligned      (lane_aligned[15:12]),
     .lane_err          (lane_err[15:12]),
     .test_mode         (test_mode),

@@ -4,6 +4,8 @@
 // the access phase and answered one cycle later. An access to a cclk location is handed over with a request
 // toggle and ends when the acknowledge toggle matches it, or with an error as
 // soon as core_ready falls, which a reset of either domain forces at once.
+// Only the APB reset clears the acknowledge synchronizer, so a core reset can
+// end a waiting access with an error but never make it match.
 module stc_apb_if (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +34,9 @@ module stc_apb_if (
 
   logic        core_ready;
   logic        ack_seen;
+  logic        ready;
+  logic        error;
+  logic [31:0] read_data;
   logic        waiting;
   logic        low_held;
   logic [31:0] low_half;
@@ -62,7 +67,7 @@ module stc_apb_if (
 
   stc_sync2 u_ack_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (ack_toggle),
     .q     (ack_seen)
   );
@@ -98,38 +103,43 @@ module stc_apb_if (
                 || (!(is_id || is_status) && !core_ready)
                 || (high_half_write && !low_held);
 
-  assign decode = apb_sel && !waiting && !apb_ready;
+  assign decode = apb_sel && !waiting && !ready;
   assign launch = decode && !refused && !pclk_read && !low_half_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
-      apb_ready <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata <= 32'd0;
-    end else if (apb_ready) begin
-      apb_ready <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata <= 32'd0;
+      ready <= 1'b0;
+      error <= 1'b0;
+      read_data <= 32'd0;
+    end else if (ready) begin
+      ready <= 1'b0;
+      error <= 1'b0;
+      read_data <= 32'd0;
     end else if (waiting) begin
       if (!core_ready) begin
         waiting <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_slverr <= 1'b1;
+        ready <= 1'b1;
+        error <= 1'b1;
       end else if (ack_seen == req_toggle) begin
         waiting <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_rdata <= req_write ? 32'd0 : core_rdata;
+        ready <= 1'b1;
+        read_data <= req_write ? 32'd0 : core_rdata;
       end
     end else if (decode) begin
       waiting <= launch;
-      apb_ready <= !launch;
-      apb_slverr <= refused;
+      ready <= !launch;
+      error <= refused;
       if (pclk_read && !refused) begin
-        apb_rdata <= is_id ? ID_VALUE : {30'd0, low_held, core_ready};
+        read_data <= is_id ? ID_VALUE : {30'd0, low_held, core_ready};
       end
     end
   end
+
+  // Outputs, low from the first moment of the APB reset
+  assign apb_ready = ready && rst_n;
+  assign apb_slverr = error && rst_n;
+  assign apb_rdata = rst_n ? read_data : 32'd0;
 
   // Held low half, released by either reset and by the commit
   always_ff @(posedge clk) begin

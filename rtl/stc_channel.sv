@@ -24,7 +24,7 @@ module stc_channel
   output logic [15:0]                out_data,
   output logic                       cap_valid,
   output logic [CAPTURE_BITS-1:0]    cap_data,
-  output logic [11:0]                lane_phase,
+  output logic [15:0]                lane_phase,
   output logic [3:0]                 lane_aligned,
   output logic [3:0]                 lane_err,
   input  logic                       test_mode,
@@ -113,7 +113,7 @@ module stc_channel
       .read_valid    (read_valid[lane]),
       .history_clear (history_clear[lane]),
       .aligned       (lane_aligned[lane]),
-      .phase         (lane_phase[lane*3 +: 3]),
+      .phase         (lane_phase[lane*4 +: 4]),
       .error         (lane_err[lane])
     );
   end

@@ -20,7 +20,10 @@ module stc_core_regs (
   input  logic             frame_rephased,
   input  logic [15:0]      lane_aligned,
   input  logic [15:0]      lane_err,
-  input  logic [47:0]      lane_phase,
+  // The half-cycle bit of each lane is for the window search alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]      lane_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [1:0]       keep_offset_write,
   output logic             keep_ctrl_write,
@@ -69,9 +72,13 @@ module stc_core_regs (
   logic [1:0][31:0] offset_words;
   logic [31:0]      capture_control;
 
+  // The request synchronizer has no reset. A reset that cleared it at once
+  // could make the request differ from ack_toggle, which is cleared only at
+  // the next edge, and start a command. The pclk side clears the toggle before
+  // this side leaves its handshake reset.
   stc_sync3 u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (request_seen)
   );
@@ -179,7 +186,7 @@ module stc_core_regs (
   always_comb begin
     capture_control = 32'd0;
     for (int lane = 0; lane < 16; lane++) begin
-      phase_words[lane/8][4*(lane%8) +: 4] = {1'b0, lane_phase[3*lane +: 3]};
+      phase_words[lane/8][4*(lane%8) +: 4] = {1'b0, lane_phase[4*lane +: 3]};
       offset_words[lane/8][4*(lane%8) +: 4] = {keep_valid[lane], keep_offset[lane]};
     end
     for (int slice = 0; slice < 4; slice++) begin

@@ -1,8 +1,10 @@
 // The lane's Gray write pointer is synchronized into cclk, and the slot in which
-// it changes is measured over 16 writes. With its offset the lane samples the
-// pointer once, in the slot after its write slot, sets a free-running read
-// pointer from it and is aligned. From then on the same sample must advance by
-// exactly one every frame, or the lane drops alignment and measures again.
+// it changes is measured over 16 writes, together with the half of the cycle in
+// which the write came. With its offset the lane samples the pointer once, in
+// the slot after its write slot, sets a free-running read pointer from it and
+// is aligned. From then on the same sample must advance by exactly one every
+// frame, or the lane drops alignment and measures again. A jump of the slot
+// counter or a falling offset_valid makes the lane measure again too.
 module stc_lane_align
   import stc_pkg::*;
 (
@@ -19,7 +21,7 @@ module stc_lane_align
   output logic                                      read_valid,
   output logic                                      history_clear,
   output logic                                      aligned,
-  output logic [2:0]                                phase,
+  output logic [3:0]                                phase,
   output logic                                      error
 );
 
@@ -37,8 +39,15 @@ module stc_lane_align
   logic       clear;
   logic [2:0] sync_gray;
   logic [2:0] previous_gray;
+  logic [2:0] fall_gray;
+  logic [2:0] previous_fall_gray;
   logic [2:0] wsync;
   logic       changed;
+  logic       early_now;
+  logic [1:0] previous_slot;
+  logic       slot_jump;
+  logic       offset_was_valid;
+  logic       offset_dropped;
 
   state_t     state;
   state_t     next_state;
@@ -50,9 +59,12 @@ module stc_lane_align
   logic [3:0] seen_now;
   logic       seen_ok;
   logic [1:0] seen_slot;
+  logic [3:0] late_seen;
+  logic [3:0] late_now;
   logic       measure_fail;
   logic       measured;
   logic [1:0] measured_slot;
+  logic       measured_early;
 
   logic [1:0] load_slot;
   logic [2:0] read_start;
@@ -61,6 +73,7 @@ module stc_lane_align
   logic [2:0] expected;
   logic       check_fail;
   logic [2:0] read_pointer;
+  logic       word_valid;
 
   // Lane reset in cclk
   stc_reset_sync u_reset_sync (
@@ -86,12 +99,34 @@ module stc_lane_align
   assign wsync[1] = sync_gray[2] ^ sync_gray[1];
   assign wsync[0] = sync_gray[2] ^ sync_gray[1] ^ sync_gray[0];
 
+  // The same pointer taken first on the falling edge. It leads the rising-edge
+  // copy by one cycle when the write came in the first half of the cycle.
+  stc_sync3_fall #(
+    .WIDTH (3)
+  ) u_pointer_fall_sync (
+    .clk   (cclk),
+    .rst_n (lane_reset_n),
+    .d     (write_gray),
+    .q     (fall_gray)
+  );
+
   always_ff @(posedge cclk) begin
     previous_gray <= sync_gray;
+    previous_fall_gray <= fall_gray;
   end
 
   assign changed = sync_gray != previous_gray;
+  assign early_now = previous_fall_gray == sync_gray;
   assign read_slot = slot == 2'd3;
+
+  // Frame counter jumps and dropped offsets
+  always_ff @(posedge cclk) begin
+    previous_slot <= slot;
+    offset_was_valid <= offset_valid;
+  end
+
+  assign slot_jump = slot != previous_slot + 2'd1;
+  assign offset_dropped = offset_was_valid && !offset_valid;
 
   // Slot measurement. Writes must follow each other by 3 to 5 cycles; counting
   // changes per frame instead would fail forever on a lane whose write slot
@@ -124,15 +159,21 @@ module stc_lane_align
     endcase
   end
 
+  // Half of the cycle, kept per slot: a slot counts as early only if every
+  // write seen in it came early
+  assign late_now = changed ? late_seen | ({3'd0, !early_now} << slot) : late_seen;
+
   assign measure_fail = state == MEASURE && (spacing_bad || (changed && write_count == 4'd15 && !seen_ok));
 
   always_ff @(posedge cclk) begin
     if (state == WAIT_CHANGE) begin
       write_count <= '0;
       slots_seen <= '0;
+      late_seen <= '0;
     end else if (state == MEASURE && changed) begin
       write_count <= write_count + 4'd1;
       slots_seen <= seen_now;
+      late_seen <= late_now;
     end
   end
 
@@ -181,6 +222,8 @@ module stc_lane_align
       WAIT_OFFSET: begin
         if (load) begin
           next_state = ALIGNED;
+        end else if (offset_dropped) begin
+          next_state = WAIT_CHANGE;
         end
       end
       ALIGNED: begin
@@ -192,6 +235,9 @@ module stc_lane_align
         next_state = WAIT_CHANGE;
       end
     endcase
+    if (slot_jump) begin
+      next_state = WAIT_CHANGE;
+    end
   end
 
   always_ff @(posedge cclk) begin
@@ -200,21 +246,23 @@ module stc_lane_align
       aligned <= 1'b0;
       measured <= 1'b0;
       measured_slot <= '0;
+      measured_early <= 1'b0;
       error <= 1'b0;
       history_clear <= 1'b0;
     end else begin
       state <= next_state;
       aligned <= next_state == ALIGNED;
       measured <= next_state == WAIT_OFFSET || next_state == ALIGNED;
-      error <= measure_fail || check_fail;
+      error <= (measure_fail || check_fail) && !slot_jump;
       history_clear <= load;
       if (state == MEASURE && next_state == WAIT_OFFSET) begin
         measured_slot <= seen_slot;
+        measured_early <= !late_now[seen_slot];
       end
     end
   end
 
-  assign phase = {measured, measured_slot};
+  assign phase = {measured_early, measured, measured_slot};
 
   // Read pointer and read register
   always_ff @(posedge cclk) begin
@@ -232,13 +280,17 @@ module stc_lane_align
     end
   end
 
-  // A word is valid only while the check sees every write
+  // A word is valid only while the check sees every write. A slot jump ends it
+  // in the same cycle, because the combiner would otherwise take a track of the
+  // word a second time or skip one.
   always_ff @(posedge cclk) begin
-    if (!reset_n) begin
-      read_valid <= 1'b0;
+    if (!reset_n || slot_jump) begin
+      word_valid <= 1'b0;
     end else if (read_slot) begin
-      read_valid <= aligned && !check_fail && lane_reset_n;
+      word_valid <= aligned && !check_fail && lane_reset_n;
     end
   end
+
+  assign read_valid = word_valid && !slot_jump;
 
 endmodule

@@ -1,13 +1,14 @@
 // Kept lane offsets and the common read window. When no window end is kept,
 // we wait 64 frames after the first lane reports its write slot, then take as
-// window end the occupied slot just before the widest run of empty slots.
-// Every measured lane without a kept offset then gets its offset from the
-// window end and its own slot. Only both resets together, or remeasure, clear
-// these registers, so later core and lane resets align on the same offsets.
+// window end the slot of the latest lane before the widest run of empty
+// half-cycle positions. Every measured lane without a kept offset then gets its
+// offset from the window end and its own slot. Only both resets together, or
+// remeasure, clear these registers, so later core and lane resets align on the
+// same offsets.
 module stc_lane_keep (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [47:0]      lane_phase,
+  input  logic [63:0]      lane_phase,
   input  logic [1:0]       offset_write,
   input  logic             ctrl_write,
   input  logic [31:0]      write_data,
@@ -18,9 +19,12 @@ module stc_lane_keep (
   output logic             no_gap
 );
 
-  logic [15:0][2:0] phase_seen;
+  logic [15:0][3:0] phase_seen;
   logic [15:0]      measured;
+  logic [15:0]      measured_before;
+  logic [15:0]      lost;
   logic [3:0]       occupied;
+  logic [7:0]       occupied_half;
   logic             remeasure;
   logic             searching;
   logic [7:0]       search_cycles;
@@ -33,29 +37,30 @@ module stc_lane_keep (
     return field[3] && field[2:0] != 3'd0;
   endfunction
 
-  // Among equal gaps the preferred end is the one closest before the read
-  // slot (2, 1, 0, then 3)
-  function automatic logic [1:0] end_before_widest_gap(input logic [3:0] slots);
+  // Half-cycle positions run from 0 to 7, two per slot: the late half of slot s
+  // is 2s and its early half 2s - 1. Among equal gaps the preferred end is the
+  // one closest before the read slot (slot 2, 1, 0, then 3).
+  function automatic logic [1:0] end_before_widest_gap(input logic [7:0] positions);
     logic [1:0] best_end;
     int         best_run;
     best_end = 2'd2;
     best_run = -1;
-    for (int rank = 0; rank < 4; rank++) begin
-      logic [1:0] candidate;
+    for (int rank = 0; rank < 8; rank++) begin
+      logic [2:0] candidate;
       int         run;
       logic       open;
-      candidate = 2'(2 - rank);
+      candidate = 3'(4 - rank);
       run = 0;
       open = 1'b1;
-      for (int step = 1; step < 4; step++) begin
-        if (open && !slots[2'(candidate + step)]) begin
+      for (int step = 1; step < 8; step++) begin
+        if (open && !positions[3'(candidate + step)]) begin
           run++;
         end else begin
           open = 1'b0;
         end
       end
-      if (slots[candidate] && run > best_run) begin
-        best_end = candidate;
+      if (positions[candidate] && run > best_run) begin
+        best_end = 2'((candidate + 3'd1) >> 1);
         best_run = run;
       end
     end
@@ -68,13 +73,23 @@ module stc_lane_keep (
 
   always_comb begin
     occupied = '0;
+    occupied_half = '0;
     for (int lane = 0; lane < 16; lane++) begin
       measured[lane] = phase_seen[lane][2];
       if (phase_seen[lane][2]) begin
         occupied[phase_seen[lane][1:0]] = 1'b1;
+        occupied_half[3'({phase_seen[lane][1:0], 1'b0} - {2'd0, phase_seen[lane][3]})] = 1'b1;
       end
     end
   end
+
+  // A lane without a kept offset that loses its measurement was reset or
+  // re-phased, and the search waits for it again
+  always_ff @(posedge clk) begin
+    measured_before <= measured;
+  end
+
+  assign lost = measured_before & ~measured & ~keep_valid;
 
   assign remeasure = ctrl_write && write_data[16];
 
@@ -83,7 +98,7 @@ module stc_lane_keep (
     if (!rst_n) begin
       searching <= 1'b0;
       search_cycles <= 8'd0;
-    end else if (remeasure || window_valid) begin
+    end else if (remeasure || window_valid || lost != 16'd0) begin
       searching <= 1'b0;
     end else if (!searching) begin
       searching <= |measured;
@@ -95,7 +110,7 @@ module stc_lane_keep (
   end
 
   assign search_done = searching && search_cycles == 8'd255;
-  assign widest_end = end_before_widest_gap(occupied);
+  assign widest_end = end_before_widest_gap(occupied_half);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,12 +150,13 @@ module stc_lane_keep (
     assign written = offset_write[REGISTER];
     assign cleared = remeasure || (written && !field_valid(write_data[FIELD +: 4]));
 
-    // A lane whose offset is cleared must measure again before it is given a
-    // new one, so its old report is ignored until it drops
+    // A lane whose valid offset is cleared drops and measures again, so its old
+    // report is ignored until it drops. A lane still waiting for its offset
+    // keeps its report and takes the new window.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stale <= 1'b0;
-      end else if (cleared) begin
+      end else if (cleared && valid) begin
         stale <= 1'b1;
       end else if (!measured[lane]) begin
         stale <= 1'b0;

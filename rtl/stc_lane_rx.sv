@@ -1,7 +1,8 @@
 // The lane's pins are captured on both edges of lclk, and the next rising edge
 // writes the falling half together with the rising half as one 36-bit word into
 // the FIFO entry that the Gray write pointer names. Each entry has its own clock
-// gate. lrst_n clears the pointer, and the entries hold data and are not reset.
+// gate. lrst_n clears the pointer at once, and the entries hold data and are
+// not reset.
 module stc_lane_rx
   import stc_pkg::*;
 (
@@ -42,7 +43,9 @@ module stc_lane_rx
   assign write_binary[0] = write_gray[2] ^ write_gray[1] ^ write_gray[0];
   assign next_binary = write_binary + 3'd1;
 
-  always_ff @(posedge lclk) begin
+  // Cleared without lclk too, so that a lane whose clock has not started
+  // shows a known pointer in cclk
+  always_ff @(posedge lclk or negedge reset_n) begin
     if (!reset_n) begin
       write_gray <= '0;
     end else begin

@@ -1,7 +1,8 @@
 // Servo port. A transfer is registered at the west pins and sent along the
 // strip in two stages, the second copied once per slice so that every slice
 // gets it on the same edge. servo_ready stays low from the transfer until the
-// edge at which the partitions load their new active sets.
+// edge at which the partitions load their new active sets. The reset also holds
+// servo_ready low at once, so no transfer completes at the first edge of a reset.
 module stc_servo_in (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +17,7 @@ module stc_servo_in (
   output logic [3:0][9:0]  reload_tilt
 );
 
+  logic        ready;
   logic        take;
   logic        taken;
   logic [11:0] pin_offset;
@@ -26,6 +28,7 @@ module stc_servo_in (
   logic        switch_seen;
   logic        after_reset;
 
+  assign servo_ready = ready && rst_n;
   assign take = servo_valid && servo_ready;
 
   // Pin registers
@@ -87,12 +90,12 @@ module stc_servo_in (
   // at the end of slot 3, which is two edges later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      servo_ready <= 1'b0;
+      ready <= 1'b0;
       after_reset <= 1'b1;
     end else if (take) begin
-      servo_ready <= 1'b0;
+      ready <= 1'b0;
     end else if (switch_seen || (after_reset && slot == 2'd3)) begin
-      servo_ready <= 1'b1;
+      ready <= 1'b1;
       after_reset <= 1'b0;
     end
   end
