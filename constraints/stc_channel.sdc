@@ -98,12 +98,13 @@ set_max_delay -ignore_clock_latency $cclk_period -from $resets
 set_false_path -hold -from $resets
 
 # Lane write pointers into cclk
-# Each Gray step must reach the first synchronizer stage within one cclk cycle. A later arrival
-# moves the transition cycle, and the read with it, by up to one cycle, and keeps the worst track
-# at 22.2 of the specification's 23 cycles.
+# Each Gray step must reach the first stages of both synchronizers, the rising-edge one and the
+# falling-edge one that tells the half of the cycle, within a quarter of a cclk cycle. The two
+# arrivals then differ by less than that, so the half-cycle measurement errs by less than a
+# quarter cycle, and the transition cycle stays within the cycle after the lclk edge.
 set pointers [get_cells *u_rx*write_gray*]
-set pointer_sync [get_pins *u_pointer_sync*stage1*/D]
-set_max_delay -ignore_clock_latency $cclk_period -from $pointers -to $pointer_sync
+set pointer_sync [get_pins {*u_pointer_sync*stage1*/D *u_pointer_fall_sync*stage1*/D}]
+set_max_delay -ignore_clock_latency [expr {0.25 * $cclk_period}] -from $pointers -to $pointer_sync
 set_false_path -hold -from $pointers -to $pointer_sync
 
 # FIFO entries into the lane read register

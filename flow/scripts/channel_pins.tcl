@@ -37,7 +37,7 @@ place_pin_row cclk north $layer [expr { $middle - 0.5 }] [expr { $middle + 0.5 }
 # facing the weight banks and the capture buffer of the top's slice above
 set west_pins [concat rst_n lrst_n [bus_bits frame_slot 0 1] \
   [bus_bits lane_offset 0 11] [bus_bits lane_offset_valid 0 3] \
-  [bus_bits lane_phase 0 11] [bus_bits lane_aligned 0 3] [bus_bits lane_err 0 3] \
+  [bus_bits lane_phase 0 15] [bus_bits lane_aligned 0 3] [bus_bits lane_err 0 3] \
   test_mode scan_en [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
 set east_pins [concat w_switch wl_valid [bus_bits wl_track 0 2] [bus_bits wl_data 0 62] \
   cap_en [bus_bits cap_track 0 2] cap_valid [bus_bits cap_data 0 25]]
