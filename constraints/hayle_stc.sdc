@@ -121,6 +121,12 @@ set resets [get_ports {crst_n prst_n lrst_n}]
 set_max_delay -ignore_clock_latency $cclk_period -from $resets
 set_false_path -hold -from $resets
 
+# The same assertion also holds servo_ready and the APB outputs low at once, through a gate after
+# their registers. The output must fall within the period of the clock that the port belongs to,
+# so the APB outputs get a pclk period, of which their output delay takes half.
+set apb_outputs_held [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_max_delay -ignore_clock_latency $pclk_period -from $resets -to $apb_outputs_held
+
 # APB request into cclk
 # The request toggle must reach its first synchronizer stage within one cclk cycle, so that the
 # command starts within four cclk cycles of the pclk edge that launched it.
@@ -150,6 +156,6 @@ set_false_path -hold -from $core_signals -to $core_sync
 # pclk takes it no earlier than two pclk edges after the toggle reaches its synchronizer, so one
 # period for it leaves the other for skew.
 set held_answer [get_cells *u_core_regs*core_rdata*]
-set answer [get_pins *u_apb_if*apb_rdata*/D]
+set answer [get_pins *u_apb_if*read_data*/D]
 set_max_delay -ignore_clock_latency $pclk_period -from $held_answer -to $answer
 set_false_path -hold -from $held_answer -to $answer
