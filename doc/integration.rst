@@ -917,3 +917,6 @@ survive core, lane and APB resets alone, so the latency stays the same until
 both ``crst_n`` and ``prst_n`` are asserted together or firmware writes
 ``remeasure``. Where ``KEEP_CTRL.no_gap`` is set, the lanes are spread over the
 whole frame, and firmware should write the window end that suits the drive.
+A lane whose clock starts after the window is decided is not covered by
+that window, so firmware should write ``remeasure`` once such a lane runs
+(Interface of Hayle-STC, Latency).

@@ -62,9 +62,14 @@ A frame is four ``cclk`` cycles and carries one sample of every track. The frame
 counter takes its phase from ``frame_ref``. When ``frame_ref`` is high at the pin
 in cycle ``k``, cycle ``k + 2`` is slot 0 of a frame. If ``frame_ref`` has not been
 high for eight cycles, the counter runs on by itself and ``FRAME_STATUS.missing``
-is set. A later ``frame_ref`` pulse that disagrees with the running counter
-re-phases it and sets ``FRAME_STATUS.rephased``. Lanes then lose and regain
-alignment, so firmware should treat a re-phase like a core reset.
+is set. If ``frame_ref`` is absent when ``crst_n`` ends, the counter runs from
+its reset phase, in which slot 0 is the cycle that begins at the second
+``cclk`` edge after ``crst_n`` rises, until the first ``frame_ref`` pulse sets
+the phase. That first pulse counts as a re-phase only if ``missing`` is
+already set and the pulse disagrees with the counter. A later ``frame_ref``
+pulse that disagrees with the running counter re-phases it and sets
+``FRAME_STATUS.rephased``. Lanes then lose and regain alignment, so firmware
+should treat a re-phase like a core reset.
 
 Lane inputs
 -----------
@@ -224,11 +229,23 @@ The block keeps a fixed latency in samples. Let ``S`` be a set of lane
 samples, one per lane, whose rising edges reach the pins within a window of
 two ``cclk`` cycles (the lanes of a drive are forwarded together, so their
 edges normally lie within such a window). The block then presents all 32 samples of ``S`` in the same output
-frame, and keeps doing so after every reset of any domain. Measured from the
-lane pin, the latency of a track depends on its lane's phase and lies between
-13.8 and 21.2 cycles, within the specification's 23 (22.2 if the lanes are
-spread over the whole frame). How the window is found and
-kept is described in the specification (lane alignment).
+frame, and keeps doing so after every reset of any domain. The promise
+covers the lanes that run when the window is decided. A lane whose clock
+starts later takes its offset from the kept window, and can leave one output
+frame away from a lane whose edges lie 0.1 cycle from its own, so firmware
+writes ``remeasure`` after it brings a lane up late. How the window is found
+and kept is described in the specification (Lane alignment).
+
+Measured from the lane pin, the latency of a track depends on its lane's
+phase when the lane's offset is set, and then lies between 13.8 and 21.2
+cycles, or 22.2 if the lanes are spread over the whole frame
+(``KEEP_CTRL.no_gap``). The read point then runs freely, so after a drift
+of up to one slot either way the latency in samples stays and the latency
+in cycles moves with the drift. An early drift of ``d`` cycle adds ``d``
+cycles, and a late drift takes them off. The specification's 23 cycles
+therefore hold for an early drift of up to 0.8 cycle when the lanes are
+spread over the whole frame, and of up to one slot otherwise (22.2
+cycles).
 
 Counted in samples, an ADC sample ``n`` (taken at the start of cycle ``4n`` of
 the frame grid) leaves in output frame ``n + 4`` when the latest lane of the
@@ -268,7 +285,10 @@ low until the new weights are active on all 32 tracks, and it rises at the
 edge at which they become active. That interval is at most 24 cycles, and it
 is the figure ``servo_latency_cycles``. ``servo_ready`` is low while ``crst_n`` is
 in effect, and rises after reset at the start of a frame (slot 0), which is
-the edge two cycles after a cycle in which ``frame_ref`` is high.
+the edge two cycles after a cycle in which ``frame_ref`` is high. If
+``frame_ref`` is absent when ``crst_n`` ends, it rises at the sixth ``cclk``
+edge after ``crst_n`` rises, where the counter starts its second frame in
+its reset phase (Frames).
 
 For a transfer with offset ``o`` and tilt ``t``, track ``T`` (0 to 31) takes the
 position::
@@ -327,17 +347,20 @@ and a read of a write-only location end with ``apb_slverr`` and change
 nothing.
 
 The ``pclk`` registers answer in the access phase with no wait state. An
-access whose setup phase falls while the APB side is still in reset (up to
-two ``pclk`` cycles after ``prst_n`` rises) is decoded in its access phase and
-answered one cycle later. Every
+access whose setup phase ends at the first or second ``pclk`` edge after
+``prst_n`` rises, while the APB side is still in reset, is decoded at the
+third edge and answered at the fourth. Every
 other location belongs to ``cclk`` and is reached through a request that
 crosses into ``cclk``, waits for a free cycle of its resource and returns. Such
 an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 (``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
-``apb_slverr``. A request that is pending when either ``crst_n`` or ``prst_n``
-asserts is dropped, and if ``prst_n`` did not end the transfer, it ends with
-``apb_slverr``. A dropped request may already have run once in ``cclk``, so a
-dropped write may or may not have taken effect. After the reset ends, ``cclk``
+``apb_slverr``. A request is pending until ``apb_ready`` rises. A request
+that is pending when either ``crst_n`` or ``prst_n`` asserts is dropped, and
+if ``prst_n`` did not end the transfer, it ends with ``apb_slverr``. An
+access whose answer is already presented when ``crst_n`` asserts is no
+longer pending, and completes with that answer. A dropped request may
+already have run once in ``cclk``, so a dropped write may or may not have
+taken effect. After the reset ends, ``cclk``
 runs no request that was issued before it, and no request ever runs twice,
 because the ``cclk`` side of the crossing leaves its reset only after the
 ``pclk`` side has left its own and cleared the request.
@@ -391,14 +414,18 @@ Register map
      - ``LANE_ERR``
      - cclk
      - RW1C
-     - bit ``n``: lane ``n`` lost alignment or failed a measurement since the
-       bit was last cleared. Cleared by ``crst_n``.
+     - bit ``n``: lane ``n`` failed its alignment check or a measurement since
+       the bit was last cleared. A drop caused by ``lrst_n``, ``remeasure`` or
+       a cleared offset does not set it. Cleared by ``crst_n``.
    * - 0x0028, 0x002C
      - ``LANE_PHASE0``, ``LANE_PHASE1``
      - cclk
      - RO
      - lanes 0 to 7, then 8 to 15, four bits each (lane ``n`` at bits
-       ``4(n%8)+3:4(n%8)``): bit 2 ``measured``, bits 1:0 the measured slot
+       ``4(n%8)+3:4(n%8)``): bit 2 ``measured``, bits 1:0 the measured slot.
+       ``crst_n`` and ``lrst_n`` clear the field. A lane that drops alignment
+       otherwise reads ``measured`` 0 and keeps its last slot until it has
+       measured again.
    * - 0x0030, 0x0034
      - ``KEEP_OFFSET0``, ``KEEP_OFFSET1``
      - cclk
@@ -418,7 +445,7 @@ Register map
      - cclk
      - RW
      - bits ``4p+2:4p``: track of partition ``p`` to capture; bit ``16+p``: write 1
-       to arm partition ``p``
+       to arm partition ``p`` (bits 19:16 read 0)
    * - 0x0044
      - ``CAP_STATUS``
      - cclk

@@ -217,7 +217,8 @@ Because the kept offset holds ``w`` and the window, every later alignment after
 word, even where a fresh measurement would come out one slot different. The
 kept values survive ``prst_n`` alone and ``crst_n`` alone, and are cleared only
 by both resets together or by ``remeasure``. A lane whose phase drifts by up to
-one slot either way after its offset is set keeps its latency. At ``o = 1`` and
+one slot either way after its offset is set keeps its latency in samples,
+and its latency in cycles moves with the drift. At ``o = 1`` and
 one slot of late drift, the read still comes more than three cycles after the
 word was written.
 
@@ -232,6 +233,17 @@ even tracks first, so pin to write plus slot is at most 5.2 cycles. The
 worst track therefore takes 5.2 + 10 + 6 = 21.2 cycles when the measured
 slots leave a gap, and 22.2 when they do not, within the specification's 23.
 The earliest takes 1.8 + 4 + 6 + 2 = 13.8 cycles.
+
+These figures hold when the offset is set. The read pointer then runs
+freely, so a lane that drifts early by ``d`` cycle keeps each word ``d``
+cycles longer in its FIFO, and one that drifts late keeps it ``d`` cycles
+less. After one slot of early drift the worst track takes 22.2 cycles with
+a gap and 23.2 without one, over the 23 allowed. Without a gap the bound
+therefore holds for an early drift of up to 0.8 cycle, which gives 23.0
+cycles. For example, with lanes in all four slots and the window end at
+slot 3, a lane in slot 0 has offset 7, and 0.8 cycle of early drift takes
+its residence from at most 11 cycles to 11.8. After one slot of late drift
+the earliest track takes 12.8 cycles.
 
 Servo and weight reload
 -----------------------
@@ -664,7 +676,7 @@ of setup slack and the flat timing of the whole block with +51.3 ps (run
 Latency at each grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-Latency is fixed in ``cclk`` cycles. At both grades ``lclk`` is ``cclk``/4
+The latency is derived in ``cclk`` cycles. At both grades ``lclk`` is ``cclk``/4
 with the same duty range, the pointer synchronizers have three stages, and
 the pointer and FIFO-entry crossings are bounded by one cycle of the
 grade's ``cclk``, so the derivations in Lane alignment (Latency in cycles)
@@ -686,6 +698,14 @@ and in Servo and weight reload hold unchanged. Only the times shrink.
      - 22.2
      - 19.8 ns
      - 17.8 ns
+   * - lane pin to output, worst track, gap, one slot of early drift
+     - 22.2
+     - 19.8 ns
+     - 17.8 ns
+   * - lane pin to output, worst track, no gap, 0.8 cycle of early drift
+     - 23.0
+     - 20.5 ns
+     - 18.4 ns
    * - lane pin to output, earliest track
      - 13.8
      - 12.3 ns
@@ -703,12 +723,12 @@ and in Servo and weight reload hold unchanged. Only the times shrink.
      - 21.4 ns
      - 19.2 ns
 
-The worst track has 0.8 cycle to spare when the measured slots leave no
-gap, so no register can be added anywhere between the lane pins and the
-outputs. One more stage, for example after the combiners' products, would
-make 23.2 cycles, and the testbench would still pass, because its worst
-lane placement measures 17 cycles. The grade's paths must therefore close
-inside the present stages. The servo reload has one cycle to spare.
+When the measured slots leave no gap, the worst track has 0.8 cycle to
+spare before any drift, and that spare is all the early drift that the
+bound allows. No register can therefore be added anywhere between the lane
+pins and the outputs. One more stage, for example after the combiners'
+products, would make 23.2 cycles before any drift. The grade's paths must
+close inside the present stages. The servo reload has one cycle to spare.
 
 RTL freeze
 ----------
