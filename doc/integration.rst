@@ -444,6 +444,38 @@ at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
 The pin order files of the two grades are identical, which the release 1.1
 build checked by comparing them (run 012).
 
+Release 1.5
+-----------
+
+Release 1.5 is a new RTL revision, laid out again at both grades with the
+same scripts, spare plan, pins, pin order, outline and port budgets at the
+top. ``ID`` still reads 0x5354_4302. It mends faults of the lane window, the
+re-phase and the resets:
+
+- A lane that has measured and waits for its offset keeps its measurement
+  when its offset is cleared, so a second ``remeasure`` or a cleared
+  ``KEEP_OFFSET`` field during the window wait no longer leaves the lanes
+  unaligned until a reset.
+- The window wait starts again when lanes without a kept offset lose their
+  measurement, so an ``lrst_n`` during the wait no longer decides the window
+  from some lanes only.
+- The window is found from half-cycle positions. Lanes up to 1.5 cycles
+  apart always share an output frame, where release 1.4 could split lanes
+  whose slots lay two apart.
+- Every lane drops alignment in the cycle in which ``frame_ref`` moves the
+  frame, so no lane sends wrong samples across a re-phase.
+- ``servo_ready``, ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` fall as
+  soon as their reset asserts, and no reset can complete a waiting APB
+  access without ``apb_slverr``.
+
+The fix of release 1.4 is part of the RTL, and no ECO is applied. The
+partition's ``lane_phase`` port has four bits a lane (16 pins, four more on
+its north edge), so the partition's abstract and pin order differ from
+release 1.4's; the top's do not. Each APB output now also has an arc from
+``prst_n``, which the constraints bound to a ``pclk`` period. Release 1.4's
+ECO scripts and patch (``eco/``, ``eco.mk``) stay in the tree and build
+release 1.4 from its commit, d65ecc7.
+
 Release 1.4
 -----------
 
@@ -496,9 +528,9 @@ steps are those of ``flow/scripts/eco_handshake.tcl`` and
 
 A spare flop needs its clock pin joined to the nearest leaf of its clock by
 metal, and the own clock check then counts it. The fix of release 1.4 used
-a NAND2 and an inverter of cluster ``spare_00_handshake`` in the top. That
-cluster's flops, XOR2, AOI22, OAI22, NOR2, buffer and second inverter, and
-the whole of ``spare_01_apb_reset`` beside it, are still free.
+a NAND2 and an inverter of cluster ``spare_00_handshake`` in the top. In the
+layouts of release 1.5, which carry that fix in the RTL, every spare is
+free.
 
 Release 1.3
 -----------
@@ -850,20 +882,10 @@ Clocks and resets
 
 ``cclk`` and ``frame_ref`` come from the chip PLL, and ``frame_ref`` must be the
 same divide-by-4 that locks the ADC lanes' clocks, because the frame phase is
-taken from it. The lanes of a drive should arrive within two ``cclk`` cycles
+taken from it. The lanes of a drive should arrive within 1.5 ``cclk`` cycles
 of each other at the pins; the block then sends samples of one instant in
 one output frame on every track (Interface of Hayle-STC, Latency). The three
 resets are asynchronous and must be low together at power-up.
-
-A core reset shorter than a ``pclk`` period has a known weakness (design
-review, R13-1). If ``crst_n`` is low for only a few ``cclk`` cycles between two
-``pclk`` edges while an APB access to an SRAM waits, the access ends with
-``apb_slverr`` as the interface says, but the ``cclk`` side runs the dropped
-command after the reset, twice. A dropped write may thus take effect, as the
-interface allows, and a dropped read does no harm. By that analysis a reset
-that spans a ``pclk`` edge clears the request on both sides before the
-``cclk`` side leaves its reset, so a chip that holds ``crst_n`` low for more
-than one ``pclk`` period does not meet it; this is argued, not simulated.
 
 Reset release rate
 ~~~~~~~~~~~~~~~~~~

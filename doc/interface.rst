@@ -4,11 +4,8 @@ Interface of Hayle-STC
 This page gives everything that can be seen at the ports of ``hayle_stc`` and of
 its channel partition ``stc_channel``, including the register map, so that the
 block can be verified from it alone. Cycle numbers count rising edges of
-``cclk`` unless a line says otherwise. The page describes release 1.4.
-Releases 1.2 and 1.3 differ only in that a ``crst_n`` pulse falling between
-two ``pclk`` edges could run a dropped request after the reset, and twice
-(APB). Release 1.1 also differs in the rounding of the output samples
-(Output arithmetic) and in the value of ``ID``.
+``cclk`` unless a line says otherwise. The page describes release 1.5.
+How earlier releases differ is listed in the integration notes.
 
 Clocks and resets
 -----------------
@@ -68,8 +65,10 @@ its reset phase, in which slot 0 is the cycle that begins at the second
 the phase. That first pulse counts as a re-phase only if ``missing`` is
 already set and the pulse disagrees with the counter. A later ``frame_ref``
 pulse that disagrees with the running counter re-phases it and sets
-``FRAME_STATUS.rephased``. Lanes then lose and regain alignment, so firmware
-should treat a re-phase like a core reset.
+``FRAME_STATUS.rephased``. Every lane drops alignment in the cycle in which
+the frame moves (no track is valid from that cycle until its lane has
+aligned again, with its history cleared), measures again and aligns with
+its kept offset. Firmware should treat a re-phase like a core reset.
 
 Lane inputs
 -----------
@@ -227,9 +226,12 @@ Latency
 
 The block keeps a fixed latency in samples. Let ``S`` be a set of lane
 samples, one per lane, whose rising edges reach the pins within a window of
-two ``cclk`` cycles (the lanes of a drive are forwarded together, so their
+1.5 ``cclk`` cycles (the lanes of a drive are forwarded together, so their
 edges normally lie within such a window). The block then presents all 32 samples of ``S`` in the same output
-frame, and keeps doing so after every reset of any domain. The promise
+frame, and keeps doing so after every reset of any domain. Lanes up to two
+cycles apart share a frame too, unless their edges fall into two groups
+whose half-cycle positions lie exactly two cycles apart (specification,
+Lane alignment); the block then cannot tell which group is earlier. The promise
 covers the lanes that run when the window is decided. A lane whose clock
 starts later takes its offset from the kept window, and can leave one output
 frame away from a lane whose edges lie 0.1 cycle from its own, so firmware
@@ -356,8 +358,10 @@ an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 (``STATUS.core_ready`` low) an access to a ``cclk`` location ends at once with
 ``apb_slverr``. A request is pending until ``apb_ready`` rises. A request
 that is pending when either ``crst_n`` or ``prst_n`` asserts is dropped, and
-if ``prst_n`` did not end the transfer, it ends with ``apb_slverr``. An
-access whose answer is already presented when ``crst_n`` asserts is no
+if ``prst_n`` did not end the transfer, it ends with ``apb_slverr``.
+``crst_n`` clears ``core_ready`` at once and leaves the acknowledge as it was,
+so its assertion can end a waiting access only with ``apb_slverr``, never
+without an error. An access whose answer is already presented when ``crst_n`` asserts is no
 longer pending, and completes with that answer. A dropped request may
 already have run once in ``cclk``, so a dropped write may or may not have
 taken effect. After the reset ends, ``cclk``
@@ -541,12 +545,22 @@ Each SRAM serves one port at a time, and the order is fixed.
      - Every lane drops alignment, measures again and aligns with new
        offsets. Its tracks are not valid for about 80 frames (the 16-frame
        measurement and the 64-frame wait for the window).
+   * - ``remeasure`` while lanes wait for the window, or soon after another
+       ``remeasure``
+     - The window is searched again from the write. A lane that has
+       measured but has no offset yet keeps its measurement, and every
+       other lane measures again, so that all lanes align about 80 frames
+       after the last write.
    * - ``KEEP_OFFSET`` write for an aligned lane
      - A new offset with ``valid`` set is used at the lane's next alignment,
        and the lane keeps its running offset until then. Writing 0 clears
        ``valid``, and the lane drops alignment, measures again and takes a
        new offset from the kept window. A lane that has drifted across the
-       window end can therefore come back one output frame later.
+       window end can therefore come back one output frame later. A lane
+       that was still waiting for its offset takes it from the window.
+   * - ``lrst_n`` while lanes wait for the window
+     - The wait starts again when the lanes lose their measurement, so the
+       window is decided from every lane that the reset released.
 
 Resets alone
 ------------
@@ -579,9 +593,12 @@ Resets alone
        the fourth ``pclk`` edge after the release, and an access to a ``cclk``
        location in that time ends with ``apb_slverr``.
 
-No port accepts a transfer while the logic behind it is in reset: ``servo_ready``
-is low during ``crst_n``, and an APB access to a ``cclk`` location ends with
-``apb_slverr``. ``apb_ready`` is low while ``prst_n`` is low.
+No port accepts a transfer while the logic behind it is in reset:
+``servo_ready`` falls as soon as ``crst_n`` asserts and stays low while it is
+in effect, and an APB access to a ``cclk`` location ends with
+``apb_slverr``. ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` fall as soon as
+``prst_n`` asserts and stay low while it is low, so no transfer completes at
+an edge inside either reset.
 
 Test
 ----
@@ -675,13 +692,14 @@ own copy of the frame slot.
    * - ``frame_slot[1:0]``
      - in
      - The top's slot plus one, so that the registered copy inside equals the
-       top's slot.
+       top's slot. A slot that does not follow the one before by one makes
+       every lane drop alignment at once and measure again.
    * - ``lane_offset[11:0]``, ``lane_offset_valid[3:0]``
      - in
      - Kept offset of each lane (3 bits at ``3l+2:3l``, 1 to 7) and whether it
        is set. A lane takes its offset when it aligns. A falling
-       ``lane_offset_valid`` bit makes an aligned lane drop alignment and
-       align again.
+       ``lane_offset_valid`` bit makes an aligned or waiting lane drop and
+       measure again.
    * - ``wl_valid``, ``wl_track[2:0]``, ``wl_data[62:0]``
      - in
      - Writes the shadow weights of track ``wl_track``.
@@ -700,9 +718,11 @@ own copy of the frame slot.
      - out
      - Once per frame while ``cap_en`` is high and the selected track's sample
        is valid: the capture word's bits 25:0.
-   * - ``lane_phase[11:0]``
+   * - ``lane_phase[15:0]``
      - out
-     - Per lane (3 bits): bit 2 ``measured``, bits 1:0 the measured slot.
+     - Per lane (4 bits at ``4l+3:4l``): bit 3 the transition came in the
+       first half of its cycle (early), bit 2 ``measured``, bits 1:0 the
+       measured slot.
    * - ``lane_aligned[3:0]``, ``lane_err[3:0]``
      - out
      - Alignment state, and a one-cycle pulse per error event.

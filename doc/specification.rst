@@ -163,6 +163,16 @@ previous cycle is the lane's transition cycle, and its internal slot is the
 lane's write slot ``w``. When the lane's ``lclk`` edge lies within about 40 ps
 of a ``cclk`` edge, ``w`` can differ by one slot from one reset to the next.
 
+A second synchronizer (``stc_sync3_fall``) takes the same pointer first on the
+falling edge of ``cclk``. When the write came in the first half of the cycle
+before its transition cycle, this copy changes one cycle before ``wsync``
+does, and the transition is early. A lane's position in half cycles is
+``p = 2w - 1`` (mod 8) for an early transition and ``p = 2w`` for a late one.
+For example, a lane whose ``lclk`` edge comes 0.3 cycle before the ``cclk``
+edge that starts slot 0 (and is seen in slot 2 after the synchronizer) has
+``w = 2`` and is late, ``p = 4``, while one 1.2 cycles after that edge has
+``w = 0`` and is early, ``p = 7``.
+
 The lane offset ``o`` (1 to 7) is the number of cycles from a word's transition
 cycle to the read cycle (slot 3) that reads it. So ``o`` fixes both the lane's
 write slot (``w = (3 - o) mod 4``) and which of the frame's words the common
@@ -181,19 +191,39 @@ must fall in one slot or in two adjacent slots; otherwise the lane pulses
 ``lane_err`` and measures again. Two adjacent slots are taken as the later
 one. (Counting transitions per frame would not do: a lane whose write slot
 flips between slot 3 and slot 0 sees two transitions in one frame and none
-in the next, and would never finish.) The result
-goes out on ``lane_phase`` with ``measured`` set.
+in the next, and would never finish.) The transition counts as early only
+if every transition seen in the chosen slot was early, which again takes the
+later of two adjacent half-cycle positions. The result goes out on
+``lane_phase`` with ``measured`` set.
 
 Window. ``stc_lane_keep`` in the top holds the kept offsets and the window
 end. When no window end is kept, it waits 64 frames after the first lane
 reports a measurement, so that lanes released together have all reported,
-and then marks the slots in which measured lanes lie. The window end ``e`` is
-the occupied slot just before the widest run of empty slots, so that the
-window starts after the gap and lanes that lie close together share a frame;
-among equal runs it takes the ``e`` with the smallest ``x``. With no empty slot
-it keeps the ``window_end`` that firmware wrote (2 after power-up) and sets
-``no_gap``. From then on, every measured lane without a kept offset gets
-``o`` from the formula above. Firmware can write offsets and the window end.
+and then marks the half-cycle positions in which measured lanes lie. The
+wait starts again whenever a lane without a kept offset loses its
+measurement (a lane reset, a re-phase or a dropped offset), so the lanes
+that come back are counted too. The window end ``e`` is the slot of the
+occupied position just before the widest run of empty positions, so that
+the window starts after the gap and lanes that lie close together share a
+frame; among equal runs it takes the ``e`` with the smallest ``x``, and then
+the later position. With the two lanes of the example above, the positions
+4 and 7 leave runs of two and four empty positions, so ``e = 0``, and both
+lanes leave in one frame, which slots alone (2 and 0, two runs of one slot)
+could not tell. Lanes whose edges lie within 1.5 cycles always leave one
+unique widest run. Two groups of lanes exactly four positions apart leave
+two equal runs, and the block cannot tell which group is earlier: their
+edges lie 1.5 to 2.5 cycles apart. When all four slots are occupied, the
+block keeps the ``window_end`` that firmware wrote (2 after power-up) and
+sets ``no_gap``. From then on, every measured lane without a kept offset
+gets ``o`` from the formula above. Firmware can write offsets and the window
+end.
+
+A write that clears a lane's valid offset (``remeasure``, or a
+``KEEP_OFFSET`` field without ``valid``) makes that lane drop and measure
+again, and its old report is ignored until it has dropped. A lane that is
+still waiting for its offset keeps its measurement and takes its offset
+from the next window. A lane whose offset falls while it waits, or while it
+is aligned, measures again.
 
 Loading. A lane with its offset waits for the cycle with slot ``s = w + 1``
 (mod 4), which is the slot farthest from the two slots between which an
@@ -211,6 +241,14 @@ all later reads are not valid. The cclk-side copy of ``lrst_n`` drops
 alignment at once, because a reset pointer can advance by one by chance
 (from 7 to 0). A read is therefore marked valid only if the write of that word
 was seen, and a stopped or reset lane never sends a stale word.
+
+Re-phase. Every lane also watches its slot, and a slot that does not follow
+the one before by one (a ``frame_ref`` pulse that moves the frame, or the
+first pulse after a core reset that disagrees with the counter's reset
+phase) makes it drop alignment or its measurement, without ``lane_err``. The
+lane's word stops being valid in that very cycle, because the combiner
+would otherwise take a track of it twice or skip one. The lane then
+measures again and aligns with its kept offset.
 
 Because the kept offset holds ``w`` and the window, every later alignment after
 ``crst_n`` or ``lrst_n`` samples the pointer at the same slot and reads the same
