@@ -127,6 +127,18 @@ set_false_path -hold -from $resets
 set apb_outputs_held [get_ports {apb_rdata* apb_ready apb_slverr}]
 set_max_delay -ignore_clock_latency $pclk_period -from $resets -to $apb_outputs_held
 
+# pclk handshake reset into the cclk handshake reset synchronizer
+# The cclk side of the request handshake is held in reset until the pclk side's synchronizer has
+# released, so that it never sees a request toggle that the reset dropped. That synchronizer takes
+# the release into cclk as it takes the reset pins, so the path gets their bound of one cclk
+# cycle, which keeps the cclk side's release within three cclk edges of the pclk side's. The
+# release comes from an unrelated clock and is resynchronized, so its removal check against cclk
+# says nothing.
+set handshake_release [get_cells *u_apb_handshake_reset*stage2*]
+set core_handshake_resets [get_pins *u_core_handshake_reset*stage*/RESETN]
+set_max_delay -ignore_clock_latency $cclk_period -from $handshake_release -to $core_handshake_resets
+set_false_path -hold -from $handshake_release -to $core_handshake_resets
+
 # APB request into cclk
 # The request toggle must reach its first synchronizer stage within one cclk cycle, so that the
 # command starts within four cclk cycles of the pclk edge that launched it.

@@ -111,6 +111,12 @@ modes = ["func"]
 reason = "core and APB resets from the pins, each released through reset synchronizers in cclk and pclk"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_handshake_reset.stage2"]
+modes = ["func"]
+reason = "the pclk side's handshake reset holds the cclk side's handshake reset synchronizer until the request toggle is cleared, and the synchronizer's two cclk stages take its release (Hayle-STC specification, Short core reset)"
+
+[[crossing]]
 scheme = "other"
 from = ["lrst_n"]
 to = ["u_chan*.lrst_n"]
