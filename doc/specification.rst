@@ -922,17 +922,14 @@ the runs with repeated core resets reach.
 The checks that release 1.3 added, for its clock gates and for release 1.2's
 function, are listed under Release 1.3 power recovery (Checks).
 
-Release 1.4 spare cells and short core reset
---------------------------------------------
+Spare cells and short core reset
+--------------------------------
 
-Release 1.4 does two things, in this order. Both levels are laid out again at
-both grades from release 1.3's RTL with spare cells placed beside the control
-logic, so that a later fix can be made in metal only. Then a weakness of the
-APB request crossing (design review, R13-1) is fixed in RTL as a patch on a
-copy of ``rtl/`` and in the top's routed layout as a metal-only ECO that
-connects two of those spares. The partition does not change in the ECO. Pins,
-pin order, outline, port budgets, latency, throughput and the power goal stay
-those of release 1.3.
+Both levels hold spare cells beside the control logic, so that a later fix
+can be made in metal only. A weakness of the APB request crossing (design
+review, R13-1) is fixed in the RTL. Release 1.4 made that fix as a
+metal-only ECO that connected two spares of its top (Metal-only ECO below),
+and since release 1.5 it is part of ``rtl/``, laid out with the rest.
 
 Short core reset
 ~~~~~~~~~~~~~~~~
@@ -1087,7 +1084,8 @@ every spare framed are in ``runs/pictures`` (``*_spares.png``), made by
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-The fix is made on the routed base top of each grade by a scripted stage
+In release 1.4 (commit d65ecc7, whose ``make eco`` still builds it) the fix
+was made on the routed base top of each grade by a scripted stage
 (``make eco``), which changes wires and vias only:
 
 .. list-table::
