@@ -121,11 +121,10 @@ set resets [get_ports {crst_n prst_n lrst_n}]
 set_max_delay -ignore_clock_latency $cclk_period -from $resets
 set_false_path -hold -from $resets
 
-# The same assertion also holds servo_ready and the APB outputs low at once, through a gate after
-# their registers. The output must fall within the period of the clock that the port belongs to,
-# so the APB outputs get a pclk period, of which their output delay takes half.
-set apb_outputs_held [get_ports {apb_rdata* apb_ready apb_slverr}]
-set_max_delay -ignore_clock_latency $pclk_period -from $resets -to $apb_outputs_held
+# The same assertion also holds servo_ready and apb_ready low at once, through a gate after their
+# registers. The output must fall within the period of the clock that the port belongs to, so
+# apb_ready gets a pclk period, of which its output delay takes half.
+set_max_delay -ignore_clock_latency $pclk_period -from $resets -to [get_ports apb_ready]
 
 # pclk handshake reset into the cclk handshake reset synchronizer
 # The cclk side of the request handshake is held in reset until the pclk side's synchronizer has

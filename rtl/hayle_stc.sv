@@ -56,6 +56,7 @@ module hayle_stc
   logic [1:0]                        slot_ahead;
   logic                              frame_missing;
   logic                              frame_rephased;
+  logic                              frame_moved;
 
   logic [3:0]                        reload_start;
   logic [3:0][11:0]                  reload_offset;
@@ -162,7 +163,8 @@ module hayle_stc
     .slot       (slot),
     .slot_ahead (slot_ahead),
     .missing    (frame_missing),
-    .rephased   (frame_rephased)
+    .rephased   (frame_rephased),
+    .moved      (frame_moved)
   );
 
   // Servo; every slice switches on the same edge, so the westmost one stands
@@ -253,6 +255,7 @@ module hayle_stc
     .offset_write (keep_offset_write),
     .ctrl_write   (keep_ctrl_write),
     .write_data   (keep_wdata),
+    .rephase      (frame_moved),
     .keep_offset  (keep_offset),
     .keep_valid   (keep_valid),
     .window_end   (window_end),

@@ -5,7 +5,8 @@
 // toggle and ends when the acknowledge toggle matches it, or with an error as
 // soon as core_ready falls, which a reset of either domain forces at once.
 // Only the APB reset clears the acknowledge synchronizer, so a core reset can
-// end a waiting access with an error but never make it match.
+// end a waiting access with an error but never make it match. The APB reset
+// takes apb_ready low at once; apb_slverr and apb_rdata count only with it.
 module stc_apb_if (
   input  logic        clk,
   input  logic        rst_n,
@@ -136,10 +137,12 @@ module stc_apb_if (
     end
   end
 
-  // Outputs, low from the first moment of the APB reset
+  // Only apb_ready is gated by the reset. Were the answer's other outputs
+  // gated too, a reset that asserts close to an edge could let the requester
+  // take apb_ready high with some of them already cleared.
   assign apb_ready = ready && rst_n;
-  assign apb_slverr = error && rst_n;
-  assign apb_rdata = rst_n ? read_data : 32'd0;
+  assign apb_slverr = error;
+  assign apb_rdata = read_data;
 
   // Held low half, released by either reset and by the commit
   always_ff @(posedge clk) begin

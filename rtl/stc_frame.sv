@@ -8,7 +8,8 @@ module stc_frame (
   output logic [1:0] slot,
   output logic [1:0] slot_ahead,
   output logic       missing,
-  output logic       rephased
+  output logic       rephased,
+  output logic       moved
 );
 
   logic       ref_seen;
@@ -54,10 +55,14 @@ module stc_frame (
     if (!rst_n) begin
       locked <= 1'b0;
       rephased <= 1'b0;
-    end else if (ref_seen) begin
-      locked <= 1'b1;
-      if (slot != 2'd3 && (locked || missing)) begin
-        rephased <= 1'b1;
+      moved <= 1'b0;
+    end else begin
+      moved <= ref_seen && slot != 2'd3 && (locked || missing);
+      if (ref_seen) begin
+        locked <= 1'b1;
+        if (slot != 2'd3 && (locked || missing)) begin
+          rephased <= 1'b1;
+        end
       end
     end
   end

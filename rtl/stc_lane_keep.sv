@@ -2,9 +2,9 @@
 // we wait 64 frames after the first lane reports its write slot, then take as
 // window end the slot of the latest lane before the widest run of empty
 // half-cycle positions. Every measured lane without a kept offset then gets its
-// offset from the window end and its own slot. Only both resets together, or
-// remeasure, clear these registers, so later core and lane resets align on the
-// same offsets.
+// offset from the window end and its own slot. Only both resets together,
+// remeasure or a re-phase clear these registers, so later core and lane resets
+// align on the same offsets.
 module stc_lane_keep (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,6 +12,7 @@ module stc_lane_keep (
   input  logic [1:0]       offset_write,
   input  logic             ctrl_write,
   input  logic [31:0]      write_data,
+  input  logic             rephase,
   output logic [15:0][2:0] keep_offset,
   output logic [15:0]      keep_valid,
   output logic [1:0]       window_end,
@@ -26,6 +27,7 @@ module stc_lane_keep (
   logic [3:0]       occupied;
   logic [7:0]       occupied_half;
   logic             remeasure;
+  logic             restart;
   logic             searching;
   logic [7:0]       search_cycles;
   logic             search_done;
@@ -93,12 +95,16 @@ module stc_lane_keep (
 
   assign remeasure = ctrl_write && write_data[16];
 
+  // A re-phase moves the frame under the kept offsets and window, so they are
+  // found again as after remeasure
+  assign restart = remeasure || rephase;
+
   // Window search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       searching <= 1'b0;
       search_cycles <= 8'd0;
-    end else if (remeasure || window_valid || lost != 16'd0) begin
+    end else if (restart || window_valid || lost != 16'd0) begin
       searching <= 1'b0;
     end else if (!searching) begin
       searching <= |measured;
@@ -123,6 +129,9 @@ module stc_lane_keep (
       if (remeasure) begin
         no_gap <= 1'b0;
       end
+    end else if (rephase) begin
+      window_valid <= 1'b0;
+      no_gap <= 1'b0;
     end else if (search_done && occupied != 4'd0) begin
       window_valid <= 1'b1;
       no_gap <= occupied == 4'hF;
@@ -148,7 +157,7 @@ module stc_lane_keep (
 
     assign lane_slot = phase_seen[lane][1:0];
     assign written = offset_write[REGISTER];
-    assign cleared = remeasure || (written && !field_valid(write_data[FIELD +: 4]));
+    assign cleared = restart || (written && !field_valid(write_data[FIELD +: 4]));
 
     // A lane whose valid offset is cleared drops and measures again, so its old
     // report is ignored until it drops. A lane still waiting for its offset
@@ -170,7 +179,7 @@ module stc_lane_keep (
       end else if (written) begin
         offset <= write_data[FIELD +: 3];
         valid <= field_valid(write_data[FIELD +: 4]);
-      end else if (remeasure) begin
+      end else if (restart) begin
         valid <= 1'b0;
       end else if (window_valid && !valid && measured[lane] && !stale) begin
         offset <= window_distance + {1'b0, 2'(window_end - lane_slot)};
