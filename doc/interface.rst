@@ -20,8 +20,8 @@ Clocks and resets
    * - ``cclk``
      - in
      - Core clock, 1.12 GHz (892.857 ps), or 1.25 GHz (800 ps) in the
-       faster speed grade. Every datapath register, the SRAMs and the output
-       registers run on it.
+       faster speed grade, duty cycle 45 to 55%. Every datapath register,
+       the SRAMs and the output registers run on it.
    * - ``lclk[15:0]``
      - in
      - Lane clocks, 280 MHz (312.5 MHz in the 1.25 GHz grade), duty cycle
@@ -66,9 +66,12 @@ the phase. That first pulse counts as a re-phase only if ``missing`` is
 already set and the pulse disagrees with the counter. A later ``frame_ref``
 pulse that disagrees with the running counter re-phases it and sets
 ``FRAME_STATUS.rephased``. Every lane drops alignment in the cycle in which
-the frame moves (no track is valid from that cycle until its lane has
-aligned again, with its history cleared), measures again and aligns with
-its kept offset. Firmware should treat a re-phase like a core reset.
+the frame moves (no sample that the combiners take from that cycle on is
+valid until its lane has aligned again, with its history cleared). A
+re-phase that sets ``rephased`` also clears the kept offsets and the window,
+as ``remeasure`` does, so the lanes measure again and align on new offsets
+about 80 frames later. A first pulse after a core reset that only moves the
+counter's reset phase keeps them.
 
 Lane inputs
 -----------
@@ -226,12 +229,13 @@ Latency
 
 The block keeps a fixed latency in samples. Let ``S`` be a set of lane
 samples, one per lane, whose rising edges reach the pins within a window of
-1.5 ``cclk`` cycles (the lanes of a drive are forwarded together, so their
+1.35 ``cclk`` cycles (the lanes of a drive are forwarded together, so their
 edges normally lie within such a window). The block then presents all 32 samples of ``S`` in the same output
 frame, and keeps doing so after every reset of any domain. Lanes up to two
-cycles apart share a frame too, unless their edges fall into two groups
-whose half-cycle positions lie exactly two cycles apart (specification,
-Lane alignment); the block then cannot tell which group is earlier. The promise
+cycles apart usually share a frame too. Where their edges fall into two
+groups whose half-cycle positions lie exactly two cycles apart
+(specification, Lane alignment), the block cannot tell which group is
+earlier, and the window end closest before the read slot decides. The promise
 covers the lanes that run when the window is decided. A lane whose clock
 starts later takes its offset from the kept window, and can leave one output
 frame away from a lane whose edges lie 0.1 cycle from its own, so firmware
@@ -285,7 +289,9 @@ A transfer happens at a rising edge of ``cclk`` at which ``servo_valid`` and
 ``servo_ready`` are both high. ``servo_ready`` then falls at that edge and stays
 low until the new weights are active on all 32 tracks, and it rises at the
 edge at which they become active. That interval is at most 24 cycles, and it
-is the figure ``servo_latency_cycles``. ``servo_ready`` is low while ``crst_n`` is
+is the figure ``servo_latency_cycles``. A re-phase during the reload can skip
+the slot in which the weights switch and delay it by one frame, to at most
+27 cycles. ``servo_ready`` is low while ``crst_n`` is
 in effect, and rises after reset at the start of a frame (slot 0), which is
 the edge two cycles after a cycle in which ``frame_ref`` is high. If
 ``frame_ref`` is absent when ``crst_n`` ends, it rises at the sixth ``cclk``
@@ -467,7 +473,8 @@ Register map
      - see below
 
 The kept registers (``KEEP_OFFSET*`` and ``KEEP_CTRL``) are cleared only when
-``crst_n`` and ``prst_n`` are low together, and by ``remeasure``. Every other
+``crst_n`` and ``prst_n`` are low together, by ``remeasure`` and by a re-phase
+that sets ``FRAME_STATUS.rephased``. Every other
 ``cclk`` register is cleared by ``crst_n``. ``prst_n`` alone clears only the
 ``pclk`` side: the request state and the held low half.
 
@@ -596,9 +603,16 @@ Resets alone
 No port accepts a transfer while the logic behind it is in reset:
 ``servo_ready`` falls as soon as ``crst_n`` asserts and stays low while it is
 in effect, and an APB access to a ``cclk`` location ends with
-``apb_slverr``. ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` fall as soon as
-``prst_n`` asserts and stay low while it is low, so no transfer completes at
-an edge inside either reset.
+``apb_slverr``. ``apb_ready`` falls as soon as ``prst_n`` asserts and stays
+low while it is low; ``apb_slverr`` and ``apb_rdata`` count only with it and
+are cleared at the next ``pclk`` edge. So no transfer completes at an edge
+inside either reset, once the assertion has reached the port: the
+constraints bound that to one period of the port's clock less its output
+delay (400 ps for ``servo_ready`` at 1.12 GHz, 310 ps at 1.25 GHz, and
+5 ns for ``apb_ready``). A ``crst_n`` that asserts later than that before an
+edge may still let the servo see a transfer, which the reset then drops;
+the servo sends its offset again after ``servo_ready`` rises, as it must
+anyway because the weights are cleared.
 
 Test
 ----

@@ -14,10 +14,10 @@ shared control.
 
 The ports and registers are specified in the interface page (Interface of
 Hayle-STC). This page explains how the block meets them. It describes
-release 1.4, which has the function, pins and outline of release 1.3 with
-spare cells in both levels and a fix of the short core reset (Release 1.4
-spare cells and short core reset). Release 1.3 gates the clocks of the SRAMs
-and of the interpolators to save power (Release 1.3 power recovery).
+release 1.5, a new RTL revision that mends the lane window, the re-phase and
+the resets of the servo and APB ports, with the pins and outline of release
+1.3, spare cells in both levels (Spare cells and short core reset) and the
+clock gates of the SRAMs and interpolators (Release 1.3 power recovery).
 
 Units
 -----
@@ -200,27 +200,41 @@ Window. ``stc_lane_keep`` in the top holds the kept offsets and the window
 end. When no window end is kept, it waits 64 frames after the first lane
 reports a measurement, so that lanes released together have all reported,
 and then marks the half-cycle positions in which measured lanes lie. The
-wait starts again whenever a lane without a kept offset loses its
-measurement (a lane reset, a re-phase or a dropped offset), so the lanes
-that come back are counted too. The window end ``e`` is the slot of the
+wait goes back to waiting for a first report whenever a lane without a kept
+offset loses its measurement (a lane reset or a dropped offset), so the 64
+frames count from the first report after the last loss, however long a lane
+reset lasts, and the lanes that come back are counted too. After
+``remeasure`` or a re-phase the wait starts at once if some lane still holds
+a measurement, and otherwise at the next report. No window is decided while
+no lane is measured. The window end ``e`` is the slot of the
 occupied position just before the widest run of empty positions, so that
 the window starts after the gap and lanes that lie close together share a
-frame; among equal runs it takes the ``e`` with the smallest ``x``, and then
-the later position. With the two lanes of the example above, the positions
+frame; among equal runs it takes the ``e`` with the smallest ``x``. With the two lanes of the example above, the positions
 4 and 7 leave runs of two and four empty positions, so ``e = 0``, and both
 lanes leave in one frame, which slots alone (2 and 0, two runs of one slot)
-could not tell. Lanes whose edges lie within 1.5 cycles always leave one
-unique widest run. Two groups of lanes exactly four positions apart leave
-two equal runs, and the block cannot tell which group is earlier: their
-edges lie 1.5 to 2.5 cycles apart. When all four slots are occupied, the
+could not tell. Two groups of lanes exactly four positions apart leave two
+equal runs, and the block cannot tell which group is earlier.
+
+The half-cycle boundary is the falling edge of ``cclk`` at the
+synchronizers, so the positions are exact only at 50% duty and with every
+lane's pointer reaching its first stages at the same time. With a high
+time of ``D`` periods and a spread ``S`` (in cycles) of the lanes' pointer
+arrival against the sampling edges, lanes whose edges lie within
+``1 + min(D, 1 - D) - S`` cycles always leave one unique widest run. The
+interface assumes a ``cclk`` duty cycle of 45 to 55%. In the layouts of
+run 023 the two first stages of a lane see the pointer within 0.1 ps of
+each other and their clock edges within 8 ps, and the lanes' arrivals
+spread by under 60 ps, about 0.07 cycle at either grade. Lanes within
+1.35 cycles therefore always share a frame, which the interface states. When all four slots are occupied, the
 block keeps the ``window_end`` that firmware wrote (2 after power-up) and
 sets ``no_gap``. From then on, every measured lane without a kept offset
 gets ``o`` from the formula above. Firmware can write offsets and the window
-end.
+end; a write wins over the block's own choice in the same cycle.
 
-A write that clears a lane's valid offset (``remeasure``, or a
+A write that clears a lane's valid offset (``remeasure``, a re-phase, or a
 ``KEEP_OFFSET`` field without ``valid``) makes that lane drop and measure
-again, and its old report is ignored until it has dropped. A lane that is
+again, and its old report is ignored until its ``measured`` bit has fallen,
+which for a lane already measuring again is at once. A lane that is
 still waiting for its offset keeps its measurement and takes its offset
 from the next window. A lane whose offset falls while it waits, or while it
 is aligned, measures again.
@@ -247,8 +261,14 @@ the one before by one (a ``frame_ref`` pulse that moves the frame, or the
 first pulse after a core reset that disagrees with the counter's reset
 phase) makes it drop alignment or its measurement, without ``lane_err``. The
 lane's word stops being valid in that very cycle, because the combiner
-would otherwise take a track of it twice or skip one. The lane then
-measures again and aligns with its kept offset.
+would otherwise take a track of it twice or skip one. Samples that the
+combiners took before the jump still leave as computed, in the old tag
+order, in the next five cycles. A counted re-phase (``FRAME_STATUS.rephased``)
+also clears the kept offsets and the window, as ``remeasure`` does, because
+they were found against the old frame: realigned on them, a lane would read
+one or two cycles off and put the worst track at 23.2 to 24.2 cycles. A
+first pulse after a core reset that moves only the counter's reset phase
+keeps them, and the lanes align again on their kept offsets.
 
 Because the kept offset holds ``w`` and the window, every later alignment after
 ``crst_n`` or ``lrst_n`` samples the pointer at the same slot and reads the same
@@ -332,15 +352,41 @@ An APB access to a ``cclk`` location is handed over by a request toggle and
 answered by an acknowledge toggle, each crossing through ``stc_sync2``. The
 address, data and direction are held in ``pclk`` registers from the request
 until the acknowledge, and the read data is held in a ``cclk`` register from
-the acknowledge until the ``pclk`` side takes it. Both ends of the toggle pair
-are reset by either reset: the reset that reaches them is the AND of
-``crst_n`` and ``prst_n``, synchronized in each domain. The ``pclk`` side sees
-``core_ready`` through ``stc_sync2``, and this signal is forced low at once by
-that reset, so a request pending at a reset of either domain ends with
-``apb_slverr`` and is never answered by a matching toggle parity. In release
-1.4 the ``cclk`` side's reset also waits for the ``pclk`` side's, so that a
-core reset shorter than a ``pclk`` period cannot leave a dropped request in
-the toggle (Short core reset).
+the acknowledge until the ``pclk`` side takes it. The handshake reset, the
+AND of ``crst_n`` and ``prst_n`` synchronized in each domain, asserts at once
+and clears these flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Flop
+     - Cleared
+     - Why
+   * - ``core_ready`` synchronizer (``pclk``)
+     - at once
+     - ends a waiting access with ``apb_slverr`` before the next edge
+   * - ``req_toggle`` (``pclk``)
+     - at the next ``pclk`` edge
+     - moves only at an edge, where ``core_ready`` is already low
+   * - acknowledge synchronizer (``pclk``)
+     - only by ``prst_n``, at once
+     - a core reset must not make it match ``req_toggle``
+   * - ``busy``, ``ack_toggle``, ``core_up`` (``cclk``)
+     - at the next ``cclk`` edge, together
+     - ``core_up`` low blocks ``start`` from that edge on
+   * - request synchronizer (``cclk``)
+     - never
+     - clearing it at once could make it differ from ``ack_toggle`` and start
+       a command
+
+A reset can therefore only block the comparison at either end, never
+satisfy it: at the ``pclk`` end the waiting access sees ``core_ready`` low
+before any of its toggles moves, and at the ``cclk`` end ``core_up`` falls on
+the same edge as ``ack_toggle``. The ``cclk`` side's reset also waits for the
+``pclk`` side's, so that the toggle is clear before the ``cclk`` side leaves
+reset and a core reset shorter than a ``pclk`` period cannot leave a dropped
+request in it (Short core reset).
 
 Resets
 ------
