@@ -4,9 +4,22 @@ SIM := poppy
 SIM_RUN = timeout $(CHECK_TIMEOUT) $(SIM) sim --threads $(CHECK_THREADS)
 CHECK_PNR_RUN = timeout $(CHECK_TIMEOUT) $(PNR) -exit -no_init -threads $(CHECK_THREADS)
 
-# Four-state reset simulation of the RTL files $(1), log $(2)
+# Design of the four-state reset simulation as simulator arguments: RTL files $(1); a top netlist $(1)
+# with the partition netlist $(2) in its four places; or RTL files $(1) with the partition netlist $(2)
+reset_x_rtl = $(1) -y model/cells +libext+.sv
+reset_x_netlists = $(1) $(2) $(SRAM_MODELS) $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv
+reset_x_rtl_partition_netlist = $(filter-out %/stc_channel.sv,$(1)) $(2) $(CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv
+
+# Four-state reset simulation of design $(1), log $(2), with the bench's options named in $(3)
 define run_reset_x
-	$(SIM_RUN) $(1) -y model/cells +libext+.sv tests/reset_x_tb.sv --top reset_x_tb > $(2) 2>&1
+	$(SIM_RUN) $(1) tests/reset_x_tb.sv --top reset_x_tb $(addprefix +,$(3)) > $(2) 2>&1
+endef
+
+# Partition netlist of RTL files $(1) into folder $(2), from the constraints in $(2)/flow.sdc, as the
+# flow synthesizes it
+define run_reset_x_synthesis
+	TOP=stc_channel RTL="$(1)" SDC=$(2)/flow.sdc VTS="$(call vts,stc_channel)" BLACKBOXES= THREADS=$(CHECK_THREADS) \
+		OUT=$(2) timeout $(CHECK_TIMEOUT) $(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1
 endef
 
 # Netlist of database $(1), written to $(2)
