@@ -185,49 +185,50 @@ spare-pictures: stc_channel-final hayle_stc-final
 		python3 scripts/mark_cells.py $${picture}_plain.png $${picture}_boxes.txt $$picture.png; \
 	done
 
-# Every level from a clean checkout to GDS, the sign-off command on each base, partition first,
-# then the release 1.4 ECO of the top and its sign-off, the hand-off views, the own checks on the
-# base layouts and on the release layouts (the base partition and the ECO top), and the directed
-# cases on the release netlists. The partition's Liberty views are written on its sign-off run's
-# parasitics before the top is signed off, so that both tops are judged against the views that are
-# handed off. Its failures are the next work. Eight cores for each sign-off run, so that both
-# grades can run side by side and repeat exactly. Every step runs, and the target fails at the end
-# if one of them failed.
+# Every level from a clean checkout to GDS, the sign-off command on each level, partition first, the
+# hand-off views, the own checks on the routed layouts, the directed cases on the routed netlists and
+# the power table. The partition's Liberty views are written on its sign-off run's parasitics before
+# the top is signed off, so that the top is judged against the views that are handed off. Its
+# failures are the next work. Eight cores for each sign-off run, so that both grades can run side by
+# side and repeat exactly.
 SIGNOFF_CORES := 8
-RELEASE_TOP_NETLIST = $(BUILD)/eco/hayle_stc/final/6_final.v
-RELEASE_PARTITION_NETLIST = $(BUILD)/stc_channel/final/6_final.v
+TOP_NETLIST = $(BUILD)/hayle_stc/final/6_final.v
+PARTITION_NETLIST = $(BUILD)/stc_channel/final/6_final.v
+
+# Every step runs, and a failed one is added to SIGNOFF_FAILED, which fails the target at the end.
+# The steps stand on lines of their own, because make runs a whole line that calls make even under
+# make -n, and would then start the sign-off command and empty its last results.
+SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 
 .PHONY: signoff partition-liberty
 signoff: stc_channel-views hayle_stc-final
-	status=0; \
-	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) partition-liberty || status=1; \
-	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) checks LAYOUT_STAGE=final || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) directed-netlist DIRECTED_TOP_NETLIST=$(RELEASE_TOP_NETLIST) \
-		DIRECTED_PARTITION_NETLIST=$(RELEASE_PARTITION_NETLIST) DIRECTED=$(BUILD)/eco/checks/directed || status=1; \
-	$(MAKE) short-reset-netlist SHORT_RESET_TOP_NETLIST=$(RELEASE_TOP_NETLIST) \
-		SHORT_RESET_PARTITION_NETLIST=$(RELEASE_PARTITION_NETLIST) || status=1; \
-	$(MAKE) short-reset-netlist-fault SHORT_RESET_TOP_NETLIST=$(BUILD)/hayle_stc/final/6_final.v \
-		SHORT_RESET_PARTITION_NETLIST=$(RELEASE_PARTITION_NETLIST) || status=1; \
-	$(MAKE) power-breakdown TOP_RUN_SUFFIX=_eco || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) \
+		|| echo "sign-off of $(call signoff_name,stc_channel)" >> $(SIGNOFF_FAILED)
+	$(MAKE) partition-liberty || echo partition-liberty >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) \
+		|| echo "sign-off of $(call signoff_name,hayle_stc)" >> $(SIGNOFF_FAILED)
+	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) checks LAYOUT_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) directed-netlist DIRECTED_TOP_NETLIST=$(TOP_NETLIST) DIRECTED_PARTITION_NETLIST=$(PARTITION_NETLIST) \
+		|| echo directed-netlist >> $(SIGNOFF_FAILED)
+	$(MAKE) short-reset-netlist SHORT_RESET_TOP_NETLIST=$(TOP_NETLIST) SHORT_RESET_PARTITION_NETLIST=$(PARTITION_NETLIST) \
+		|| echo short-reset-netlist >> $(SIGNOFF_FAILED)
+	$(MAKE) power-breakdown || echo power-breakdown >> $(SIGNOFF_FAILED)
+	if [ -e $(SIGNOFF_FAILED) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 # The partition's Liberty views on its sign-off run's parasitics (R13-2)
 partition-liberty: stc_channel-views
 	$(call signoff_liberty,stc_channel,)
 
-# Power of the block by group, from the sign-off runs of both levels at the grade (the top's run
-# named by TOP_RUN_SUFFIX, the base's by default). The top's limits add an IR allowance to every
-# SRAM, which the table states apart.
+# Power of the block by group, from the sign-off runs of both levels at the grade. The top's limits
+# add an IR allowance to every SRAM, which the table states apart.
 SRAM_ALLOWANCE_MW := $(if $(grade_suffix),3.35,3.0)
 
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(BUILD)/power
-	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc)$(TOP_RUN_SUFFIX) \
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$(call signoff_name,hayle_stc) \
 		$(SIGNOFF_OUT)/$(call signoff_name,stc_channel) --allowance $(SRAM_ALLOWANCE_MW) \
 		--label "$(GRADE) MHz" > $(BUILD)/power/breakdown.txt || { cat $(BUILD)/power/breakdown.txt; exit 1; }
 	cat $(BUILD)/power/breakdown.txt
@@ -236,4 +237,4 @@ power-breakdown:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-include ci.mk checks.mk directed.mk formal.mk eco.mk
+include ci.mk checks.mk directed.mk formal.mk

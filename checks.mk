@@ -34,7 +34,8 @@ define expect_caught
 endef
 
 # Every own check with its log, in the order they run
-OWN_CHECKS = check-reset-x:reset_x/sim.log \
+OWN_CHECKS = check-reset-x:reset_x/sim.log check-reset-x-late-lanes:reset_x/late_lanes.log \
+	check-reset-x-late-lanes-netlist:reset_x/late_lanes_netlist.log \
 	$(foreach level,$(LEVELS),check-floorplan-$(level):floorplan/$(level).log) \
 	$(foreach level,$(LEVELS),check-scan-$(level):scan/$(level)/) \
 	$(foreach level,$(LEVELS),check-slvt-$(level):slvt/$(level).log) \
@@ -46,11 +47,11 @@ OWN_CHECKS = check-reset-x:reset_x/sim.log \
 CHECK_RESULTS = $(CHECKS)/results.txt
 
 # Each check runs in a make of its own, so that a failure never stops the checks after it. The
-# target fails at the end unless every check has a result line and all of them passed.
+# target fails at the end unless every check has a result line and all of them passed. The results
+# are started on the loop's own line, because make -n runs only that line.
 .PHONY: checks test-checks
 checks:
-	mkdir -p $(CHECKS)
-	rm -f $(CHECK_RESULTS)
+	mkdir -p $(CHECKS); rm -f $(CHECK_RESULTS); \
 	for entry in $(OWN_CHECKS); do \
 		check=$${entry%%:*}; \
 		log=$(CHECKS)/$${entry#*:}; \
@@ -65,24 +66,61 @@ checks:
 test-checks: test-check-reset-x test-check-floorplan test-check-scan test-check-slvt test-check-clocks \
 	test-check-acceptance test-check-flat-timing test-check-views test-check-model-arcs test-check-standalone-sdc
 
-# Four-state reset simulation of the RTL of both levels, as the top's design file lists it
+# Four-state reset simulation of both levels in two runs: each reset asserted in turn with the lane
+# clocks running, and a power-up whose lane clocks start after the resets end. Both runs take the RTL
+# that the top's design file lists. The late-lane run also takes the routed netlists of both levels,
+# because an unknown lane write pointer reaches the lane state only in the gates. The RTL's if
+# statements take it as false.
 RESET_X_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(call check_config,hayle_stc).json"))["files"]))')
+RESET_X_NETLISTS = $(CHECK_BUILD)/hayle_stc/final/6_final.v $(CHECK_BUILD)/stc_channel/final/6_final.v
 
-.PHONY: check-reset-x test-check-reset-x
+# Run of design $(1) with the bench's options $(3), log $(2)
+define reset_x_check
+	mkdir -p $(CHECKS)/reset_x
+	$(call run_reset_x,$(1),$(2),$(3)) \
+		|| { grep -m 5 'unknown at' $(2); grep -e ' unknown in ' -e 'not all aligned' -e 'check failed' $(2) || tail -5 $(2); exit 1; }
+	grep '^reset X check passed' $(2)
+endef
+
+.PHONY: check-reset-x check-reset-x-late-lanes check-reset-x-late-lanes-netlist test-check-reset-x
 check-reset-x:
 	test -n "$(RESET_X_FILES)"
-	mkdir -p $(CHECKS)/reset_x
-	$(call run_reset_x,$(RESET_X_FILES),$(CHECKS)/reset_x/sim.log) \
-		|| { grep -m 10 ERROR $(CHECKS)/reset_x/sim.log; exit 1; }
-	grep '^reset X check passed' $(CHECKS)/reset_x/sim.log
+	$(call reset_x_check,$(call reset_x_rtl,$(RESET_X_FILES)),$(CHECKS)/reset_x/sim.log,)
 
-# Each patch removes a reset from a copy of the RTL and names the output that must turn unknown
-test-check-reset-x:
-	for patch in tests/cases/reset_x_faults/*.patch; do \
-		copy=$(CHECKS)/reset_x_faults/$$(basename $$patch .patch); \
-		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch; \
-		$(call expect_caught,$$(basename $$patch .patch),$(call run_reset_x,$(subst rtl/,$$copy/rtl/,$(call design_files,hayle_stc)),$$copy/sim.log),$$copy/sim.log,$$(sed -n 's/^Expect: //p' $$patch)); \
-	done
+check-reset-x-late-lanes:
+	test -n "$(RESET_X_FILES)"
+	$(call reset_x_check,$(call reset_x_rtl,$(RESET_X_FILES)),$(CHECKS)/reset_x/late_lanes.log,late_lanes)
+
+# The cell models are named by their path, because CELL_MODELS is set further down
+check-reset-x-late-lanes-netlist: $(CHECKS)/cells/cells.v
+	$(foreach netlist,$(RESET_X_NETLISTS),test -f $(netlist) || { echo "no netlist at $(netlist)"; exit 1; };)
+	$(call reset_x_check,$(call reset_x_netlists,$(RESET_X_NETLISTS)),$(CHECKS)/reset_x/late_lanes_netlist.log,late_lanes)
+
+# Each patch breaks a copy of the RTL. Its header names what the log must show (Expect:), the bench's
+# options (Run:), and whether the partition is synthesized from the copy and simulated as a netlist
+# under the copy's top (Netlist: stc_channel).
+RESET_X_FAULTS = $(wildcard tests/cases/reset_x_faults/*.patch)
+reset_x_fault_name = $(basename $(notdir $(1)))
+reset_x_copy = $(CHECKS)/reset_x_faults/$(call reset_x_fault_name,$(1))
+reset_x_header = $(shell sed -n 's/^$(2): //p' $(1))
+reset_x_copy_files = $(subst rtl/,$(call reset_x_copy,$(1))/rtl/,$(2))
+reset_x_fault_design = $(if $(call reset_x_header,$(1),Netlist), \
+	$(call reset_x_rtl_partition_netlist,$(call reset_x_copy_files,$(1),$(call design_files,hayle_stc)),$(call reset_x_copy,$(1))/stc_channel.v), \
+	$(call reset_x_rtl,$(call reset_x_copy_files,$(1),$(call design_files,hayle_stc))))
+
+define reset_x_fault
+	rm -rf $(call reset_x_copy,$(1)) && mkdir -p $(call reset_x_copy,$(1)) && cp -r rtl $(call reset_x_copy,$(1))/ \
+		&& patch -s -p1 -d $(call reset_x_copy,$(1)) < $(1) || exit 1; \
+	$(if $(call reset_x_header,$(1),Netlist), \
+		cat $(call sdc_sources,stc_channel) > $(call reset_x_copy,$(1))/flow.sdc \
+		&& $(call run_reset_x_synthesis,$(call reset_x_copy_files,$(1),$(RTL_stc_channel)),$(call reset_x_copy,$(1))) \
+		|| { echo "fault $(call reset_x_fault_name,$(1)): synthesis failed"; exit 1; };) \
+	$(call expect_caught,$(call reset_x_fault_name,$(1)),$(call run_reset_x,$(call reset_x_fault_design,$(1)),$(call reset_x_copy,$(1))/sim.log,$(call reset_x_header,$(1),Run)),$(call reset_x_copy,$(1))/sim.log,$(call reset_x_header,$(1),Expect))
+endef
+
+test-check-reset-x: $(CHECKS)/cells/cells.v
+	test -n "$(RESET_X_FAULTS)"
+	$(foreach patch,$(RESET_X_FAULTS),$(call reset_x_fault,$(patch)) ;)
 
 # Outline, macro places, pin sides and scan targets of each level, on this stage's DEF. CI runs
 # the same check on the partition's floorplan and placement only.
@@ -241,12 +279,16 @@ test-check-flat-timing:
 	$(call expect_caught,slow_partition_copy,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(call flat_spefs,slow),$(CHECKS)/flat_faults/slow_copy.log,tests/cases/flat_timing_faults/slow_partition_copy.tcl),$(CHECKS)/flat_faults/slow_copy.log,$$(sed -n 's/^# Expect: //p' tests/cases/flat_timing_faults/slow_partition_copy.tcl))
 	$(call expect_caught,missing_parasitics,TOP_SDC=$(call flat_sdc,func,slow) $(call run_flat_timing,func,slow,$(FLAT_NETLISTS),$(subst $(call check_config,stc_channel)/parasitics/SS.spef,$(call check_config,stc_channel)/parasitics/none.spef,$(call flat_spefs,slow)),$(CHECKS)/flat_faults/missing.log),$(CHECKS)/flat_faults/missing.log,FAIL flat timing func slow: no parasitics)
 
-# Abstract and pin order of each level against its routed DEF and flow settings, and against the
-# outline, pins and pin order of release 1.2, which hold for both grades
+# Abstract and pin order of each level against its routed DEF and flow settings, and against a
+# reference outline, pins and pin order that hold for both grades. The top keeps release 1.2's. The
+# partition's lane_phase port has 16 bits from release 1.5 on, four more pins on its north edge, so
+# it is held to release 1.5's first layouts.
 PIN_REFERENCE := tests/cases/release_1_2_views
+PARTITION_PIN_REFERENCE := tests/cases/release_1_5_views
+pin_reference_file = $(if $(filter stc_channel,$(1)),$(PARTITION_PIN_REFERENCE),$(PIN_REFERENCE))/$(1).txt
 views_check = timeout 300 tclsh scripts/check_views.tcl $(call check_views,$(1))/$(1).lef \
 	$(call check_views,$(1))/$(1)_pins.csv $(CHECK_BUILD)/$(1)/final/$(1).def flow/$(1)/config.mk \
-	$(if $(2),$(2),$(PIN_REFERENCE)/$(1).txt)
+	$(if $(2),$(2),$(call pin_reference_file,$(1)))
 
 .PHONY: check-views test-check-views $(addprefix check-views-,$(LEVELS))
 check-views: $(addprefix check-views-,$(LEVELS))
@@ -266,7 +308,7 @@ test-check-views:
 		log=$(CHECKS)/views_faults/$$(basename $$fault .tcl).log; \
 		$(call expect_caught,$$fault,FAULT=$$fault $(call views_check,stc_channel) > $$log,$$log,$$(sed -n 's/^# Expect: //p' $$fault)); \
 	done
-	$(call expect_caught,missing_reference,$(call views_check,stc_channel,$(PIN_REFERENCE)/none.txt) > $(CHECKS)/views_faults/missing_reference.log,$(CHECKS)/views_faults/missing_reference.log,cannot read '$(PIN_REFERENCE)/none.txt')
+	$(call expect_caught,missing_reference,$(call views_check,stc_channel,$(PARTITION_PIN_REFERENCE)/none.txt) > $(CHECKS)/views_faults/missing_reference.log,$(CHECKS)/views_faults/missing_reference.log,cannot read '$(PARTITION_PIN_REFERENCE)/none.txt')
 
 # Reference of release 1.2's outline, pins and pin order, from the hand-off views of both grades in
 # RELEASE_1_2_BUILD, the build folder of a checkout of release 1.2 after its make signoff at both
@@ -300,6 +342,31 @@ pin-reference:
 	mkdir -p $(PIN_REFERENCE)
 	$(call pin_reference,stc_channel)
 	$(call pin_reference,hayle_stc)
+
+# Reference of the partition from release 1.5's first layouts, in this tree's build folders of both
+# grades, written once those layouts are routed. A pin order file that make views has not written yet
+# is written from the routed DEF into PIN_REFERENCE_WORK.
+RELEASE_1_5_COMMIT ?= $(shell git rev-parse --short HEAD)
+release_1_5_folder = build$(if $(filter 1250,$(1)),/1250)
+release_1_5_pins = $(or $(wildcard $(call release_1_5_folder,$(1))/stc_channel/views/stc_channel_pins.csv),$(PIN_REFERENCE_WORK)/$(1)/stc_channel_pins.csv)
+
+define release_1_5_pin_order
+	$(if $(filter $(PIN_REFERENCE_WORK)/%,$(call release_1_5_pins,$(1))), \
+		mkdir -p $(PIN_REFERENCE_WORK)/$(1) && \
+		LEFS="$(call pin_lefs,stc_channel,$(call release_1_5_folder,$(1)))" \
+		DEF=$(call release_1_5_folder,$(1))/stc_channel/final/stc_channel.def OUT=$(call release_1_5_pins,$(1)) \
+		timeout 1200 openroad -exit -no_init -no_splash flow/scripts/write_pin_order.tcl \
+		> $(PIN_REFERENCE_WORK)/$(1)/stc_channel_pins.log 2>&1)
+endef
+
+.PHONY: partition-pin-reference
+partition-pin-reference:
+	$(call release_1_5_pin_order,1120)
+	$(call release_1_5_pin_order,1250)
+	mkdir -p $(PARTITION_PIN_REFERENCE)
+	tclsh scripts/write_pin_reference.tcl $(PARTITION_PIN_REFERENCE)/stc_channel.txt \
+		"stc_channel.lef and stc_channel_pins.csv of release 1.5 (commit $(RELEASE_1_5_COMMIT)) at 1.12 and 1.25 GHz$(if $(filter $(PIN_REFERENCE_WORK)/%,$(call release_1_5_pins,1120)),$(comma) the pin order written from its routed DEF)" \
+		$(foreach grade,1120 1250,$(call release_1_5_folder,$(grade))/stc_channel/views/stc_channel.lef $(call release_1_5_pins,$(grade)))
 
 # Timing views of each level against the routed level at SS and FF, with the sign-off run's
 # parasitics; log and table at $(3).log and $(3).tsv, fault script $(4) if given

@@ -11,12 +11,11 @@ CI_MUTANTS ?= 1
 CI_COVERAGE ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
 
-# Steps in order, up to the first failure, with their times in steps.txt
+# Steps in order, up to the first failure, with their times in steps.txt. The folder is made on the
+# loop's own line, because make -n runs only that line.
 .PHONY: ci
 ci:
-	mkdir -p $(CI)
-	: > $(CI)/steps.txt
-	status=0; \
+	mkdir -p $(CI); : > $(CI)/steps.txt; status=0; \
 	for step in $(CI_STEPS); do \
 		if [ $$status -ne 0 ]; then echo "skipped $$step" >> $(CI)/steps.txt; continue; fi; \
 		start=$$(date +%s); \
@@ -26,30 +25,30 @@ ci:
 	exit $$status
 
 # Sign-off checks that need only the sources. The top's run takes about 12 minutes, most of it
-# mutants, so the partition's run, then the release 1.4 ECO configuration's bench on the patched RTL,
-# and the mutant proofs run beside it, each with THREADS threads and its own log; the step fails if
-# any of them does.
+# mutants, so the partition's run and the mutant proofs run beside it, each with THREADS threads and
+# its own log. The step fails if any of them does. The proofs' make is called as PROOFS_MAKE, which
+# make does not take for a call of make, because make -n would otherwise run this whole line and
+# start both sign-off runs.
+PROOFS_MAKE = $(MAKE)
+
 .PHONY: ci-function
 ci-function:
 	mkdir -p $(CI)
-	$(MAKE) --no-print-directory eco-source
 	set +e; \
 	$(SIGNOFF) run signoff/hayle_stc.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/hayle_stc_function \
 		> $(CI)/hayle_stc_function.log 2>&1 & top=$$!; \
-	{ $(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function \
-		> $(CI)/stc_channel_function.log 2>&1 \
-		&& $(SIGNOFF) run signoff/hayle_stc_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/hayle_stc_eco_function \
-		> $(CI)/hayle_stc_eco_function.log 2>&1; } & partition=$$!; \
-	$(MAKE) --no-print-directory ci-mutant-proofs > $(CI)/mutant_proofs.log 2>&1; proofs=$$?; \
+	$(SIGNOFF) run signoff/stc_channel.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI)/stc_channel_function \
+		> $(CI)/stc_channel_function.log 2>&1 & partition=$$!; \
+	$(PROOFS_MAKE) --no-print-directory ci-mutant-proofs > $(CI)/mutant_proofs.log 2>&1; proofs=$$?; \
 	wait $$partition; partition=$$?; \
 	wait $$top; top=$$?; \
-	cat $(CI)/stc_channel_function.log $(CI)/hayle_stc_eco_function.log $(CI)/hayle_stc_function.log; \
+	cat $(CI)/stc_channel_function.log $(CI)/hayle_stc_function.log; \
 	grep -h -E '^[a-z0-9_]+: (equal|differs|no answer|expected|proved|fails)' $(CI)/mutant_proofs.log; \
-	echo "partition and ECO function checks exit $$partition, top function checks exit $$top, mutant proofs exit $$proofs"; \
+	echo "partition function checks exit $$partition, top function checks exit $$top, mutant proofs exit $$proofs"; \
 	test $$partition -eq 0 && test $$top -eq 0 && test $$proofs -eq 0
 
 # The directed rounding and saturation case on the RTL, and its planted faults, and the short reset
-# case on the release 1.4 patched RTL, with release 1.3's RTL as its planted fault
+# case on the RTL, with release 1.3's handshake reset as its planted fault
 .PHONY: ci-directed
 ci-directed:
 	$(MAKE) --no-print-directory directed directed-fault DIRECTED=$(CI)/directed

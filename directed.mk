@@ -1,5 +1,6 @@
 # Directed cases on the RTL and on both levels' routed netlists: rounding and saturation, with release
-# 1.1's rounding and ID as its planted faults, and the short core reset of release 1.4
+# 1.1's rounding and ID as its planted faults, and the short core reset, with release 1.3's handshake
+# reset as its planted fault
 
 include tools/directed.mk
 
@@ -93,12 +94,13 @@ directed-netlist-fault: $(CELL_MODELS)
 	$(call directed_fault,swapped_top_pins,top,$(call directed_top_netlist,$(DIRECTED)/netlist_fault/hayle_stc.v,$(DIRECTED_PARTITION_NETLIST)),$(DIRECTED)/netlist_fault/top.log,$(DIRECTED_OUTPUT_MISS))
 	$(call directed_fault_partitions,swapped_top_pins,$(DIRECTED)/netlist_fault/top.log,3)
 
-# Short core reset case of release 1.4. The patched RTL must pass it, and release 1.3's RTL, its
-# planted fault, must fail it with requests run after their reset and run twice. The netlist runs
+# Short core reset case. rtl/ must pass it, and its planted fault, a copy of rtl/ with release 1.3's
+# handshake reset, must fail it with requests run after their reset and run twice. The netlist runs
 # take the routed netlists that the two variables name, a top and the partition in its four places,
 # and give each pulse start one kind of request in turn to stay short.
 SHORT_RESET_CASE := tests/cases/short_reset
 SHORT_RESET ?= build/short_reset$(if $(grade_suffix),/$(GRADE))
+SHORT_RESET_FAULT_PATCH := $(SHORT_RESET_CASE)/release_1_3_handshake_reset.patch
 
 SHORT_RESET_LATE := ^requests run after the end of a reset that followed them: [1-9]
 SHORT_RESET_TWICE := ^requests run more than once: [1-9]
@@ -129,15 +131,14 @@ endef
 
 .PHONY: short-reset short-reset-fault short-reset-netlist short-reset-netlist-fault
 
-short-reset: eco-source
-	rm -rf $(SHORT_RESET)/eco
-	mkdir -p $(SHORT_RESET)/eco
-	$(call short_reset_case,$(call directed_rtl,$(ECO_SOURCE)/rtl),$(SHORT_RESET)/eco/sim.log,)
+short-reset:
+	rm -rf $(SHORT_RESET)/rtl
+	mkdir -p $(SHORT_RESET)/rtl
+	$(call short_reset_case,$(call directed_rtl,rtl),$(SHORT_RESET)/rtl/sim.log,)
 
 short-reset-fault:
-	rm -rf $(SHORT_RESET)/released
-	mkdir -p $(SHORT_RESET)/released
-	$(call short_reset_fault,released_1_3_rtl,$(call directed_rtl,rtl),$(SHORT_RESET)/released/sim.log,)
+	$(call directed_patched,$(SHORT_RESET)/release_1_3_reset,$(SHORT_RESET_FAULT_PATCH))
+	$(call short_reset_fault,release_1_3_handshake_reset,$(call directed_rtl,$(SHORT_RESET)/release_1_3_reset/rtl),$(SHORT_RESET)/release_1_3_reset/sim.log,)
 
 short-reset-netlist: $(CELL_MODELS)
 	$(call short_reset_netlists)
@@ -145,7 +146,8 @@ short-reset-netlist: $(CELL_MODELS)
 	mkdir -p $(SHORT_RESET)/netlist
 	$(call short_reset_case,$(call directed_top_netlist,$(SHORT_RESET_TOP_NETLIST),$(SHORT_RESET_PARTITION_NETLIST)),$(SHORT_RESET)/netlist/sim.log,+rotate_kinds)
 
-# The same run on netlists that must fail it, such as release 1.3's
+# The same run on netlists that must fail it, such as release 1.4's base netlists, which carry
+# release 1.3's RTL
 short-reset-netlist-fault: $(CELL_MODELS)
 	$(call short_reset_netlists)
 	rm -rf $(SHORT_RESET)/netlist_fault

@@ -1,4 +1,4 @@
-# Release 1.4: the short core reset fix, as a patch on a copy of the released RTL
+# Release 1.4's metal-only ECO of the top, which builds at commit d65ecc7 and is not part of the build
 
 # Patched copy of the RTL, the same for both grades. The reference model does not change.
 ECO_PATCH := eco/release_1_4.patch

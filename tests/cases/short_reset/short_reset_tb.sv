@@ -827,7 +827,9 @@ module short_reset_tb;
     end
   endtask
 
-  // apb_rdata is 0 outside a read's completing cycle, and apb_ready stays low in an APB reset
+  // apb_rdata is 0 outside a read's completing cycle, and apb_ready stays low in an APB reset. An
+  // APB reset that asserts after an edge takes apb_ready low at once but clears apb_rdata only at the
+  // next edge, so apb_rdata is not judged until then.
   bit prst_at_edge = 1'b0;
 
   always @(posedge pclk) begin
@@ -840,7 +842,7 @@ module short_reset_tb;
         fail("apb_ready or apb_slverr is unknown");
       end else if (prst_at_edge && apb_ready) begin
         fail("apb_ready is high in an APB reset");
-      end else if (!(apb_ready && !apb_slverr && !apb_write) && apb_rdata !== '0) begin
+      end else if (!(apb_ready && !apb_slverr && !apb_write) && apb_rdata !== '0 && (prst_n || prst_at_edge)) begin
         fail($sformatf("apb_rdata is %h outside a read's completing cycle", apb_rdata));
       end
     end

@@ -1,5 +1,5 @@
-# Expect: pin cclk: shape .* in the abstract in place of release 1.2's
-# The layout has the core clock pin one M5 track east of release 1.2's, and the abstract, DEF and
+# Expect: pin cclk: shape .* in the abstract in place of release 1.5's
+# The layout has the core clock pin one M5 track east of release 1.5's, and the abstract, DEF and
 # pin order all agree on it, so that only the reference can tell
 set track 48
 regexp {  PIN cclk\n.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $lef_text rect x1 y1 x2 y2

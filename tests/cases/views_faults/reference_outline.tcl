@@ -1,4 +1,4 @@
-# Expect: outline 77\.382 x 44\.280 um differs from release 1\.2's 77\.328 x 44\.280 um
+# Expect: outline 77\.382 x 44\.280 um differs from release 1\.5's 77\.328 x 44\.280 um
 # The outline grows east by one placement site, and the rail ends on the east edge move with it,
 # in the abstract, DEF and pin order alike
 regsub -line {^(\s*SIZE) 77\.328 BY} $lef_text {\1 77.382 BY} lef_text

@@ -1,4 +1,4 @@
-# Expect: pin order of lane_d\[0\] differs from release 1\.2
+# Expect: pin order of lane_d\[0\] differs from release 1\.5
 # Two neighbouring lane pins trade places in the layout, and the abstract, DEF and pin order all
 # follow, so that only the reference can tell
 regexp {  PIN lane_d\[0\]\n.*?(RECT\s[^;]*;)} $lef_text all first_rect
