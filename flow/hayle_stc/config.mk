@@ -109,5 +109,12 @@ export ECO_SETUP_SLACK_MARGIN = 10
 # in the flow's report and 0.8 ps over it at sign-off (run 020).
 export ECO_BUDGETS_ROUTED = 1
 
+# In the routed-database repair, port registers of cclk more than 3.5% of the period before the
+# mean get up to two clock buffers (flow/scripts/port_register_skew.tcl). At 1.25 GHz a scan
+# chain's head behind an interpolator's clock gate sat 42 ps early, over sign-off's 5% (run 023).
+export PORT_REGISTER_SKEW = 3.5
+export PORT_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+export PORT_CLOCK_BUFFERS = 2
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

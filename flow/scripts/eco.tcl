@@ -62,6 +62,10 @@ if { [info exists ::env(ECO_SETUP_SLACK_MARGIN)] } {
   repair_timing_helper -hold
 }
 
+if { [info exists ::env(PORT_REGISTER_SKEW)] } {
+  source [file dirname [info script]]/port_register_skew.tcl
+}
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
