@@ -51,6 +51,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock buffers of early port registers come before the repairs, which then count them
+if { [info exists ::env(PORT_REGISTER_SKEW)] } {
+  source [file dirname [info script]]/port_register_skew.tcl
+}
+
 repair_design_helper
 repair_timing_helper
 
@@ -60,10 +66,6 @@ repair_timing_helper
 if { [info exists ::env(ECO_SETUP_SLACK_MARGIN)] } {
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
   repair_timing_helper -hold
-}
-
-if { [info exists ::env(PORT_REGISTER_SKEW)] } {
-  source [file dirname [info script]]/port_register_skew.tcl
 }
 
 # Only new and resized cells move in legalization
