@@ -9,10 +9,16 @@ set clock [get_clocks cclk]
 set period [get_property $clock period]
 set limit [expr { $::env(PORT_REGISTER_SKEW) / 100.0 * $period }]
 
-# Clock pins of the cclk registers that take or give a port's data
+# Clock pins of the cclk registers that take or give a port's data. The scan enable, test mode and
+# resets are left out: sign-off holds the first two, and the resets are not port paths.
 proc port_register_clocks { clock } {
   set clocks {}
-  set ends [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { [get_full_name $port] in {scan_en test_mode crst_n prst_n lrst_n} } { continue }
+    lappend inputs $port
+  }
+  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] \
     [get_fanin -to [all_outputs] -startpoints_only -flat]]
   foreach pin [get_pins -quiet $ends] {
     set inst [get_cells -of_objects $pin]
