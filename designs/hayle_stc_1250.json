@@ -154,7 +154,8 @@
       "+test=slot_edges",
       "+test=keep_rules",
       "+test=test_mode",
-      "+test=acceptance"
+      "+test=acceptance",
+      "+test=worst_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -84,7 +84,8 @@
       "+test=capture",
       "+test=slot_edges",
       "+test=keep_rules",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=worst_latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -139,6 +139,20 @@ module hayle_stc_tb;
 
   longint cycle;
 
+  // frame_ref is driven high in the cycles with (cycle - frame_phase) a
+  // multiple of 4. The outputs follow a new phase only some cycles later, so
+  // the checks number frames and slots by output_phase.
+  int frame_phase;
+  int output_phase;
+
+  function automatic longint frame_of(longint out_cycle);
+    return (out_cycle - output_phase) >>> 2;
+  endfunction
+
+  function automatic int slot_of(longint out_cycle);
+    return int'(out_cycle - output_phase) & 3;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Lanes
   //--------------------------------------------------------------------------
@@ -397,6 +411,14 @@ module hayle_stc_tb;
   longint lrst_deadline;
   longint quiet_until;
   longint first_valid [TRACKS];
+  bit     latency_counted;
+
+  // Across a frame_ref re-phase the frame numbers of the outputs jump, so
+  // until rephase_until a track that stays aligned is held to the sample
+  // after its last one instead, and invalid outputs are not attributed.
+  longint rephase_until;
+  bit     follow_sequence [TRACKS];
+  longint last_index [TRACKS];
 
   // No lane can be aligned this soon after a reset ends, because its
   // measurement takes 16 write transitions at least 3 cycles apart
@@ -482,7 +504,7 @@ module hayle_stc_tb;
       if (capture_log[partition][entry].run == run_number[track] &&
           capture_log[partition][entry].index < 0) begin
         capture_log[partition][entry].index =
-          (capture_log[partition][entry].out_cycle >> 2) - track_frame_offset[track];
+          frame_of(capture_log[partition][entry].out_cycle) - track_frame_offset[track];
         void'(sample_readers(track, capture_log[partition][entry].index,
                              capture_log[partition][entry].readers, pin_time));
       end
@@ -560,7 +582,7 @@ module hayle_stc_tb;
     real latency;
     void'(sample_readers(track, index, readers, pin_time));
     latency = (grid_time(16 * out_cycle) - pin_time) / period;
-    if (latency > latency_worst) begin
+    if (latency > latency_worst && latency_counted) begin
       latency_worst = latency;
     end
     if (latency < latency_best) begin
@@ -581,7 +603,7 @@ module hayle_stc_tb;
     bit [7:0] value;
     bit found;
     int kept [$];
-    frame = out_cycle >> 2;
+    frame = frame_of(out_cycle);
     promote_weights(frame);
     valid_count[track]++;
     if (first_valid[track] < 0) begin
@@ -595,6 +617,14 @@ module hayle_stc_tb;
     // Locked track: the sample is known
     if (locked[track]) begin
       index = frame - track_frame_offset[track];
+      if (follow_sequence[track]) begin
+        index = last_index[track] + 1;
+        if (out_cycle > rephase_until) begin
+          track_frame_offset[track] = int'(frame - index);
+          follow_sequence[track] = 1'b0;
+        end
+      end
+      last_index[track] = index;
       found = sample_readers(track, index, readers, pin_time);
       if (!found) begin
         fail($sformatf("track %0d at cycle %0d: sample %0d never reached the pins", track,
@@ -651,6 +681,7 @@ module hayle_stc_tb;
     log_output(track, out_cycle, -1, data);
     run_length[track]++;
     if (candidate_offset[track].size() == 1 && informative[track] >= 4) begin
+      last_index[track] = frame - candidate_offset[track][0];
       lock_track(track, candidate_offset[track][0], out_cycle);
       check_latency(track, out_cycle, frame - candidate_offset[track][0]);
     end
@@ -664,7 +695,7 @@ module hayle_stc_tb;
     real pin_time;
     longint frame;
     bit found;
-    frame = out_cycle >> 2;
+    frame = frame_of(out_cycle);
     text = "";
     for (longint back = 0; back <= 8; back++) begin
       found = sample_readers(track, frame - back, readers, pin_time);
@@ -703,6 +734,7 @@ module hayle_stc_tb;
   function automatic void invalid_output(int track);
     invalid_count[track]++;
     locked[track] = 1'b0;
+    follow_sequence[track] = 1'b0;
     run_length[track] = 0;
     run_number[track]++;
     candidate_offset[track].delete();
@@ -756,7 +788,7 @@ module hayle_stc_tb;
     end
     switch_open[slot] = 1'b1;
     switch_frame[slot] = -1;
-    switch_first_frame[slot] = pending_frame >= 0 ? pending_frame : out_cycle >> 2;
+    switch_first_frame[slot] = pending_frame >= 0 ? pending_frame : frame_of(out_cycle);
     single = 1'b1;
     for (int track = 0; track < TRACKS; track++) begin
       if (pending_frame >= 0) begin
@@ -890,7 +922,7 @@ module hayle_stc_tb;
   function automatic void close_switches(longint out_cycle);
     for (int slot = 0; slot < SWITCH_SLOTS; slot++) begin
       if (switch_open[slot] && switch_frame[slot] >= 0 &&
-          (out_cycle >> 2) > switch_frame[slot] + SWITCH_AFTER) begin
+          frame_of(out_cycle) > switch_frame[slot] + SWITCH_AFTER) begin
         evaluate_switch(slot);
         switch_open[slot] = 1'b0;
       end
@@ -948,7 +980,7 @@ module hayle_stc_tb;
 
     // Rising edge: new weights are active
     if (ready && !servo_ready_seen) begin
-      promote_weights(out_cycle >> 2);
+      promote_weights(frame_of(out_cycle));
       if (transfer_pending) begin
         latency = int'(out_cycle - transfer_edge);
         if (latency > servo_latency_worst) begin
@@ -957,11 +989,11 @@ module hayle_stc_tb;
         if (latency > SERVO_LATENCY_MAX_CYCLES) begin
           fail($sformatf("servo latency %0d cycles", latency));
         end
-        if ((out_cycle + 6) % 4 != 0) begin
+        if (slot_of(out_cycle + 6) != 0) begin
           fail($sformatf("servo_ready rose at cycle %0d, whose tag-0 output 6 cycles later is not a frame start",
                          out_cycle));
         end
-        pending_frame = (out_cycle + 6) >> 2;
+        pending_frame = frame_of(out_cycle + 6);
         for (int track = 0; track < TRACKS; track++) begin
           pending_set[track] = transfer_set[track];
           pending_unknown[track] = transfer_unknown[track];
@@ -974,7 +1006,7 @@ module hayle_stc_tb;
         end
       end else if (ready_rise_allowed) begin
         ready_rise_allowed = 1'b0;
-        if (out_cycle % 4 != 2) begin
+        if (slot_of(out_cycle) != 2) begin
           fail($sformatf("servo_ready rose after reset at cycle %0d, not at a frame boundary",
                          out_cycle));
         end
@@ -1005,6 +1037,8 @@ module hayle_stc_tb;
   //--------------------------------------------------------------------------
 
   bit     frame_ref_on;
+  real    crst_fall_time;
+  real    prst_fall_time;
   bit     core_in_reset;
   longint core_reset_cycle;
   longint window_valid;
@@ -1012,7 +1046,7 @@ module hayle_stc_tb;
   bit     window_on;
 
   function automatic void drive_cycle(longint out_cycle);
-    frame_ref = frame_ref_on && (out_cycle % 4 == 0);
+    frame_ref = frame_ref_on && ((out_cycle - frame_phase) % 4 == 0);
     drive_servo();
     accept_servo(out_cycle);
   endfunction
@@ -1024,7 +1058,7 @@ module hayle_stc_tb;
     bit valid;
     bit [7:0] data;
     sample_servo(out_cycle);
-    promote_weights(out_cycle >> 2);
+    promote_weights(frame_of(out_cycle));
     if (!checks_on) begin
       return;
     end
@@ -1043,7 +1077,7 @@ module hayle_stc_tb;
       fail($sformatf("out_valid %b in cycle %0d, within %0d cycles of the end of a reset", out_valid,
                      out_cycle, QUIET_CYCLES));
     end
-    expected_tag = slot_tag(int'(out_cycle % 4));
+    expected_tag = slot_tag(slot_of(out_cycle));
     for (int combiner = 0; combiner < COMBINERS; combiner++) begin
       if ($isunknown(out_valid[combiner])) begin
         fail($sformatf("out_valid[%0d] is unknown", combiner));
@@ -1061,7 +1095,9 @@ module hayle_stc_tb;
           fail($sformatf("combiner %0d data %h while out_valid is low", combiner,
                          out_data[8*combiner +: 8]));
         end
-        invalid_output(4 * combiner + expected_tag);
+        if (out_cycle > rephase_until) begin
+          invalid_output(4 * combiner + expected_tag);
+        end
         continue;
       end
       if ($isunknown(out_tag[2*combiner +: 2])) begin
@@ -1092,12 +1128,22 @@ module hayle_stc_tb;
     close_switches(out_cycle);
   endfunction
 
+  // No servo transfer may complete at an edge once crst_n has fallen. In
+  // test_mode a reset acts only on a clock edge, so the rule is left out.
+  function automatic void check_servo_edge();
+    if (checks_on && !test_mode && crst_n === 1'b0 && crst_fall_time < $realtime &&
+        servo_ready !== 1'b0) begin
+      fail("servo_ready high at a cclk edge while crst_n is low");
+    end
+  endfunction
+
   initial begin : core_clock
     cclk = 1'b0;
     cycle = -1;
     #0.001;
     for (longint index = 0; !finished; index++) begin
       wait_until(grid_time(16 * index));
+      check_servo_edge();
       cclk = 1'b1;
       cycle = index;
       wait_until(grid_time(16 * index + 8));
@@ -1118,6 +1164,7 @@ module hayle_stc_tb;
     pclk = 1'b0;
     #3.217;
     while (!finished) begin
+      check_apb_edge();
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
       pclk = 1'b0;
@@ -1126,6 +1173,14 @@ module hayle_stc_tb;
       #(PCLK_PERIOD * 0.1);
     end
   end
+
+  // At the pclk edge itself, so that a prst_n that falls late in the cycle
+  // counts too
+  function automatic void check_apb_edge();
+    if (checks_on && prst_n === 1'b0 && prst_fall_time < $realtime && apb_ready !== 1'b0) begin
+      fail("apb_ready high at a pclk edge while prst_n is low");
+    end
+  endfunction
 
   // Sampled just before each pclk edge
   function automatic void check_apb_outputs();
@@ -1270,6 +1325,12 @@ module hayle_stc_tb;
   initial begin : reset_pins
     forever begin
       @(reset_change);
+      if (crst_n !== 1'b0 && !crst_level) begin
+        crst_fall_time = $realtime;
+      end
+      if (prst_n !== 1'b0 && !prst_level) begin
+        prst_fall_time = $realtime;
+      end
       crst_n = crst_level;
       prst_n = prst_level;
       lrst_n = lrst_level;
@@ -1578,11 +1639,10 @@ module hayle_stc_tb;
           continue;
         end
         group[lane] = 16 * edge_cycle(lane) + lane_field(kept0, kept1, lane);
-        frame[lane] = int'(first_valid[2 * lane] >> 2);
-        if (first_valid[2 * lane + 1] >> 2 != first_valid[2 * lane] >> 2) begin
+        frame[lane] = int'(frame_of(first_valid[2 * lane]));
+        if (frame_of(first_valid[2 * lane + 1]) != frame[lane]) begin
           fail($sformatf("%s: tracks %0d and %0d of one lane start in frames %0d and %0d", context_name,
-                         2 * lane, 2 * lane + 1, first_valid[2 * lane] >> 2,
-                         first_valid[2 * lane + 1] >> 2));
+                         2 * lane, 2 * lane + 1, frame[lane], frame_of(first_valid[2 * lane + 1])));
         end
         for (int other = 0; other < lane; other++) begin
           if (group[other] == group[lane] && frame[other] != frame[lane]) begin
@@ -1599,6 +1659,68 @@ module hayle_stc_tb;
         if (mask[track] && locked[track]) begin
           reference_valid[track] = 1'b1;
           reference_offset[track] = track_frame_offset[track];
+        end
+      end
+    endtask
+
+    // All three resets low together; the caller places the lanes while they
+    // are held
+    task automatic hold_all_resets();
+      lrst_level = 1'b0;
+      ->reset_change;
+      prst_level = 1'b0;
+      ->reset_change;
+      held_low_valid = 1'b0;
+      assert_core_reset();
+      for (int track = 0; track < TRACKS; track++) begin
+        reference_valid[track] = 1'b0;
+      end
+    endtask
+
+    task automatic release_all_resets();
+      wait_cycles(50);
+      prst_level = 1'b1;
+      ->reset_change;
+      #(random_range(1, 800) / 1000.0);
+      release_core_reset();
+      #(random_range(1, 800) / 1000.0);
+      lrst_level = 1'b1;
+      ->reset_change;
+    endtask
+
+    // Lanes at random within 1.35 cycles, kept a sixteenth of a cycle off
+    // the cclk edges so that every measurement gives the same slot
+    function automatic void place_within(int base16, int spread16);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, base16 + random_range(0, spread16), 0);
+        if (phase16[lane] % 16 == 0) begin
+          phase16[lane]++;
+        end
+      end
+    endfunction
+
+    // After remeasure or a cleared offset a lane measures for 16 transitions
+    // (at most 80 cycles after its first), the window is decided 256 cycles
+    // after the first report, and the bench locks a track after four more
+    // frames: about 360 cycles after the write reaches cclk. The bound is
+    // three times that, and a lane left without an offset never returns.
+    localparam int REALIGN_CYCLES = 1200;
+
+    task automatic realign_all(string context_name);
+      bit [31:0] aligned;
+      wait_locked(ALL_TRACKS, REALIGN_CYCLES, context_name);
+      reg_read(ADDR_LANE_ALIGNED, aligned);
+      if (aligned[15:0] != 16'hFFFF) begin
+        fail($sformatf("%s: LANE_ALIGNED %h", context_name, aligned));
+      end
+    endtask
+
+    // Every track presents sample n in output frame n + samples
+    task automatic check_latency_samples(int samples, string context_name);
+      for (int track = 0; track < TRACKS; track++) begin
+        if (locked[track] && track_frame_offset[track] != samples) begin
+          fail($sformatf("%s: track %0d presents sample n in output frame n + %0d, expected n + %0d",
+                         context_name, track, track_frame_offset[track], samples));
         end
       end
     endtask
@@ -1670,7 +1792,6 @@ module hayle_stc_tb;
       check_common_frame(ALL_TRACKS, "workload");
       keep_reference(ALL_TRACKS);
       compare_reference = 1'b1;
-      latency_worst = 0.0;
       start_valid = invalid_sum(ALL_TRACKS);
       window_valid = 0;
       window_cycles = 0;
@@ -1687,7 +1808,6 @@ module hayle_stc_tb;
       note($sformatf("%0d switches, latency %0.2f to %0.2f cycles", switch_count, latency_best,
                      latency_worst));
       $display("FIGURE track_samples_per_cycle %0.3f", real'(window_valid) / real'(window_cycles));
-      $display("FIGURE lane_latency_cycles %0.2f", latency_worst);
       $display("FIGURE servo_latency_cycles %0d", servo_latency_worst);
       $display("FIGURE power_from_ns %0.1f", window_start);
       $display("FIGURE power_to_ns %0.1f", $realtime);
@@ -1756,6 +1876,38 @@ module hayle_stc_tb;
         end
         wait_cycles(4);
       end
+    endtask
+
+    // Stops the servo once its last transfer has switched
+    task automatic wait_servo_idle();
+      servo_mode = SERVO_LIST;
+      for (int waited = 0; servo_ready !== 1'b1 || servo_valid || transfer_pending || pending_frame >= 0;
+           waited++) begin
+        if (waited > 200) begin
+          fail("the servo did not come to rest");
+          return;
+        end
+        wait_cycles(1);
+      end
+    endtask
+
+    // The new phase is set in the third cycle after a pulse, so the next pulse
+    // comes shift cycles away from where the counter expects it
+    task automatic rephase(int shift);
+      while (((cycle - frame_phase) & 3) != 3) begin
+        wait_cycles(1);
+      end
+      frame_phase = (frame_phase + shift) & 3;
+      rephase_until = cycle + 24;
+      tag_check_from = rephase_until + 4;
+      for (int track = 0; track < TRACKS; track++) begin
+        follow_sequence[track] = locked[track];
+      end
+      wait_cycles(25);
+      output_phase = frame_phase;
+
+      // One more frame, so that every track has shown whether it is valid
+      wait_cycles(4);
     endtask
 
     task automatic read_kept(output bit [31:0] kept0, output bit [31:0] kept1);
@@ -1838,6 +1990,10 @@ module hayle_stc_tb;
       bit completed;
       longint invalid_before;
       longint switches_before;
+      int delay;
+      int delays [$];
+      int base_cycle;
+      string context_name;
       all_tracks(tracks);
       load_bins(tracks, 2, 3, 24);
       set_lanes(1'b1);
@@ -1974,6 +2130,49 @@ module hayle_stc_tb;
       wait_core_ready();
       wait_locked(ALL_TRACKS, 800, "after prst_n, lrst_n and a drift");
       check_kept(kept0, kept1, "after the second drift");
+
+      // crst_n, then remeasure, and lrst_n while the lanes wait for the new
+      // window, its start swept over the time in which the lanes report
+      // again. The lanes lie in three neighbouring cycles, and the window
+      // must still come from all of them. The start counts from the first
+      // output that the remeasure drops.
+      compare_reference = 1'b0;
+      for (int placement = 0; placement < 2; placement++) begin
+        hold_all_resets();
+        base_cycle = random_range(0, 3);
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_lane_phase(lane, 16 * base_cycle + 14 + 10 * (lane % 3), 0);
+        end
+        release_all_resets();
+        wait_core_ready();
+        wait_locked(ALL_TRACKS, 1500, "lanes in three cycles");
+        delays = '{138, 139, 140, 141, 142, 143, 144, 145};
+        if (placement == 0) begin
+          delays = '{60, 110, 138, 139, 140, 141, 142, 143, 144, 145, 200, 250};
+        end
+        foreach (delays[step]) begin
+          delay = delays[step];
+          context_name = $sformatf("lrst_n %0d cycles after a remeasure dropped the lanes", delay);
+          pulse_core_reset(8);
+          wait_core_ready();
+          wait_locked(ALL_TRACKS, 800, "after crst_n, before remeasure");
+          invalid_before = invalid_sum(ALL_TRACKS);
+          fork
+            reg_write(ADDR_KEEP_CTRL, 32'h0001_0002);
+            begin
+              while (invalid_sum(ALL_TRACKS) == invalid_before) begin
+                wait_cycles(1);
+              end
+              wait_cycles(delay);
+              pulse_lane_reset(24);
+            end
+          join
+          realign_all(context_name);
+          check_common_frame(ALL_TRACKS, context_name);
+          check_window_rule(2, context_name);
+        end
+      end
+      compare_reference = 1'b1;
       note($sformatf("resets: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
     endtask
 
@@ -1990,6 +2189,10 @@ module hayle_stc_tb;
       longint switches_before;
       longint release_cycle;
       int expected;
+      int base_cycle;
+      int shifts [3];
+      longint track_invalid_before [TRACKS];
+      string context_name;
       all_tracks(tracks);
       load_bins(tracks, 2, 3, 24);
       start_random_servo(260, 380, -4, 4);
@@ -2146,6 +2349,45 @@ module hayle_stc_tb;
         lane_running[lane] = 1'b1;
       end
       wait_locked(ALL_TRACKS, 800, "lanes stopped while measuring");
+
+      // frame_ref re-phased one cycle late, two late and one early, with the
+      // lanes in the middle of two neighbouring cycles. A lane that stays
+      // aligned must go on with its next samples, and every lane must come
+      // back in one output frame. The servo rests, so that no weight switch
+      // crosses a re-phase.
+      hold_all_resets();
+      base_cycle = random_range(0, 3);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, 16 * (base_cycle + random_range(0, 1)) + 8, 0);
+      end
+      release_all_resets();
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 1500, "lanes before the re-phases");
+      compare_reference = 1'b0;
+      shifts = '{1, 2, -1};
+      foreach (shifts[position]) begin
+        context_name = $sformatf("frame_ref re-phased by %0d cycles", shifts[position]);
+        wait_servo_idle();
+        wait_locked(ALL_TRACKS, 800, {context_name, ", before"});
+        for (int track = 0; track < TRACKS; track++) begin
+          track_invalid_before[track] = invalid_count[track];
+        end
+        rephase(shifts[position]);
+        for (int track = 0; track < TRACKS; track++) begin
+          if (invalid_count[track] == track_invalid_before[track]) begin
+            fail($sformatf("%s: track %0d stayed valid", context_name, track));
+          end
+        end
+        realign_all(context_name);
+        check_common_frame(ALL_TRACKS, context_name);
+        reg_read(ADDR_FRAME_STATUS, rdata);
+        if (rdata[1:0] != 2'b10) begin
+          fail($sformatf("%s: FRAME_STATUS %h", context_name, rdata));
+        end
+        start_random_servo(260, 380, -4, 4);
+        wait_cycles(100);
+      end
+      compare_reference = 1'b1;
     endtask
 
     // Servo positions at the ends of the table
@@ -2196,6 +2438,28 @@ module hayle_stc_tb;
         wait_transfers(1);
         wait_cycles(24);
       end
+
+      // servo_valid rises just after an edge with servo_ready high, and
+      // crst_n falls before the next edge, swept over the cycle. That edge
+      // must not take the transfer (check_servo_edge).
+      for (int step = 0; step < 20; step++) begin
+        wait_servo_idle();
+        @(posedge cclk);
+        #0.01;
+        servo_valid = 1'b1;
+        servo_offset = 12'(random_range(3456, 3900));
+        servo_tilt = 10'(random_range(-512, 511));
+        #((real'(step) + 0.5) / 20.0 * period - 0.01);
+        assert_core_reset();
+        wait_cycles(random_range(4, 7));
+        #(random_range(1, 800) / 1000.0);
+        release_core_reset();
+      end
+      servo_list_offset.push_back(28 * 128 + 64);
+      servo_list_tilt.push_back(0);
+      wait_servo_idle();
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "after crst_n against servo transfers");
     endtask
 
     // Capture logs against the buffer contents
@@ -2560,8 +2824,11 @@ module hayle_stc_tb;
       for (int odd = 0; odd < 2; odd++) begin
         reference_offset[2*lane + odd] += delta;
       end
+      // The written offset moves the lane by a frame on purpose, so its
+      // latency stays out of the figure
       latency_max_allowed = real'(LATENCY_MAX_CYCLES) + 4.0;
       latency_min_allowed = 8.0;
+      latency_counted = 1'b0;
       pulse_lane_reset(20);
       wait_locked(ALL_TRACKS, 800, $sformatf("lane %0d with offset %0d", lane, new_offset));
       reg_write(lane < 8 ? ADDR_KEEP_OFFSET0 : ADDR_KEEP_OFFSET1, lane < 8 ? kept0 : kept1);
@@ -2572,6 +2839,7 @@ module hayle_stc_tb;
       wait_locked(ALL_TRACKS, 800, $sformatf("lane %0d back at offset %0d", lane, offset));
       latency_max_allowed = real'(LATENCY_MAX_CYCLES);
       latency_min_allowed = 12.0;
+      latency_counted = 1'b1;
 
       // Offset 0 clears valid: the lane aligns again from the kept window
       changed = lane < 8 ? kept0 : kept1;
@@ -2674,6 +2942,40 @@ module hayle_stc_tb;
         end
       end
       note($sformatf("apb_collide: %0d buffer reads during the capture", reads.size()));
+
+      // prst_n falls between the pclk edge that registers a read's answer and
+      // the edge that would complete it, swept over the cycle, for a pclk and
+      // a cclk register. That edge must not complete it (check_apb_edge).
+      for (int step = 0; step < 20; step++) begin
+        address = step % 2 == 0 ? ADDR_STATUS : ADDR_KEEP_CTRL;
+        fork
+          apb_transfer(1'b0, address, '0, 4'h0, rdata, slverr, completed);
+          begin
+            wait_apb_answer();
+            #((real'(step / 2) + 0.5) / 10.0 * PCLK_PERIOD - 0.1);
+            prst_level = 1'b0;
+            ->reset_change;
+            held_low_valid = 1'b0;
+            repeat (random_range(4, 6)) @(posedge pclk);
+            #(random_range(100, 9000) / 1000.0);
+            prst_level = 1'b1;
+            ->reset_change;
+          end
+        join
+        wait_core_ready();
+      end
+    endtask
+
+    // Returns 0.1 ns after the pclk edge at which apb_ready rises
+    task automatic wait_apb_answer();
+      for (int waited = 0; waited < 40; waited++) begin
+        @(posedge pclk);
+        #0.1;
+        if (apb_ready === 1'b1) begin
+          return;
+        end
+      end
+      fail("an APB read was not answered within 40 pclk cycles");
     endtask
 
     //--------------------------------------------------------------------------
@@ -2741,11 +3043,125 @@ module hayle_stc_tb;
       end
     endtask
 
+    // Slot of a half-cycle position: the early half of slot s is 2s - 1, the
+    // late half 2s
+    function automatic int position_slot(int position);
+      return ((position + 1) % 8) / 2;
+    endfunction
+
+    // The slot of the occupied position just before the widest run of empty
+    // positions, among equal runs the one with the smallest x, and the
+    // written end if every slot is occupied
+    function automatic int position_window_end(bit [7:0] occupied, int written_end);
+      bit [3:0] slots;
+      int best_end;
+      int best_run;
+      int best_x;
+      int run;
+      int x;
+      slots = '0;
+      for (int position = 0; position < 8; position++) begin
+        if (occupied[position]) begin
+          slots[position_slot(position)] = 1'b1;
+        end
+      end
+      if (slots == 4'hF) begin
+        return written_end;
+      end
+      best_end = -1;
+      best_run = -1;
+      best_x = 5;
+      for (int position = 0; position < 8; position++) begin
+        if (!occupied[position]) begin
+          continue;
+        end
+        run = 0;
+        while (run < 7 && !occupied[(position + run + 1) % 8]) begin
+          run++;
+        end
+        x = ((2 - position_slot(position) + 4) % 4) + 1;
+        if (run > best_run || (run == best_run && x < best_x)) begin
+          best_end = position_slot(position);
+          best_run = run;
+          best_x = x;
+        end
+      end
+      return best_end;
+    endfunction
+
+    // Lanes within 1.35 cycles fill one run of slots, and the window ends at
+    // its last slot whatever half of a cycle each lane lies in. For other
+    // placements the half-cycle positions decide, which the registers do not
+    // show, so only the offsets are held to the window end that was kept.
+    function automatic int slot_window_end(bit [3:0] occupied, int written_end);
+      int runs;
+      int last;
+      if (occupied == 4'hF) begin
+        return written_end;
+      end
+      runs = 0;
+      last = -1;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (occupied[slot] && !occupied[(slot + 1) % 4]) begin
+          runs++;
+          last = slot;
+        end
+      end
+      return runs == 1 ? last : -1;
+    endfunction
+
+    // The kept window and offsets against the slots that the lanes report
+    task automatic check_window_rule(int written_end, string context_name);
+      bit [31:0] control;
+      bit [31:0] phase0;
+      bit [31:0] phase1;
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      bit [3:0] occupied;
+      int expected_end;
+      int phase;
+      int offset;
+      reg_read(ADDR_KEEP_CTRL, control);
+      reg_read(ADDR_LANE_PHASE0, phase0);
+      reg_read(ADDR_LANE_PHASE1, phase1);
+      read_kept(kept0, kept1);
+      occupied = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        phase = lane_field(phase0, phase1, lane);
+        if (phase[3:2] != 2'b01) begin
+          fail($sformatf("%s: lane %0d LANE_PHASE field %h, not measured", context_name, lane, phase));
+        end
+        occupied[phase % 4] = 1'b1;
+      end
+      expected_end = slot_window_end(occupied, written_end);
+      if (expected_end < 0) begin
+        expected_end = int'(control[1:0]);
+      end
+      if (int'(control[1:0]) != expected_end || !control[4] || control[8] != (occupied == 4'hF)) begin
+        fail($sformatf("%s: KEEP_CTRL %h, expected window end %0d from the measured slots %b",
+                       context_name, control, expected_end, occupied));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        phase = lane_field(phase0, phase1, lane);
+        offset = ((2 - expected_end + 4) % 4) + 1 + ((expected_end - (phase % 4) + 4) % 4);
+        if (lane_field(kept0, kept1, lane) != 8 + offset) begin
+          fail($sformatf("%s: lane %0d KEEP_OFFSET field %h, expected valid with offset %0d",
+                         context_name, lane, lane_field(kept0, kept1, lane), offset));
+        end
+      end
+    endtask
+
     // Lanes on cclk edges with per-edge jitter, and all lanes in one slot
     task automatic run_slot_edges();
       int tracks [$];
       int expected_slot [LANES];
       int later_slot;
+      real early;
+      real late;
+      string position_sets [9];
+      bit [7:0] occupied;
+      int position;
+      int shift;
       string context_name;
       all_tracks(tracks);
       load_bins(tracks, 14, 15, 24);
@@ -2793,6 +3209,64 @@ module hayle_stc_tb;
         note($sformatf("%s: frame %0d, latency %0.2f to %0.2f cycles", context_name,
                        track_frame_offset[0], latency_best, latency_worst));
       end
+
+      // Two groups of lanes 1.5 cycles apart around the edge that starts
+      // slot 0 (bench cycle 4k + 2), whose measured slots lie two apart with
+      // none between. The latest lane comes after cycle 4n + 2 in both, so
+      // every track presents sample n in frame n + 5.
+      for (int step = 0; step < 2; step++) begin
+        early = step == 0 ? 0.3 : 1.4;
+        late = step == 0 ? 1.2 : 0.1;
+        context_name = $sformatf("even lanes %0.1f cycle before a slot-0 edge, odd lanes %0.1f after",
+                                 early, late);
+        hold_all_resets();
+        for (int lane = 0; lane < LANES; lane++) begin
+          set_lane_phase(lane, 32, 0);
+          phase_ps[lane] = (lane % 2 == 0 ? -early : late) * period * 1000.0;
+        end
+        release_all_resets();
+        wait_core_ready();
+        wait_locked(ALL_TRACKS, 1500, context_name);
+        check_common_frame(ALL_TRACKS, context_name);
+        check_latency_samples(5, context_name);
+        keep_reference(ALL_TRACKS);
+        pulse_core_reset(random_range(5, 9));
+        wait_locked(ALL_TRACKS, 800, {context_name, ", after crst_n"});
+        pulse_lane_reset(random_range(18, 26));
+        wait_locked(ALL_TRACKS, 800, {context_name, ", after lrst_n"});
+        check_common_frame(ALL_TRACKS, {context_name, ", after the resets"});
+        note($sformatf("%s: frame %0d, latency %0.2f to %0.2f cycles", context_name,
+                       track_frame_offset[0], latency_best, latency_worst));
+      end
+
+      // Half-cycle positions that decide the window end. Lane n takes the
+      // n-th digit of a set, cyclically. In the first four sets two groups lie
+      // four positions apart, and each lane is once, early and once late, in
+      // the group whose half of its cycle settles the tie; the rest give
+      // other runs of empty positions. A lane at position p lies a quarter
+      // cycle into the half cycle (p - 5) / 2 after a slot-0 edge.
+      position_sets = '{"15", "51", "62", "26", "0346", "36", "03", "04", "37"};
+      foreach (position_sets[set]) begin
+        context_name = $sformatf("lanes at half-cycle positions %s", position_sets[set]);
+        set_lanes(1'b0);
+        wait_cycles(40);
+        reg_write(ADDR_KEEP_CTRL, 32'h0001_0002);
+        occupied = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          position = position_sets[set][lane % position_sets[set].len()] - "0";
+          shift = (position + 3) % 8;
+          shift = shift >= 4 ? shift - 8 : shift;
+          set_lane_phase(lane, 36 + 8 * shift, 0);
+          expected_slot[lane] = position_slot(position);
+          occupied[position] = 1'b1;
+        end
+        for (int track = 0; track < TRACKS; track++) begin
+          reference_valid[track] = 1'b0;
+        end
+        set_lanes(1'b1);
+        wait_locked(ALL_TRACKS, 1500, context_name);
+        check_window(expected_slot, position_window_end(occupied, 2), 1'b0, context_name);
+      end
     endtask
 
     // Firmware writes to the kept offsets and the window end
@@ -2803,7 +3277,11 @@ module hayle_stc_tb;
       bit [31:0] kept0;
       longint invalid_before [8];
       longint drift_invalid;
+      longint released;
+      longint first_write;
       int field;
+      int delay;
+      string context_name;
       all_tracks(tracks);
       load_bins(tracks, 12, 13, 24);
       start_random_servo(1545, 1655, -8, 8);
@@ -2878,7 +3356,111 @@ module hayle_stc_tb;
       wait_locked(ALL_TRACKS, 800, "no gap, after crst_n");
       check_common_start(ALL_TRACKS, "no gap, after crst_n");
       check_window(expected_slot, 0, 1'b1, "no gap, after crst_n");
+
+      // remeasure written again while the lanes wait for the window, and a
+      // remeasure or a cleared KEEP_OFFSET0 while they wait for their first
+      // window after crst_n and prst_n. Every lane must align again.
+      compare_reference = 1'b0;
+      for (int step = 0; step < 9; step++) begin
+        hold_all_resets();
+        place_within(random_range(0, 63), 20);
+        release_all_resets();
+        released = cycle;
+        wait_core_ready();
+        if (step < 4) begin
+          delay = 130 + 40 * step;
+          context_name = $sformatf("remeasure written twice, %0d cycles apart", delay);
+          wait_locked(ALL_TRACKS, 1500, "before remeasure");
+          first_write = cycle;
+          reg_write(ADDR_KEEP_CTRL, 32'h0001_0002);
+          wait_cycles(int'(first_write + delay - cycle));
+          reg_write(ADDR_KEEP_CTRL, 32'h0001_0002);
+        end else if (step < 7) begin
+          delay = 80 * (step - 3);
+          context_name = $sformatf("remeasure %0d cycles after the resets", delay);
+          wait_cycles(int'(released + delay - cycle));
+          reg_write(ADDR_KEEP_CTRL, 32'h0001_0002);
+        end else begin
+          delay = 120 + 100 * (step - 7);
+          context_name = $sformatf("KEEP_OFFSET0 cleared %0d cycles after the resets", delay);
+          wait_cycles(int'(released + delay - cycle));
+          reg_write(ADDR_KEEP_OFFSET0, 32'h0000_0000);
+        end
+        realign_all(context_name);
+        check_common_frame(ALL_TRACKS, context_name);
+        check_window_rule(2, context_name);
+      end
+      compare_reference = 1'b1;
       note($sformatf("keep_rules: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
+    endtask
+
+    // The largest early drift after the offsets are set for which the
+    // specification keeps lane pin to output within 23 cycles when the
+    // measured slots leave no gap
+    localparam real EARLY_DRIFT_CYCLES = 0.8;
+
+    // The latest track of each combiner is the odd track of its second lane
+    // (tag 3, slot 3). Those lanes sit in slot 0 just after a cclk edge with
+    // 45% duty, so that their odd samples wait longest for the word write, and
+    // window end 3 gives them offset 7. The even lanes fill slots 1 to 3, so
+    // that no slot is empty. All lanes then drift early, slowly.
+    task automatic run_worst_latency();
+      int tracks [$];
+      int expected_slot [LANES];
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      longint invalid_before;
+      real drift_ps;
+      real step_ps;
+      all_tracks(tracks);
+      load_bins(tracks, 20, 21, 24);
+      start_random_servo(2580, 2690, -8, 8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane % 2 == 1) begin
+          expected_slot[lane] = 0;
+          set_lane_phase(lane, edge_phase(0), 0);
+          phase_ps[lane] = 10.0;
+          duty[lane] = 0.45;
+        end else begin
+          expected_slot[lane] = 1 + (lane / 2) % 3;
+          set_lane_phase(lane, mid_cycle_phase(expected_slot[lane]), 0);
+        end
+      end
+      reg_write(ADDR_KEEP_CTRL, 32'h0001_0003);
+      set_lanes(1'b1);
+      wait_locked(ALL_TRACKS, 1500, "lanes in all four slots, window end 3");
+      check_window(expected_slot, 3, 1'b1, "lanes in all four slots, window end 3");
+      keep_reference(ALL_TRACKS);
+      read_kept(kept0, kept1);
+      note($sformatf("worst_latency: latency %0.2f to %0.2f cycles before the drift", latency_best,
+                     latency_worst));
+
+      // Early drift of 8 ps a frame
+      invalid_before = invalid_sum(ALL_TRACKS);
+      drift_ps = EARLY_DRIFT_CYCLES * period * 1000.0;
+      while (drift_ps > 0.0) begin
+        step_ps = drift_ps < 8.0 ? drift_ps : 8.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          phase_ps[lane] -= step_ps;
+        end
+        drift_ps -= step_ps;
+        wait_cycles(4);
+      end
+      wait_cycles(100);
+      if (invalid_sum(ALL_TRACKS) != invalid_before) begin
+        fail("a lane lost a sample while drifting early");
+      end
+
+      // The kept offsets hold the latency through both resets
+      pulse_core_reset(random_range(5, 9));
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 800, "after the drift and crst_n");
+      check_kept(kept0, kept1, "after the drift and crst_n");
+      pulse_lane_reset(random_range(18, 26));
+      wait_locked(ALL_TRACKS, 800, "after the drift and lrst_n");
+      check_kept(kept0, kept1, "after the drift and lrst_n");
+      wait_cycles(100);
+      note($sformatf("worst_latency: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
     endtask
 
     // Scan mode with the shift off: resets come straight from the pins
@@ -3148,6 +3730,12 @@ module hayle_stc_tb;
     switch_count = 0;
     servo_latency_worst = 0;
     frame_ref_on = 1'b1;
+    frame_phase = 0;
+    output_phase = 0;
+    rephase_until = -1;
+    latency_counted = 1'b1;
+    crst_fall_time = 0.0;
+    prst_fall_time = 0.0;
     window_on = 1'b0;
     inflight_valid = 1'b0;
     held_low_valid = 1'b0;
@@ -3198,6 +3786,8 @@ module hayle_stc_tb;
       lock_count[track] = 0;
       checked_count[track] = 0;
       first_valid[track] = -1;
+      follow_sequence[track] = 1'b0;
+      last_index[track] = -1;
     end
     clear_weights();
     // Lanes start once a run has loaded its tables, which keeps the runs short
@@ -3206,24 +3796,28 @@ module hayle_stc_tb;
     note($sformatf("test %s, seed %0d", test_name, seed));
     procedures.power_up();
     case (test_name)
-      "workload":    procedures.run_workload();
-      "phases":      procedures.run_phases();
-      "resets":      procedures.run_resets();
-      "lane_stop":   procedures.run_lane_stop();
-      "servo_edges": procedures.run_servo_edges();
-      "apb_collide": procedures.run_apb_collide();
-      "capture":     procedures.run_capture();
-      "slot_edges":  procedures.run_slot_edges();
-      "keep_rules":  procedures.run_keep_rules();
-      "test_mode":   procedures.run_test_mode();
-      "acceptance":  procedures.run_acceptance();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":      procedures.run_workload();
+      "phases":        procedures.run_phases();
+      "resets":        procedures.run_resets();
+      "lane_stop":     procedures.run_lane_stop();
+      "servo_edges":   procedures.run_servo_edges();
+      "apb_collide":   procedures.run_apb_collide();
+      "capture":       procedures.run_capture();
+      "slot_edges":    procedures.run_slot_edges();
+      "keep_rules":    procedures.run_keep_rules();
+      "test_mode":     procedures.run_test_mode();
+      "acceptance":    procedures.run_acceptance();
+      "worst_latency": procedures.run_worst_latency();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d outputs checked, %0d alignments seen, %0d weight switches",
                    checked_total(), locks_total(), switch_count));
     if (unknown_unused > 0) begin
       note($sformatf("%0d outputs unknown from an upper weight word unused at fraction 0",
                      unknown_unused));
+    end
+    if (latency_worst > 0.0) begin
+      $display("FIGURE lane_latency_cycles %0.2f", latency_worst);
     end
     $display("FIGURE cycles %0d", cycle);
     finished = 1'b1;
