@@ -841,8 +841,9 @@ four copies, by every run except ``acceptance``.
      - Covers
    * - ``workload``
      - All 16 lanes with back-to-back servo transfers and weights from
-       APB-loaded tables. Prints the throughput, the worst lane latency and
-       the servo latency, and marks the window for power.
+       APB-loaded tables. Prints the throughput and the servo latency, and
+       marks the window for power. Every run prints its worst lane latency
+       in cycles, and sign-off judges the worst over all runs.
    * - ``phases``
      - 16 lane placements over every sixteenth of a cycle, with exact
        coincidence on ``cclk`` edges and 4 ps of jitter, each followed by two
@@ -852,20 +853,27 @@ four copies, by every run except ``acceptance``.
      - Each domain's reset alone in mid-traffic, with an access in the first
        ``pclk`` cycle after it. Requests pending at ``crst_n`` for both toggle
        parities and at ``prst_n``, a held low half across both resets, and
-       lanes that drift by 0.6 cycle between resets.
+       lanes that drift by 0.6 cycle between resets. ``lrst_n`` swept over
+       the window wait after a ``remeasure``.
    * - ``lane_stop``
      - A lane clock started late, ``lclk[0]`` stopped and restarted while the
        other 30 tracks and the servo run on, ``crst_n`` without it, and
        ``frame_ref`` missing and back in phase. Then lane clocks that start
        2.2 cycles after ``lrst_n`` ends, and lane clocks that stop while they
-       measure after ``crst_n``.
+       measure after ``crst_n``. ``frame_ref`` re-phased by +1, +2 and -1
+       cycles: every track drops, samples taken before the jump are right,
+       and the lanes realign in one frame on new offsets.
    * - ``servo_edges``
      - Positions in bins 29 to 31, offset 4095 and tilts of +511 and -512 on
        tracks 0 and 31, then random positions in the upper bins.
+       ``crst_n`` falling at 20 points of the cycle after ``servo_valid``
+       rises.
    * - ``apb_collide``
      - Weight-bank reads and writes while reloads read the same banks,
        refused accesses, kept-offset writes and ``remeasure`` on aligned
        lanes, and capture writes against reads of the same buffer.
+       ``prst_n`` falling at 10 points between a read's answering edge and
+       the next.
    * - ``capture``
      - Captures in all four partitions at once, the track field of a busy
        partition, a restart of a busy partition and gaps from a lane reset.
@@ -873,13 +881,23 @@ four copies, by every run except ``acceptance``.
      - Lanes in the middle of slot 3 and on the edges between slots 0 and 1
        and between slots 3 and 0 with per-edge jitter. Measured slots, window
        end and kept offsets before and after ``crst_n`` and ``lrst_n``.
+       Lane groups 1.5 cycles apart whose slots lie two apart, and lanes at
+       fixed half-cycle positions that decide a tie once early and once
+       late.
    * - ``keep_rules``
      - Firmware writes to the kept offsets and the window end, a lane that
        drifts a whole cycle and keeps its offset, and lanes in all four slots
-       (``no_gap``).
+       (``no_gap``). A second ``remeasure`` and a cleared ``KEEP_OFFSET``
+       field while lanes wait for the window, and a ``remeasure`` soon after
+       both resets.
    * - ``test_mode``
      - ``test_mode`` high with the shift off, so that every reset comes
        straight from its pin.
+   * - ``worst_latency``
+     - Lanes in all four slots, window end 3 so that the latest lane has
+       offset 7, then the early drift that the specification allows, slowly,
+       and resets of each domain. Its lane latency is the worst that the
+       block allows (Latency in cycles).
    * - ``acceptance``
      - Six lane placements, each through resets of each domain alone. One
        latency in samples on all 32 tracks, and every weight switch on all
