@@ -61,19 +61,18 @@ ci-formal:
 	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
 		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
 
-# The mutant cases that have an answer, four at a time, beside the function checks (ci-function):
-# mutants 14 and 19 proved equal at the pins, and the planted changes that must differ. Mutant 94's two cases give no proof (no answer in the
-# whole design, and a difference that the cut slices allow on the crossing alone), so make
-# mutant-proofs runs them and CI does not.
-CI_MUTANT_PROOFS := survivor_14 planted_14 survivor_19 planted_19 planted_94 planted_94_crossing
+# The mutant cases that have an answer, beside the function checks (ci-function): mutants 20 and 96
+# proved equal at the pins, and the planted changes that must differ. Mutant 14's proof takes about
+# 20 minutes, so make mutant-proofs runs it and CI runs only its planted change.
+CI_MUTANT_PROOFS := planted_14 survivor_20 planted_20 survivor_96_crossing planted_96_crossing
 
-# Release 1.4: the request crossing's property on the patched RTL, failing on release 1.3's RTL and
-# on a planted fault, and mutant 94 on the patched RTL with the slice properties behind its bound
+# The request crossing's property and the handshake reset property on rtl/, each with its planted
+# faults
 .PHONY: ci-mutant-proofs
 ci-mutant-proofs:
 	$(MAKE) --no-print-directory -j4 $(addprefix mutant-proof-,$(CI_MUTANT_PROOFS)) MUTANT_PROOFS=$(CI)/mutant_proofs
-	$(MAKE) --no-print-directory -j4 crossing-proof mutant-proofs-r14 CROSSING_PROOF=$(CI)/crossing_proof \
-		MUTANT_PROOFS_R14=$(CI)/mutant_proofs_r14
+	$(MAKE) --no-print-directory -j4 crossing-proof handshake-reset-proof test-handshake-reset-proof \
+		CROSSING_PROOF=$(CI)/crossing_proof HANDSHAKE_RESET_PROOF=$(CI)/handshake_reset_proof
 
 # The partition through global placement, and the top through synthesis
 .PHONY: ci-place

@@ -1,5 +1,5 @@
-# Formal jobs: the release 1.3 RTL against release 1.2's with every new clock gate held open, and the
-# clock gate properties of the SRAM wrappers
+# Formal jobs: the release 1.3 RTL against release 1.2's with every new clock gate held open, the
+# clock gate properties of the SRAM wrappers, the mutant proofs and the request handshake properties
 
 include tools/rtl_equivalence.mk
 
@@ -11,9 +11,9 @@ RTL_EQUIVALENCE_FAULTS := $(basename $(notdir $(wildcard $(RTL_EQUIVALENCE_CASE)
 RELEASE_1_2 := c67f427
 RELEASE_1_2_PATCH := eco/release_1_2.patch
 
-# RTL files of design file $(2), written to $(1)/rtl_files
+# RTL files of design file $(2), written to $(1)/rtl_files or to file $(3) of folder $(1)
 rtl_files = python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' \
-	$(2) > $(1)/rtl_files
+	$(2) > $(1)/$(or $(3),rtl_files)
 
 # Release 1.2's RTL in folder $(1)
 define release_1_2_rtl
@@ -24,15 +24,19 @@ define release_1_2_rtl
 	$(call rtl_files,$(1),$(1)/designs/hayle_stc.json)
 endef
 
-# Release 1.3's RTL in folder $(1) with every clock gate held open, then patch $(2) if given
-define release_1_3_held_rtl
+# Release 1.3 as signed off, the RTL and constraints of its commit, in folder $(1)
+RELEASE_1_3 := 8284c59
+
+define release_1_3_rtl
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp --parents $(RTL_hayle_stc) $(1)/
-	patch -s -p1 -F0 -d $(1) < $(RTL_EQUIVALENCE_CASE)/hold_gates_open.patch
-	$(if $(2),patch -s -p1 -F0 -d $(1) < $(2))
-	echo "$(RTL_hayle_stc)" > $(1)/rtl_files
+	git archive $(RELEASE_1_3) rtl constraints designs | tar -x -C $(1)
+	$(call rtl_files,$(1),$(1)/designs/hayle_stc.json)
 endef
+
+# Release 1.3's functional constraints of the grade, in the order its design file lists them
+release_1_3_sdc = cd $(1) && cat $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["flow"]["sdc"]))' \
+	designs/$(call signoff_name,hayle_stc).json)
 
 # Both references and the held netlist in folder $(1), with patch $(2) on the release 1.3 copy. The
 # partitions are boxes on both sides, which proves nothing about them unless their RTL is release
@@ -40,15 +44,18 @@ endef
 # holds only new gates while release 1.2's top has none of its own; the job stops if it has.
 define rtl_equivalence_inputs
 	$(call release_1_2_rtl,$(1)/release_1_2)
-	for file in $(RTL_stc_channel); do cmp -s $$file $(1)/release_1_2/$$file \
+	$(call release_1_3_rtl,$(1)/release_1_3)
+	$(call rtl_files,$(1)/release_1_3,$(1)/release_1_3/designs/stc_channel.json,partition_files)
+	for file in $$(cat $(1)/release_1_3/partition_files); do cmp -s $(1)/release_1_3/$$file $(1)/release_1_2/$$file \
 		|| { echo "$$file differs from release 1.2, so the partitions cannot stay boxes"; exit 1; }; done
-	$(call release_1_3_held_rtl,$(1)/release_1_3,$(2))
+	patch -s -p1 -F0 -d $(1)/release_1_3 < $(RTL_EQUIVALENCE_CASE)/hold_gates_open.patch
+	$(if $(2),patch -s -p1 -F0 -d $(1)/release_1_3 < $(2))
 	$(call rtl_equivalence_reference,$(1)/release_1_2,$(1)/reference_1_2)
 	$(call rtl_equivalence_reference,$(1)/release_1_3,$(1)/reference_1_3)
 	test "$$($(call rtl_equivalence_gates,$(1)/reference_1_2/hayle_stc.v))" -eq 0 \
 		|| { echo "release 1.2's top has clock gates of its own, which the hold would change"; exit 1; }
 	mkdir -p $(1)/synth
-	cat $(call sdc_sources,hayle_stc) > $(1)/synth/flow.sdc
+	($(call release_1_3_sdc,$(1)/release_1_3)) > $(1)/synth/flow.sdc
 	$(call rtl_equivalence_synth,$(1)/release_1_3,$(1)/synth)
 	echo "clock gates in the netlist: $$($(call rtl_equivalence_gates,$(1)/synth/hayle_stc.v))"
 endef
@@ -132,3 +139,33 @@ $(addprefix test-sram-gate-proof-,$(SRAM_GATE_FAULTS)): test-sram-gate-proof-%:
 
 # Proofs that the top's surviving mutants change nothing at its pins (tests/cases/mutant_proofs)
 include mutant_proofs.mk
+
+# The request handshake while a reset asserts (tests/cases/handshake_reset_proof), with every register
+# seeing the assertion of each reset net at its own time: proved on rtl/, and failing at each end on
+# release 1.4
+HANDSHAKE_RESET_PROOF ?= $(BUILD)/handshake_reset_proof
+HANDSHAKE_RESET_CASE := tests/cases/handshake_reset_proof
+HANDSHAKE_RESET_NAMES := $(basename $(notdir $(wildcard $(HANDSHAKE_RESET_CASE)/*.case)))
+HANDSHAKE_RESET_FAULTS := $(filter-out rtl,$(HANDSHAKE_RESET_NAMES))
+
+# Each register of the cut in folder $(2) gets its own lagged copy of the reset nets that case file
+# $(1) names, and of the logic between them and the register
+define reset_lag
+	yosys -q -l $(2)/gates.log -p "read_rtlil $(2)/cut.il; opt_dff; opt_clean; techmap; opt_clean; write_rtlil $(2)/gates.il"
+	python3 $(HANDSHAKE_RESET_CASE)/reset_lag.py $(2)/gates.il $(2)/lagged.il $$($(call property_field,$(1),Top)) \
+		$$($(call property_field,$(1),Reset lag)) > $(2)/lag.txt || { cat $(2)/lag.txt; exit 1; }
+endef
+
+.PHONY: handshake-reset-proof test-handshake-reset-proof $(addprefix handshake-reset-proof-,$(HANDSHAKE_RESET_NAMES))
+handshake-reset-proof: handshake-reset-proof-rtl
+test-handshake-reset-proof: $(addprefix handshake-reset-proof-,$(HANDSHAKE_RESET_FAULTS))
+
+# A bounded search gets few steps within a minute on these models, so PDR runs alone
+$(addprefix handshake-reset-proof-,$(HANDSHAKE_RESET_NAMES)): PROPERTY_PROOF_STEPS = 0
+$(addprefix handshake-reset-proof-,$(HANDSHAKE_RESET_NAMES)): handshake-reset-proof-%:
+	$(call property_cut,$(HANDSHAKE_RESET_CASE)/$*.case,$(HANDSHAKE_RESET_PROOF)/$*)
+	$(call reset_lag,$(HANDSHAKE_RESET_CASE)/$*.case,$(HANDSHAKE_RESET_PROOF)/$*)
+	$(call property_model,$(HANDSHAKE_RESET_CASE)/$*.case,$(HANDSHAKE_RESET_PROOF)/$*,$(HANDSHAKE_RESET_PROOF)/$*/lagged.il,\
+		read_verilog -sv -formal $(HANDSHAKE_RESET_CASE)/reset_lag.sv;)
+	$(call property_proof_run,$(HANDSHAKE_RESET_PROOF)/$*,$*,$(HANDSHAKE_RESET_CASE)/$*.case)
+	$(call property_expect,$(HANDSHAKE_RESET_CASE)/$*.case,$(HANDSHAKE_RESET_PROOF)/$*)
