@@ -679,3 +679,129 @@ cover every row.
        since its differences pass through R13-1.
      - ``make mutant-proofs-r14`` (CI), each case with a planted fault
        that fails; run 021
+
+Release 1.5
+-----------
+
+Findings R15-1 to R15-11 come from the review of the plan for release 1.5,
+by a reviewer who had no part in it and got the requirements, the plan and
+its original review, the specification's lane alignment, latency and servo
+sections, the interface page and the synchronizer page as changed for the
+release, and the faults that the release mends. The reviewer checked the
+measurement, window and loading rules with small models of the documented
+rules. At 50% duty and equal pointer arrival, lanes within 1.5 cycles
+always shared a frame, the worked example held, and the latency sums held
+apart from R15-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - ``cclk`` high for 45% of the period, lanes at 2.99 and 4.46 cycles
+       (1.47 apart): the later group reads as late, the two positions leave
+       equal runs and the groups leave in two frames. A spread of 70 ps in
+       pointer arrival does the same at 1.45 cycles.
+     - serious
+     - The interface states a ``cclk`` duty cycle of 45 to 55% and promises
+       1.35 cycles; the specification gives the bound
+       ``1 + min(D, 1 - D) - S``. The constraints hold both first stages
+       within a quarter cycle of the pointer, and run 023 measures their
+       data within 0.1 ps and clocks within 8 ps, the lanes within 60 ps.
+     - run 023 (``scripts/half_cycle_paths.tcl``); no bench run at the duty
+       limits, which the zero-delay bench cannot show
+   * - R15-2
+     - A ``frame_ref`` move of one or two cycles: lanes realign on offsets
+       found against the old frame, read one or two cycles off, and the
+       worst track takes 23.2 to 24.2 cycles; a lane on a ``cclk`` edge can
+       drop and realign forever.
+     - serious
+     - A counted re-phase clears the kept offsets and window as
+       ``remeasure`` does, so the lanes measure again against the new
+       frame.
+     - testbench re-phase cases (slot_edges run)
+   * - R15-3
+     - ``lrst_n`` held for 1 us during the window wait: if the wait ran on,
+       it would end with no lane measured.
+     - serious (documents)
+     - The wait goes back to waiting for a first report after a loss, and
+       no window is decided with no lane measured, as the RTL does; the
+       specification now says so.
+     - testbench ``lrst_n`` sweep (keep_rules run)
+   * - R15-4
+     - ``prst_n`` asserting 3 ns before an edge clears ``apb_ready``,
+       ``apb_slverr`` and the read data at independent times, so the
+       requester can take an OKAY read with part of the data cleared.
+     - serious
+     - Only ``apb_ready`` is gated by the reset; ``apb_slverr`` and
+       ``apb_rdata`` count only with it and clear at the next edge. The
+       reset's arc to ``apb_ready`` and ``servo_ready`` is bounded, and the
+       interface says that an assertion within that bound of an edge may
+       still let a transfer through.
+     - testbench reset sweeps (servo_edges, apb_collide runs); short reset
+       case
+   * - R15-5
+     - The plan said both toggles reset together and asynchronously, so a
+       ``pclk`` edge between two clears could complete an access.
+     - serious (documents)
+     - The specification lists which flop each reset clears and when; the
+       request toggle moves only at an edge, after ``core_ready`` is low,
+       and ``core_up`` falls with ``ack_toggle``.
+     - handshake reset property (``make handshake-reset-proof``)
+   * - R15-6
+     - The latency sums leave out the output path and the lead of the lane
+       pointer over the sampling clock, about 0.55 ns at SS, so 0.8 cycle
+       of early drift without a gap exceeds 23 cycles at the pins.
+     - serious
+     - The specification adds the measured delays and allows the early
+       drift that still meets 23 cycles at each grade.
+     - run 023 (``scripts/top_pin_delays.tcl``); the worst-latency bench
+       run at that drift
+   * - R15-7
+     - A re-phase that skips slot 2 during a reload delays the weight
+       switch by a frame, to 26 cycles.
+     - minor
+     - The interface states up to 27 cycles across a re-phase.
+     - none
+   * - R15-8
+     - Samples taken before a re-phase still leave with ``out_valid`` high
+       in the old tag order.
+     - minor
+     - Stated in the specification and the interface.
+     - testbench re-phase cases
+   * - R15-9
+     - The sample-count boundary at the pins ignores the input delays.
+     - minor
+     - None beyond R15-6; the count is judged in the zero-delay bench.
+     - acceptance run
+   * - R15-10
+     - ``LANE_PHASE`` does not show the half-cycle bit, so firmware cannot
+       tell from it which window end the block will choose.
+     - minor
+     - None: the register stays as released, and ``KEEP_CTRL.window_end``
+       shows the choice.
+     - none
+   * - R15-11
+     - The synchronizer page leaves out the falling-edge pointer
+       synchronizers.
+     - minor
+     - Measured and added (9.3e5 and 9.0e3 years for the block).
+     - synchronizer analysis
+   * - R15-12
+     - Found while the handshake reset proof was built, not by the review:
+       ``core_ready`` falls at once when a reset asserts, and ``waiting``,
+       ``ready`` and ``error`` each read it. If the fall lands in their
+       sampling window so that ``ready`` takes it and ``error`` does not,
+       ``apb_ready`` rises with ``apb_slverr`` low for a dropped access. A
+       model that lets each of those registers take the fall one step late
+       fails in step 105.
+     - serious
+     - None in release 1.5. The outcome must be decided from one register
+       that samples the fall, with the request toggle kept until that
+       decision; that needs its own proof and is left open.
+     - handshake reset proof's notes; README (weaknesses)
