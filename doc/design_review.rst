@@ -709,10 +709,10 @@ apart from R15-6.
        pointer arrival does the same at 1.45 cycles.
      - serious
      - The interface states a ``cclk`` duty cycle of 45 to 55% and promises
-       1.35 cycles; the specification gives the bound
+       1.3 cycles; the specification gives the bound
        ``1 + min(D, 1 - D) - S``. The constraints hold both first stages
        within a quarter cycle of the pointer, and run 023 measures their
-       data within 0.1 ps and clocks within 8 ps, the lanes within 60 ps.
+       data within 30 ps and clocks within 6 ps, the lanes within 60 ps.
      - run 023 (``scripts/half_cycle_paths.tcl``); no bench run at the duty
        limits, which the zero-delay bench cannot show
    * - R15-2
@@ -755,7 +755,7 @@ apart from R15-6.
      - handshake reset property (``make handshake-reset-proof``)
    * - R15-6
      - The latency sums leave out the output path and the lead of the lane
-       pointer over the sampling clock, about 0.55 ns at SS, so 0.8 cycle
+       pointer over the sampling clock, up to 0.56 ns at SS, so 0.8 cycle
        of early drift without a gap exceeds 23 cycles at the pins.
      - serious
      - The specification adds the measured delays and allows the early

@@ -229,7 +229,7 @@ Latency
 
 The block keeps a fixed latency in samples. Let ``S`` be a set of lane
 samples, one per lane, whose rising edges reach the pins within a window of
-1.35 ``cclk`` cycles (the lanes of a drive are forwarded together, so their
+1.3 ``cclk`` cycles (the lanes of a drive are forwarded together, so their
 edges normally lie within such a window). The block then presents all 32 samples of ``S`` in the same output
 frame, and keeps doing so after every reset of any domain. Lanes up to two
 cycles apart usually share a frame too. Where their edges fall into two
@@ -242,16 +242,17 @@ frame away from a lane whose edges lie 0.1 cycle from its own, so firmware
 writes ``remeasure`` after it brings a lane up late. How the window is found
 and kept is described in the specification (Lane alignment).
 
-Measured from the lane pin, the latency of a track depends on its lane's
-phase when the lane's offset is set, and then lies between 13.8 and 21.2
-cycles, or 22.2 if the lanes are spread over the whole frame
-(``KEEP_CTRL.no_gap``). The read point then runs freely, so after a drift
-of up to one slot either way the latency in samples stays and the latency
-in cycles moves with the drift. An early drift of ``d`` cycle adds ``d``
+Measured from the lane pin's edge to the output register's edge, the
+latency of a track depends on its lane's phase when the lane's offset is
+set, and then lies between 13.8 and 21.2 cycles, or 22.2 if the lanes are
+spread over the whole frame (``KEEP_CTRL.no_gap``). At the pins the output
+path and the clock insertion add at most 0.65 cycle at SS (specification,
+Latency in cycles). The read point then runs freely, so after a drift of up
+to one slot either way the latency in samples stays and the latency in
+cycles moves with the drift. An early drift of ``d`` cycle adds ``d``
 cycles, and a late drift takes them off. The specification's 23 cycles
-therefore hold for an early drift of up to 0.8 cycle when the lanes are
-spread over the whole frame, and of up to one slot otherwise (22.2
-cycles).
+therefore hold at the pins for an early drift of up to 0.15 cycle when the
+lanes are spread over the whole frame, and of up to one slot otherwise.
 
 Counted in samples, an ADC sample ``n`` (taken at the start of cycle ``4n`` of
 the frame grid) leaves in output frame ``n + 4`` when the latest lane of the

@@ -223,9 +223,14 @@ arrival against the sampling edges, lanes whose edges lie within
 ``1 + min(D, 1 - D) - S`` cycles always leave one unique widest run. The
 interface assumes a ``cclk`` duty cycle of 45 to 55%. In the layouts of
 run 023 the two first stages of a lane see the pointer within 0.1 ps of
-each other and their clock edges within 8 ps, and the lanes' arrivals
-spread by under 60 ps, about 0.07 cycle at either grade. Lanes within
-1.35 cycles therefore always share a frame, which the interface states. When all four slots are occupied, the
+each other at 1.12 GHz and within 30 ps at 1.25 GHz, their clock edges lie
+within 6 ps, and the lanes' arrivals against the sampling edges spread by
+under 60 ps. Together that is under 0.12 cycle at either grade, so lanes
+within 1.3 cycles always share a frame, which the interface states
+(``scripts/half_cycle_paths.tcl`` and ``scripts/top_pin_delays.tcl`` on the
+layouts and sign-off parasitics of run 023).
+
+When all four slots are occupied, the
 block keeps the ``window_end`` that firmware wrote (2 after power-up) and
 sets ``no_gap``. From then on, every measured lane without a kept offset
 gets ``o`` from the formula above. Firmware can write offsets and the window
@@ -292,16 +297,27 @@ worst track therefore takes 5.2 + 10 + 6 = 21.2 cycles when the measured
 slots leave a gap, and 22.2 when they do not, within the specification's 23.
 The earliest takes 1.8 + 4 + 6 + 2 = 13.8 cycles.
 
+These counts run from the lane pin's edge to the output register's edge,
+as the zero-delay testbench counts them. At the pins the layout adds the
+output path, from the ``cclk`` pin to the latest output pin, and takes off
+the lead with which a lane's pointer reaches its first stages before the
+sampling edge of ``cclk`` does, both counted from the pins. At SS in run 023
+the output path takes at most 699 ps at 1.12 GHz and 675 ps at 1.25 GHz,
+and the lead is at least 137 and 153 ps, so the pins add at most 0.63 cycle
+at 1.12 GHz and 0.65 cycle at 1.25 GHz. The worst track then takes 21.85
+cycles with a gap and 22.85 without one (1.25 GHz).
+
 These figures hold when the offset is set. The read pointer then runs
 freely, so a lane that drifts early by ``d`` cycle keeps each word ``d``
 cycles longer in its FIFO, and one that drifts late keeps it ``d`` cycles
-less. After one slot of early drift the worst track takes 22.2 cycles with
-a gap and 23.2 without one, over the 23 allowed. Without a gap the bound
-therefore holds for an early drift of up to 0.8 cycle, which gives 23.0
-cycles. For example, with lanes in all four slots and the window end at
-slot 3, a lane in slot 0 has offset 7, and 0.8 cycle of early drift takes
-its residence from at most 11 cycles to 11.8. After one slot of late drift
-the earliest track takes 12.8 cycles.
+less. After one slot of early drift the worst track takes 22.85 cycles with
+a gap, and 23.85 without one, over the 23 allowed. Without a gap the bound
+therefore holds for an early drift of up to 0.15 cycle at both grades,
+which gives 23.0 cycles at 1.25 GHz and 22.98 at 1.12 GHz. For example,
+with lanes in all four slots and the window end at slot 3, a lane in slot
+0 has offset 7, and 0.15 cycle of early drift takes its residence from at
+most 11 cycles to 11.15. After one slot of late drift the earliest track
+takes 12.8 cycles from edge to edge.
 
 Servo and weight reload
 -----------------------
@@ -771,26 +787,26 @@ and in Servo and weight reload hold unchanged. Only the times shrink.
    :widths: 46 14 20 20
 
    * - Path
-     - Cycles
-     - 1.12 GHz
-     - 1.25 GHz
+     - Cycles, edge to edge
+     - 1.12 GHz, at the pins
+     - 1.25 GHz, at the pins
    * - lane pin to output, worst track, gap in the measured slots
      - 21.2
-     - 18.9 ns
-     - 17.0 ns
+     - 19.5 ns
+     - 17.5 ns
    * - lane pin to output, worst track, no gap
      - 22.2
-     - 19.8 ns
-     - 17.8 ns
+     - 20.4 ns
+     - 18.3 ns
    * - lane pin to output, worst track, gap, one slot of early drift
      - 22.2
-     - 19.8 ns
-     - 17.8 ns
-   * - lane pin to output, worst track, no gap, 0.8 cycle of early drift
-     - 23.0
+     - 20.4 ns
+     - 18.3 ns
+   * - lane pin to output, worst track, no gap, 0.15 cycle of early drift
+     - 22.35
      - 20.5 ns
      - 18.4 ns
-   * - lane pin to output, earliest track
+   * - lane pin to output, earliest track (edge to edge)
      - 13.8
      - 12.3 ns
      - 11.0 ns
@@ -807,11 +823,12 @@ and in Servo and weight reload hold unchanged. Only the times shrink.
      - 21.4 ns
      - 19.2 ns
 
-When the measured slots leave no gap, the worst track has 0.8 cycle to
-spare before any drift, and that spare is all the early drift that the
-bound allows. No register can therefore be added anywhere between the lane
-pins and the outputs. One more stage, for example after the combiners'
-products, would make 23.2 cycles before any drift. The grade's paths must
+When the measured slots leave no gap, the worst track has 0.15 cycle to
+spare at the pins before any drift, and that spare is all the early drift
+that the bound allows. No register can therefore be added anywhere between
+the lane pins and the outputs. One more stage, for example after the
+combiners' products, would make 23.85 cycles at the pins before any
+drift. The grade's paths must
 close inside the present stages. The servo reload has one cycle to spare.
 
 RTL freeze

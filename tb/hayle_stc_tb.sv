@@ -3397,7 +3397,7 @@ module hayle_stc_tb;
     // The largest early drift after the offsets are set for which the
     // specification keeps lane pin to output within 23 cycles when the
     // measured slots leave no gap
-    localparam real EARLY_DRIFT_CYCLES = 0.8;
+    localparam real EARLY_DRIFT_CYCLES = 0.15;
 
     // The latest track of each combiner is the odd track of its second lane
     // (tag 3, slot 3). Those lanes sit in slot 0 just after a cclk edge with
