@@ -192,6 +192,9 @@ spare-pictures: stc_channel-final hayle_stc-final
 # failures are the next work. Eight cores for each sign-off run, so that both grades can run side by
 # side and repeat exactly.
 SIGNOFF_CORES := 8
+# SIGNOFF_ARGS=--record writes each run's main figures to runs/signoff.csv, after a change that
+# moves them, in place of comparing them
+SIGNOFF_ARGS ?=
 TOP_NETLIST = $(BUILD)/hayle_stc/final/6_final.v
 PARTITION_NETLIST = $(BUILD)/stc_channel/final/6_final.v
 
@@ -203,10 +206,10 @@ SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
 .PHONY: signoff partition-liberty
 signoff: stc_channel-views hayle_stc-final
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/$(call signoff_name,stc_channel).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		|| echo "sign-off of $(call signoff_name,stc_channel)" >> $(SIGNOFF_FAILED)
 	$(MAKE) partition-liberty || echo partition-liberty >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/$(call signoff_name,hayle_stc).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 		|| echo "sign-off of $(call signoff_name,hayle_stc)" >> $(SIGNOFF_FAILED)
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	$(MAKE) checks LAYOUT_STAGE=final || echo checks >> $(SIGNOFF_FAILED)
