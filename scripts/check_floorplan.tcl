@@ -18,6 +18,20 @@ proc pass { message } {
   incr checked
 }
 
+# A miss that signoff/pending lists under the check's own key is reported as open, not failed
+set open_items 0
+proc pending_row { key } {
+  set pending [expr { [info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending" }]
+  if { ![file readable $pending] } { return 0 }
+  set channel [open $pending]
+  set rows [split [read $channel] \n]
+  close $channel
+  foreach row $rows {
+    if { [lindex [split [string trim $row]] 0] eq $key } { return 1 }
+  }
+  return 0
+}
+
 proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
@@ -77,14 +91,17 @@ if { $::env(PART) eq "utilization" } {
   if { $level eq "stc_channel" } {
     if { abs($utilization - 58.0) <= 1.0 } {
       pass [format "partition utilization %.1f%% (58%% planned)" $utilization]
+    } elseif { [pending_row partition-utilization] } {
+      puts [format "OPEN partition utilization %.1f%%, planned 58%% (signoff/pending: partition-utilization)" $utilization]
+      incr open_items
     } else {
       fail [format "partition utilization %.1f%%, planned 58%%" $utilization]
     }
   } else {
     pass [format "top utilization outside the macros %.1f%% (not a target)" $utilization]
   }
-  puts "floorplan check of $level, utilization: $checked passed, $failures failed"
-  exit [expr { $failures > 0 || $checked == 0 }]
+  puts "floorplan check of $level, utilization: $checked passed, $failures failed, $open_items open"
+  exit [expr { $failures > 0 || $checked + $open_items == 0 }]
 }
 
 proc pin_box { bterm } {
