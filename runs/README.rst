@@ -242,6 +242,33 @@ with ideal clocks and counts for nothing.
      - (same DEFs as 021)
      - 0
      - as 021
+   * - 023
+     - hayle_stc, 1.12 GHz
+     - routed, sign-off slack, clocks and electrical
+     - +74.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - not run
+     - 3,186 um2 cells, 33,831 um2 die
+   * - 023
+     - hayle_stc_1250
+     - routed, sign-off slack, clocks and electrical
+     - +40.4
+     - 0
+     - +2.5 (FF)
+     - 0
+     - not run
+     - 33,831 um2 die
+   * - 023
+     - stc_channel, 1.12 GHz
+     - routed, sign-off without the bench (then changing)
+     - +70.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 2,346 um2 cells, 3,424 um2 outline
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -260,7 +287,8 @@ clean checkout), 016 (release 1.2's power by group), 017 (the first release
 1.3 layouts), 018 (release 1.3 signed off at both grades), 019 (release 1.3's
 top clock tree balanced between the taps, and the mutant proofs), 020 (the
 release 1.4 bases with spare cells), 021 (the release 1.4 ECO and the
-release layouts signed off), 022 (release 1.4 from a clean checkout).
+release layouts signed off), 022 (release 1.4 from a clean checkout), 023
+(the release 1.5 layouts), 024 (release 1.5 from a clean checkout).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
