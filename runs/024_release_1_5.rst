@@ -67,9 +67,9 @@ The cause is not found; the likeliest is release 1.5's bound from the
 reset pins to ``apb_ready``, a combinational path from ``prst_n`` in shift.
 It stands in ``signoff/pending``.
 
-CI (``.ci/run`` in a fresh clone of 0cd4e4a's parent with the floorplan
+CI (``.ci/run`` in a fresh clone of 3289128, which adds the floorplan
 check's open item, run beside this one) passed 9 of 9 steps. An earlier CI
-run on 1791b4a's parent had failed its floorplan step on the partition's
+run on 1791b4a had failed its floorplan step on the partition's
 utilization at the floorplan, 59.1% against 57 to 59%; that miss stands in
 ``signoff/pending`` (``partition-utilization``, 59.7% at 1.25 GHz).
 
