@@ -100,7 +100,7 @@ directed-netlist-fault: $(CELL_MODELS)
 # and give each pulse start one kind of request in turn to stay short.
 SHORT_RESET_CASE := tests/cases/short_reset
 SHORT_RESET ?= build/short_reset$(if $(grade_suffix),/$(GRADE))
-SHORT_RESET_FAULT_PATCH := $(SHORT_RESET_CASE)/release_1_3_handshake_reset.patch
+SHORT_RESET_FAULT_PATCH := $(SHORT_RESET_CASE)/ack_cleared.patch
 
 SHORT_RESET_LATE := ^requests run after the end of a reset that followed them: [1-9]
 SHORT_RESET_TWICE := ^requests run more than once: [1-9]
@@ -137,8 +137,8 @@ short-reset:
 	$(call short_reset_case,$(call directed_rtl,rtl),$(SHORT_RESET)/rtl/sim.log,)
 
 short-reset-fault:
-	$(call directed_patched,$(SHORT_RESET)/release_1_3_reset,$(SHORT_RESET_FAULT_PATCH))
-	$(call short_reset_fault,release_1_3_handshake_reset,$(call directed_rtl,$(SHORT_RESET)/release_1_3_reset/rtl),$(SHORT_RESET)/release_1_3_reset/sim.log,)
+	$(call directed_patched,$(SHORT_RESET)/ack_cleared,$(SHORT_RESET_FAULT_PATCH))
+	$(call short_reset_fault,ack_cleared,$(call directed_rtl,$(SHORT_RESET)/ack_cleared/rtl),$(SHORT_RESET)/ack_cleared/sim.log,)
 
 short-reset-netlist: $(CELL_MODELS)
 	$(call short_reset_netlists)

@@ -90,11 +90,12 @@ $(addprefix mutant-proof-,$(MUTANT_PROOF_NAMES)): mutant-proof-%:
 # PDR. A case file names the top, the base RTL, the instances cut to pins, the nets made visible,
 # the harness and its parameters, and may carry a patch for the copy. Base rtl is rtl/, and
 # release_1_4 is release 1.4 as signed off: the RTL of its commit with the patch that its make
-# applied to a copy.
+# applied to a copy, and release_1_5 the RTL of release 1.5's commit.
 PROPERTY_PROOF_SECONDS ?= 600
 PROPERTY_PROOF_STEPS ?= 300
 RELEASE_1_4 := d65ecc7
 RELEASE_1_4_PATCH := eco/release_1_4.patch
+RELEASE_1_5 := de25f92
 
 property_field = sed -n 's/^$(2): //p' $(1)
 
@@ -105,6 +106,8 @@ define property_base
 		rtl) cp --parents $(RTL_hayle_stc) $(1)/ && echo "$(RTL_hayle_stc)" > $(1)/rtl_files ;; \
 		release_1_4) git archive $(RELEASE_1_4) rtl designs/hayle_stc.json $(RELEASE_1_4_PATCH) | tar -x -C $(1) \
 			&& patch -s -p1 -F0 -d $(1) < $(1)/$(RELEASE_1_4_PATCH) \
+			&& $(call rtl_files,$(1),$(1)/designs/hayle_stc.json) ;; \
+		release_1_5) git archive $(RELEASE_1_5) rtl designs/hayle_stc.json | tar -x -C $(1) \
 			&& $(call rtl_files,$(1),$(1)/designs/hayle_stc.json) ;; \
 		*) echo "unknown base '$(2)'"; exit 1 ;; \
 	esac

@@ -122,9 +122,11 @@ set_max_delay -ignore_clock_latency $cclk_period -from $resets
 set_false_path -hold -from $resets
 
 # The same assertion also holds servo_ready and apb_ready low at once, through a gate after their
-# registers. The output must fall within the period of the clock that the port belongs to, so
-# apb_ready gets a pclk period, of which its output delay takes half.
-set_max_delay -ignore_clock_latency $pclk_period -from $resets -to [get_ports apb_ready]
+# registers. Each output must fall within a period of the clock that the port belongs to, less its
+# output delay. These two bounds keep the clock latency, because the output delay counts from the
+# clock arrival at the port's reference register and has no meaning without it.
+set_max_delay $cclk_period -from $resets -to [get_ports servo_ready]
+set_max_delay $pclk_period -from $resets -to [get_ports apb_ready]
 
 # pclk handshake reset into the cclk handshake reset synchronizer
 # The cclk side of the request handshake is held in reset until the pclk side's synchronizer has
@@ -159,7 +161,7 @@ set_false_path -hold -from $held_request -to $command
 # caught on the first or second pclk edge after it leaves and an access keeps its length of
 # about ten pclk cycles.
 set core_signals [get_cells {*u_core_regs*ack_toggle* *u_core_regs*core_up*}]
-set core_sync [get_pins {*u_ack_sync*stage1*/D *u_core_ready_sync*stage1*/D}]
+set core_sync [get_pins {*u_ack_sync*stage1*/D *u_apb_if*core_ready*/D}]
 set_max_delay -ignore_clock_latency $pclk_period -from $core_signals -to $core_sync
 set_false_path -hold -from $core_signals -to $core_sync
 

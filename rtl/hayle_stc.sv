@@ -46,6 +46,7 @@ module hayle_stc
   logic                              core_rst_n;
   logic                              apb_rst_n;
   logic                              core_handshake_rst_n;
+  logic                              core_handshake_early_n;
   logic                              apb_handshake_rst_n;
   logic                              keep_rst_n;
   logic                              handshake_in_n;
@@ -114,10 +115,9 @@ module hayle_stc
   assign handshake_in_n = crst_n && prst_n;
   assign keep_in_n = crst_n || prst_n;
 
-  // The cclk side of the handshake leaves reset only after the pclk side has. A core reset that
-  // falls between two pclk edges would otherwise release the cclk side while the request toggle
-  // still holds a dropped request, which the cclk side would then run, and run again once the
-  // pclk side clears the toggle.
+  // The cclk side of the handshake leaves reset only after the pclk side has. The pclk side can
+  // launch a request up to the edge that ends its own reset, and the cclk side must still be in
+  // reset when that toggle arrives, so that it takes it as dropped and never runs it.
   assign core_handshake_in_n = handshake_in_n && apb_handshake_rst_n;
 
   stc_reset_sync u_core_reset (
@@ -134,9 +134,17 @@ module hayle_stc
     .rst_out_n (apb_rst_n)
   );
 
+  // Four cclk edges of release, three for the request synchronizer and one for a late first stage
   stc_reset_sync u_core_handshake_reset (
     .clk       (cclk),
     .rst_in_n  (core_handshake_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_handshake_early_n)
+  );
+
+  stc_reset_sync u_core_handshake_reset_late (
+    .clk       (cclk),
+    .rst_in_n  (core_handshake_early_n),
     .test_mode (test_mode),
     .rst_out_n (core_handshake_rst_n)
   );

@@ -3,10 +3,11 @@
 // access cycle; an access phase whose setup fell in our reset is decoded in
 // the access phase and answered one cycle later. An access to a cclk location is handed over with a request
 // toggle and ends when the acknowledge toggle matches it, or with an error as
-// soon as core_ready falls, which a reset of either domain forces at once.
-// Only the APB reset clears the acknowledge synchronizer, so a core reset can
-// end a waiting access with an error but never make it match. The APB reset
-// takes apb_ready low at once; apb_slverr and apb_rdata count only with it.
+// soon as the cclk side is seen down, which a reset of either domain forces at
+// once. Every decision reads that through the one register core_seen, and no
+// reset changes a toggle between edges, so a reset can end a waiting access
+// with an error but never make it match. The APB reset takes apb_ready low at
+// once; apb_slverr and apb_rdata count only with it.
 module stc_apb_if (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,9 +35,13 @@ module stc_apb_if (
   localparam logic [31:0] ID_VALUE = 32'h5354_4302;
 
   logic        core_ready;
+  logic        core_seen;
   logic        ack_seen;
   logic        ready;
   logic        error;
+  logic        crossed;
+  logic        lost;
+  logic        dropped;
   logic [31:0] read_data;
   logic        waiting;
   logic        low_held;
@@ -59,12 +64,20 @@ module stc_apb_if (
   logic        launch;
 
   // Crossings
-  stc_sync2 u_core_ready_sync (
-    .clk   (clk),
-    .rst_n (handshake_rst_n),
-    .d     (core_up),
-    .q     (core_ready)
-  );
+  // core_up passes core_ready and core_seen. The handshake reset clears
+  // core_ready at once, between edges, so only core_seen samples it, and every
+  // decision below sees the fall at the same edge.
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_up;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_seen <= core_ready;
+  end
 
   stc_sync2 u_ack_sync (
     .clk   (clk),
@@ -101,7 +114,7 @@ module stc_apb_if (
   assign refused = (apb_write && apb_strb != 4'hF)
                 || !mapped
                 || (apb_write && (is_id || is_status || in_buffers || (in_registers && read_only)))
-                || (!(is_id || is_status) && !core_ready)
+                || (!(is_id || is_status) && !core_seen)
                 || (high_half_write && !low_held);
 
   assign decode = apb_sel && !waiting && !ready;
@@ -112,19 +125,20 @@ module stc_apb_if (
       waiting <= 1'b0;
       ready <= 1'b0;
       error <= 1'b0;
+      crossed <= 1'b0;
       read_data <= 32'd0;
     end else if (ready) begin
       ready <= 1'b0;
       error <= 1'b0;
+      crossed <= 1'b0;
       read_data <= 32'd0;
     end else if (waiting) begin
-      if (!core_ready) begin
+      if (!core_seen) begin
         waiting <= 1'b0;
-        ready <= 1'b1;
-        error <= 1'b1;
       end else if (ack_seen == req_toggle) begin
         waiting <= 1'b0;
         ready <= 1'b1;
+        crossed <= 1'b1;
         read_data <= req_write ? 32'd0 : core_rdata;
       end
     end else if (decode) begin
@@ -132,21 +146,27 @@ module stc_apb_if (
       ready <= !launch;
       error <= refused;
       if (pclk_read && !refused) begin
-        read_data <= is_id ? ID_VALUE : {30'd0, low_held, core_ready};
+        read_data <= is_id ? ID_VALUE : {30'd0, low_held, core_seen};
       end
     end
   end
 
+  // A waiting access whose cclk side goes down is answered with an error in
+  // the cycle after core_seen falls, and so is an acknowledge taken at that
+  // edge, since the access was still pending when the reset asserted.
+  assign lost = waiting && !core_seen;
+  assign dropped = crossed && !core_seen;
+
   // Only apb_ready is gated by the reset. Were the answer's other outputs
   // gated too, a reset that asserts close to an edge could let the requester
   // take apb_ready high with some of them already cleared.
-  assign apb_ready = ready && rst_n;
-  assign apb_slverr = error;
-  assign apb_rdata = read_data;
+  assign apb_ready = (ready || lost) && rst_n;
+  assign apb_slverr = error || lost || dropped;
+  assign apb_rdata = dropped ? 32'd0 : read_data;
 
   // Held low half, released by either reset and by the commit
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
+    if (!core_seen) begin
       low_held <= 1'b0;
     end else if (decode && !refused && low_half_write) begin
       low_held <= 1'b1;
@@ -161,9 +181,11 @@ module stc_apb_if (
     end
   end
 
-  // Request, held stable until the acknowledge matches
+  // Request, held stable until the acknowledge matches. Only the APB reset
+  // clears it, at an edge. The cclk side takes the toggle as it stands while
+  // in its handshake reset, so a core reset needs no change here.
   always_ff @(posedge clk) begin
-    if (!handshake_rst_n) begin
+    if (!rst_n) begin
       req_toggle <= 1'b0;
     end else if (launch) begin
       req_toggle <= !req_toggle;

@@ -73,9 +73,12 @@ module stc_core_regs (
   logic [31:0]      capture_control;
 
   // The request synchronizer has no reset. A reset that cleared it at once
-  // could make the request differ from ack_toggle, which is cleared only at
-  // the next edge, and start a command. The pclk side clears the toggle before
-  // this side leaves its handshake reset.
+  // could make the request differ from ack_toggle, which changes only at the
+  // next edge, and start a command. In the handshake reset and in the cycle
+  // after it ack_toggle takes the synchronized request at every edge, so a
+  // request that the reset dropped is never started. The release comes four
+  // cclk edges after the pclk side's, by which time any toggle launched before
+  // that has arrived.
   stc_sync3 u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -115,8 +118,10 @@ module stc_core_regs (
     if (!handshake_rst_n) begin
       busy <= 1'b0;
       forwarded <= 1'b0;
-      ack_toggle <= 1'b0;
+      ack_toggle <= request_seen;
       sram_req <= 4'd0;
+    end else if (!core_up) begin
+      ack_toggle <= request_seen;
     end else if (start) begin
       busy <= 1'b1;
     end else if (register_step || answered) begin
