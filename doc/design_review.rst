@@ -801,7 +801,32 @@ apart from R15-6.
        model that lets each of those registers take the fall one step late
        fails in step 105.
      - serious
-     - None in release 1.5. The outcome must be decided from one register
-       that samples the fall, with the request toggle kept until that
-       decision; that needs its own proof and is left open.
-     - handshake reset proof's notes; README (weaknesses)
+     - Only ``core_seen`` samples the fall, and every ``pclk`` decision
+       reads it. The toggle is kept through a core reset, and the ``cclk``
+       side takes it as it stands while in reset, so no toggle changes
+       between edges. A waiting access, or an acknowledge taken at the edge
+       where ``core_seen`` falls, is answered with ``apb_slverr`` from
+       ``core_seen`` itself. The handshake reset proof now gives every
+       register its own lag on ``core_ready``, the acknowledge, the toggle
+       and ``low_held``, proves the RTL, and fails on the first release 1.5
+       commit in step 105.
+     - handshake reset proof (``release_1_5_pclk_end``)
+   * - R15-13
+     - Found while R15-12 was mended: with ``core_seen`` one edge behind
+       ``core_ready``, a reset that falls in the sampling window of a
+       ``pclk`` edge leaves ``core_seen`` high for one more edge, which can
+       be the edge that ends the ``pclk`` side's reset. A request launched
+       there reached a ``cclk`` side released two ``cclk`` edges later and
+       ran after the reset, while the ``pclk`` side answered it with
+       ``apb_slverr`` (the handshake reset proof failed in step 81).
+     - serious
+     - The ``cclk`` side's handshake reset releases after four ``cclk``
+       edges and takes the toggle in the cycle after as well, so that
+       toggle arrives while it is still taken as dropped. Proved by the
+       handshake reset proof. Release 1.3's handshake reset, which the
+       short reset case used as its planted fault, no longer fails that
+       zero-delay case, because taking the toggle in reset covers it there.
+       The crossing proof still catches it (step 351), and the short reset
+       case's planted fault is now an ``ack_toggle`` cleared in reset, as
+       release 1.5's first commit had it.
+     - handshake reset proof, crossing proof, short reset case

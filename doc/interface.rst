@@ -366,21 +366,25 @@ an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 ``apb_slverr``. A request is pending until ``apb_ready`` rises. A request
 that is pending when either ``crst_n`` or ``prst_n`` asserts is dropped, and
 if ``prst_n`` did not end the transfer, it ends with ``apb_slverr``.
-``crst_n`` clears ``core_ready`` at once and leaves the acknowledge as it was,
-so its assertion can end a waiting access only with ``apb_slverr``, never
-without an error. An access whose answer is already presented when ``crst_n`` asserts is no
-longer pending, and completes with that answer. A dropped request may
+``crst_n`` clears ``core_ready`` at once and leaves the request and the
+acknowledge as they were, so its assertion can end a waiting access only
+with ``apb_slverr``, never without an error. The error comes in the cycle
+after the first ``pclk`` edge that sees the reset, also when an acknowledge
+arrives at that edge, and then with ``apb_rdata`` 0. An access whose answer
+is already presented when ``crst_n`` asserts is no longer pending, and
+completes with that answer. A dropped request may
 already have run once in ``cclk``, so a dropped write may or may not have
 taken effect. After the reset ends, ``cclk``
 runs no request that was issued before it, and no request ever runs twice,
-because the ``cclk`` side of the crossing leaves its reset only after the
-``pclk`` side has left its own and cleared the request.
+because the ``cclk`` side takes every request toggle that arrives during its
+reset as dropped, and leaves its reset only after the ``pclk`` side has left
+its own.
 
 ``STATUS.core_ready`` rises at the fourth rising edge of ``pclk`` after
 ``crst_n`` or ``prst_n`` rises, 30 to 40 ns after the release. The ``pclk``
 side of the crossing leaves its reset at the second edge. The ``cclk`` side
-follows two ``cclk`` edges later and sets ``core_up`` at the next one, at most
-three ``cclk`` periods (2.7 ns, or 2.4 ns at 1.25 GHz) after that ``pclk``
+follows four ``cclk`` edges later and sets ``core_up`` at the next one, at most
+five ``cclk`` periods (4.5 ns, or 4 ns at 1.25 GHz) after that ``pclk``
 edge, so the two-flop synchronizer of ``core_up`` samples it at the third edge
 and passes it on at the fourth. An access decoded at the fourth edge or
 earlier therefore still sees ``core_ready`` low (a ``STATUS`` read returns 0

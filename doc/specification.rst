@@ -368,41 +368,66 @@ An APB access to a ``cclk`` location is handed over by a request toggle and
 answered by an acknowledge toggle, each crossing through ``stc_sync2``. The
 address, data and direction are held in ``pclk`` registers from the request
 until the acknowledge, and the read data is held in a ``cclk`` register from
-the acknowledge until the ``pclk`` side takes it. The handshake reset, the
-AND of ``crst_n`` and ``prst_n`` synchronized in each domain, asserts at once
-and clears these flops:
+the acknowledge until the ``pclk`` side takes it. ``core_up`` crosses into
+``pclk`` through ``core_ready`` and ``core_seen``. The handshake reset, the
+AND of ``crst_n`` and ``prst_n`` synchronized in each domain, acts on these
+flops:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 26 44
 
    * - Flop
-     - Cleared
+     - On a handshake reset
      - Why
-   * - ``core_ready`` synchronizer (``pclk``)
-     - at once
-     - ends a waiting access with ``apb_slverr`` before the next edge
+   * - ``core_ready`` (``pclk``)
+     - cleared at once
+     - only ``core_seen`` samples it
+   * - ``core_seen`` (``pclk``)
+     - falls at the next edge
+     - every decision of the ``pclk`` side reads it, so they all take the
+       fall at the same edge
    * - ``req_toggle`` (``pclk``)
-     - at the next ``pclk`` edge
-     - moves only at an edge, where ``core_ready`` is already low
+     - kept (cleared only by ``prst_n``, at an edge)
+     - a toggle cleared between edges could match the acknowledge
+   * - ``low_held`` (``pclk``)
+     - cleared at an edge where ``core_seen`` is low
+     - the decode reads it
    * - acknowledge synchronizer (``pclk``)
-     - only by ``prst_n``, at once
+     - kept (cleared only by ``prst_n``, at once)
      - a core reset must not make it match ``req_toggle``
-   * - ``busy``, ``ack_toggle``, ``core_up`` (``cclk``)
-     - at the next ``cclk`` edge, together
+   * - ``busy``, ``core_up`` (``cclk``)
+     - cleared at the next ``cclk`` edge
      - ``core_up`` low blocks ``start`` from that edge on
+   * - ``ack_toggle`` (``cclk``)
+     - takes the synchronized request at every edge of the reset and of the
+       cycle after it
+     - a request that the reset dropped then matches and never starts
    * - request synchronizer (``cclk``)
      - never
      - clearing it at once could make it differ from ``ack_toggle`` and start
        a command
 
 A reset can therefore only block the comparison at either end, never
-satisfy it: at the ``pclk`` end the waiting access sees ``core_ready`` low
-before any of its toggles moves, and at the ``cclk`` end ``core_up`` falls on
-the same edge as ``ack_toggle``. The ``cclk`` side's reset also waits for the
-``pclk`` side's, so that the toggle is clear before the ``cclk`` side leaves
-reset and a core reset shorter than a ``pclk`` period cannot leave a dropped
-request in it (Short core reset).
+satisfy it. Nothing that the ``pclk`` decisions read changes between edges.
+A waiting access whose ``cclk`` side goes down is answered with
+``apb_slverr`` in the cycle after ``core_seen`` falls (``lost``), and an
+acknowledge taken at that same edge is answered with ``apb_slverr`` and
+zero read data too (``dropped``), because the access was still pending when
+the reset asserted. A taken ``ack_toggle`` needs two synchronizer edges, so
+``core_seen`` always falls first or together with it, and the error wins.
+
+The ``cclk`` side's handshake reset synchronizer takes
+``crst_n && prst_n && apb_handshake_rst_n`` and releases four ``cclk``
+edges after its input. A ``pclk`` edge can launch a request while
+``core_seen`` still reads high, up to the edge at which the ``pclk`` side's
+own handshake reset ends, if the reset fell in the sampling window of the
+edge before. That toggle needs three ``cclk`` edges to cross, or four with a
+late first stage, so it arrives while the ``cclk`` side still takes the
+toggle as it stands, and it never runs (Short core reset). The ``cclk`` side
+sets ``core_up`` within five ``cclk`` periods of that ``pclk`` edge (4.5 ns,
+or 4 ns at 1.25 GHz), before the ``pclk`` side samples it at the next edge,
+so ``STATUS.core_ready`` keeps its timing (Interface of Hayle-STC, APB).
 
 Resets
 ------
@@ -1060,16 +1085,17 @@ synchronizer, whose release is resynchronized to ``cclk`` in any case, so
 no setup or hold margin of either grade is spent on it. The ``cclk`` side's
 handshake synchronizer now takes ``crst_n && prst_n && apb_handshake_rst_n``.
 The ``pclk`` side's handshake reset is asserted at once by the same pins and
-is released two ``pclk`` edges after they rise, and ``req_toggle`` is cleared
-at the first of those edges. The ``cclk`` side therefore leaves reset with
-the toggle at 0 and nothing to run. With ``test_mode`` high the pclk side's
+is released two ``pclk`` edges after they rise. Release 1.4 cleared
+``req_toggle`` at the first of those edges. Release 1.5 keeps the toggle
+and lets the ``cclk`` side take it as it stands until it leaves reset (APB
+crossing). Either way the ``cclk`` side leaves reset with nothing to run. With ``test_mode`` high the pclk side's
 synchronizer passes its input straight through, so the ``cclk`` side again
 takes the pins alone.
 
 The ``cclk`` side now waits for the ``pclk`` side's release, two ``pclk``
 edges after the pins rise, but ``core_ready`` still rises at the fourth
 ``pclk`` edge after the release, as in release 1.3. The ``cclk`` side sets
-``core_up`` within three ``cclk`` periods of the second edge, well before the
+``core_up`` within five ``cclk`` periods of the second edge, well before the
 ``pclk`` synchronizer samples it at the third (Interface of Hayle-STC, APB).
 The locked testbench gives the same figures and lines on the patched RTL as
 on release 1.3's. A reset of ``prst_n`` alone already reset both ends of the

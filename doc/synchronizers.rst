@@ -57,7 +57,8 @@ Crossings
    * - handshake reset (``crst_n && prst_n``)
      - 2
      - pins to ``cclk`` and ``pclk``
-     - ``u_core_handshake_reset``, ``u_apb_handshake_reset``
+     - ``u_core_handshake_reset`` and ``u_core_handshake_reset_late`` (four
+       stages of release), ``u_apb_handshake_reset``
      - its input, which for the ``cclk`` copy also holds until the ``pclk``
        copy releases
    * - kept-register reset (``crst_n || prst_n``)
@@ -78,8 +79,8 @@ Crossings
    * - ``core_ready``
      - 1
      - ``cclk`` to ``pclk``
-     - ``u_core_ready_sync`` in ``stc_apb_if``
-     - APB handshake reset
+     - ``core_ready`` and ``core_seen`` in ``stc_apb_if``
+     - APB handshake reset on ``core_ready`` only
 
 The Gray pointer changes one bit per FIFO write, so each lane sends one event
 per ``lclk`` period to each of its two pointer synchronizers. The falling-edge
@@ -98,7 +99,9 @@ release, which gives it the whole reset to resolve.
 
 The request synchronizer has no reset and the acknowledge synchronizer only
 the APB reset, so that a reset can end a waiting access with an error but can
-never satisfy either handshake comparison. A reset synchronizer sees only the
+never satisfy either handshake comparison. The handshake reset clears the
+first stage of ``core_up``'s synchronizer at once, and the second stage,
+``core_seen``, is the only register that samples that fall. A reset synchronizer sees only the
 release, because the assertion is asynchronous. The FIFO entries and the APB
 address, data and read data cross without a synchronizer, because each is
 held stable from before it is sampled until after (the FIFO read comes at
