@@ -55,11 +55,13 @@ ci-directed:
 	$(MAKE) --no-print-directory short-reset short-reset-fault SHORT_RESET=$(CI)/short_reset
 
 # Release 1.3's RTL against release 1.2's with the clock gates held open, the SRAM gate properties,
-# and the planted faults of both
+# the partition's RTL against release 1.5's, and the planted faults of each
 .PHONY: ci-formal
 ci-formal:
 	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
 		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
+	$(MAKE) --no-print-directory -j2 partition-area-proof test-partition-area-proof \
+		PARTITION_AREA_PROOF=$(CI)/partition_area_proof
 
 # The mutant cases that have an answer, beside the function checks (ci-function): mutants 20 and 96
 # proved equal at the pins, and the planted changes that must differ. Mutant 14's proof takes about

@@ -169,3 +169,51 @@ $(addprefix handshake-reset-proof-,$(HANDSHAKE_RESET_NAMES)): handshake-reset-pr
 		read_verilog -sv -formal $(HANDSHAKE_RESET_CASE)/reset_lag.sv;)
 	$(call property_proof_run,$(HANDSHAKE_RESET_PROOF)/$*,$*,$(HANDSHAKE_RESET_CASE)/$*.case)
 	$(call property_expect,$(HANDSHAKE_RESET_CASE)/$*.case,$(HANDSHAKE_RESET_PROOF)/$*)
+
+# Release 1.5's partition RTL against rtl/'s, both from zero with their resets held for the first
+# cclk cycles and every functional input free after, compared at every partition pin at every step.
+# Register correspondence shrinks the miter before PDR. The planted fault takes the wrong slot's
+# half-cycle flag, and the same search must find the difference.
+PARTITION_AREA_PROOF ?= $(BUILD)/partition_area_proof
+PARTITION_AREA_CASE := tests/cases/partition_area_proof
+PARTITION_AREA_SECONDS ?= 1500
+partition_area_files = $(addprefix $(1)/,$(RTL_stc_channel))
+
+# Partition RTL under folder $(1) as module $(2) in file $(3)
+define partition_area_read
+	yosys -q -l $(3).log -p "read_slang --top stc_channel --single-unit --ignore-timing --ignore-assertions \
+		$(call partition_area_files,$(1)) $(wildcard model/cells/*.sv); \
+		hierarchy -top stc_channel; proc; flatten; opt_clean; rename stc_channel $(2); write_rtlil $(3)"
+endef
+
+# Miter of the release 1.5 partition and the partition under folder $(2), in folder $(1)
+define partition_area_model
+	rm -rf $(1)
+	$(call property_base,$(1)/release_1_5,release_1_5)
+	$(call partition_area_read,$(1)/release_1_5,gold,$(1)/gold.il)
+	$(call partition_area_read,$(2),gate,$(1)/gate.il)
+	yosys -q -l $(1)/miter.log -p "read_rtlil $(1)/gold.il; read_rtlil $(1)/gate.il; \
+		miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter; hierarchy -top miter; write_rtlil $(1)/miter.il"
+	yosys -q -l $(1)/model.log -p "read_rtlil $(1)/miter.il; read_verilog -sv -formal $(PARTITION_AREA_CASE)/harness.sv; \
+		hierarchy -top harness; proc; flatten; setundef -undriven -zero; clk2fflogic; opt_clean; \
+		setundef -init -zero; opt -fast; techmap; opt -fast; dffunmap; aigmap; write_aiger -zinit $(1)/model.aig"
+endef
+
+.PHONY: partition-area-proof test-partition-area-proof
+partition-area-proof:
+	$(call partition_area_model,$(PARTITION_AREA_PROOF)/rtl,.)
+	cd $(PARTITION_AREA_PROOF)/rtl && timeout $(PARTITION_AREA_SECONDS) yosys-abc \
+		-c "read_aiger model.aig; scleanup; scorr; print_stats; pdr -T $(PARTITION_AREA_SECONDS)" > proof.log 2>&1 \
+		|| { tail -n 5 $(PARTITION_AREA_PROOF)/rtl/proof.log; echo "partition area proof: no answer"; exit 1; }
+	grep -q '^Property proved' $(PARTITION_AREA_PROOF)/rtl/proof.log \
+		|| { tail -n 5 $(PARTITION_AREA_PROOF)/rtl/proof.log; echo "partition area proof: not proved"; exit 1; }
+	echo "partition area proof: rtl/ equal to release 1.5 at the partition pins ($$(grep -o 'Time = *[0-9.]* sec' $(PARTITION_AREA_PROOF)/rtl/proof.log | tail -n 1))"
+
+test-partition-area-proof:
+	rm -rf $(PARTITION_AREA_PROOF)/planted && mkdir -p $(PARTITION_AREA_PROOF)/planted && cp -r rtl $(PARTITION_AREA_PROOF)/planted/
+	patch -s -p1 -F0 -d $(PARTITION_AREA_PROOF)/planted < $(PARTITION_AREA_CASE)/wrong_half_cycle_flag.patch
+	$(call partition_area_model,$(PARTITION_AREA_PROOF)/planted_proof,$(PARTITION_AREA_PROOF)/planted)
+	cd $(PARTITION_AREA_PROOF)/planted_proof && timeout $(PARTITION_AREA_SECONDS) yosys-abc \
+		-c "read_aiger model.aig; scleanup; scorr; pdr -T $(PARTITION_AREA_SECONDS)" > search.log 2>&1 || true
+	$(call expect_caught,wrong_half_cycle_flag,! grep -q 'was asserted in frame' $(PARTITION_AREA_PROOF)/planted_proof/search.log,$(PARTITION_AREA_PROOF)/planted_proof/search.log,was asserted in frame)
+	grep -m 1 'was asserted in frame' $(PARTITION_AREA_PROOF)/planted_proof/search.log

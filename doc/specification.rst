@@ -122,16 +122,16 @@ slot 0) for the track in slot ``i``:
      - lane read register, 36 bits
    * - weight mux
      - ``i+1``
-     - three current samples, two history samples per reader, 63 weight bits, tag, valid
+     - three current samples, two history samples per reader, 63 weight bits, valid
    * - products
      - ``i+2``
      - nine 13-bit products
    * - sum 1
      - ``i+3``
-     - three 15-bit partial sums, one per reader
+     - three 14-bit partial sums, one per reader
    * - sum 2
      - ``i+4``
-     - 17-bit total, and the flag ``total_fraction_zero`` (release 1.2)
+     - 16-bit total, and the flag ``total_fraction_zero`` (release 1.2)
    * - round
      - ``i+5``
      - partition output register (8-bit sample, tag, valid)
@@ -139,8 +139,13 @@ slot 0) for the track in slot ``i``:
      - ``i+6``
      - top output register at the north pins
 
-The round stage adds 8 to the total and keeps bits 16:4, a 13-bit quotient,
-which it clamps into the 8-bit output register. In release 1.2 a tie, where
+The largest product is (-32) * (-64) = 2048, and every other lies above
+-2048, so a partial sum of three products fits 14 bits and the total of
+nine fits 16. The tag of each stage is the same in both combiners, so the
+partition keeps one tag pipeline for both, and each combiner loads its own
+output tag register from it. The round stage adds 8 to the total and keeps
+bits 15:4, a 12-bit quotient, which it clamps into the 8-bit output
+register. In release 1.2 a tie, where
 bits 3:0 of the total read 1000, first clears bit 0 of the quotient. The
 clamp then acts on that even value and stops at -127, so the output never
 carries -128. To see a tie the stage needs bits 2:0 of the total as well,

@@ -7,7 +7,7 @@ module stc_capture_tap
   input  logic [2:0]                    track,
   input  logic                          enable,
   input  logic [1:0][TRACK_BITS-1:0]    tap_samples,
-  input  logic [1:0][1:0]               tap_tag,
+  input  logic [1:0]                    tap_tag,
   input  logic [1:0]                    out_valid,
   input  logic [1:0][1:0]               out_tag,
   input  logic [1:0][OUT_BITS-1:0]      out_data,
@@ -27,7 +27,7 @@ module stc_capture_tap
   // samples carry their track, so that the first output after a new selection
   // is not paired with the readers of the track selected before.
   always_ff @(posedge clk) begin
-    if (tap_tag[combiner] == tag) begin
+    if (tap_tag == tag) begin
       samples <= tap_samples[combiner];
       samples_track <= track;
     end

@@ -38,6 +38,8 @@ module stc_channel
 
   logic                                  reset_n;
   logic [1:0]                            slot;
+  logic [1:0]                            previous_slot;
+  logic                                  slot_jump;
   logic [11:0]                           offset;
   logic [3:0]                            offset_valid;
   logic                                  weight_write;
@@ -52,7 +54,10 @@ module stc_channel
   logic [3:0]                            history_clear;
   logic [7:0][WEIGHT_SET_BITS-1:0]       active;
   logic [1:0][TRACK_BITS-1:0]            tap_samples;
-  logic [1:0][1:0]                       tap_tag;
+  logic [1:0]                            mux_tag;
+  logic [1:0]                            product_tag;
+  logic [1:0]                            partial_tag;
+  logic [1:0]                            total_tag;
 
   // Core reset, one more stage
   stc_reset_sync u_reset_sync (
@@ -84,6 +89,13 @@ module stc_channel
     end
   end
 
+  // Frame counter jumps, the same for every lane
+  always_ff @(posedge cclk) begin
+    previous_slot <= slot;
+  end
+
+  assign slot_jump = slot != previous_slot + 2'd1;
+
   // Lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [FIFO_DEPTH-1:0][LANE_WORD_BITS-1:0] fifo_words;
@@ -105,6 +117,7 @@ module stc_channel
       .lrst_n        (lrst_n),
       .test_mode     (test_mode),
       .slot          (slot),
+      .slot_jump     (slot_jump),
       .write_gray    (write_gray),
       .fifo_words    (fifo_words),
       .offset        (offset[lane*3 +: 3]),
@@ -130,6 +143,15 @@ module stc_channel
     .active      (active)
   );
 
+  // Track tags of the combiner stages, the same in both combiners
+  assign mux_tag = {previous_slot[0], previous_slot[1]};
+
+  always_ff @(posedge cclk) begin
+    product_tag <= mux_tag;
+    partial_tag <= product_tag;
+    total_tag <= partial_tag;
+  end
+
   // Combiners
   for (genvar combiner = 0; combiner < 2; combiner++) begin : g_combiner
     stc_combiner u_combiner (
@@ -137,12 +159,12 @@ module stc_channel
       .reset_n       (reset_n),
       .scan_en       (scan_en),
       .slot          (slot),
+      .total_tag     (total_tag),
       .lane_word     (read_word[combiner*2 +: 2]),
       .lane_valid    (read_valid[combiner*2 +: 2]),
       .history_clear (history_clear[combiner*2 +: 2]),
       .weights       (active[combiner*4 +: 4]),
       .tap_samples   (tap_samples[combiner]),
-      .tap_tag       (tap_tag[combiner]),
       .out_valid     (out_valid[combiner]),
       .out_tag       (out_tag[combiner*2 +: 2]),
       .out_data      (out_data[combiner*OUT_BITS +: OUT_BITS])
@@ -156,7 +178,7 @@ module stc_channel
     .track       (capture_track),
     .enable      (capture_enable),
     .tap_samples (tap_samples),
-    .tap_tag     (tap_tag),
+    .tap_tag     (mux_tag),
     .out_valid   (out_valid),
     .out_tag     ({out_tag[3:2], out_tag[1:0]}),
     .out_data    ({out_data[15:8], out_data[7:0]}),

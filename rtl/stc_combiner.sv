@@ -11,12 +11,12 @@ module stc_combiner
   input  logic                                 reset_n,
   input  logic                                 scan_en,
   input  logic [1:0]                           slot,
+  input  logic [1:0]                           total_tag,
   input  logic [1:0][LANE_WORD_BITS-1:0]       lane_word,
   input  logic [1:0]                           lane_valid,
   input  logic [1:0]                           history_clear,
   input  logic [3:0][WEIGHT_SET_BITS-1:0]      weights,
   output logic [TRACK_BITS-1:0]                tap_samples,
-  output logic [1:0]                           tap_tag,
   output logic                                 out_valid,
   output logic [1:0]                           out_tag,
   output logic [OUT_BITS-1:0]                  out_data
@@ -32,22 +32,18 @@ module stc_combiner
 
   logic [TAPS-1:0][TRACK_BITS-1:0]            mux_taps;
   logic [WEIGHT_SET_BITS-1:0]                 mux_weights;
-  logic [1:0]                                 mux_tag;
   logic                                       mux_valid;
 
   logic [READERS-1:0][TAPS-1:0][PRODUCT_BITS-1:0] product;
-  logic [1:0]                                 product_tag;
   logic                                       product_valid;
 
   logic [READERS-1:0][PARTIAL_BITS-1:0]       reader_sum;
   logic [READERS-1:0][PARTIAL_BITS-1:0]       partial;
-  logic [1:0]                                 partial_tag;
   logic                                       partial_valid;
 
   logic [TOTAL_BITS-1:0]                      total_sum;
   logic [TOTAL_BITS-1:0]                      total;
   logic                                       total_fraction_zero;
-  logic [1:0]                                 total_tag;
   logic                                       total_valid;
 
   // The four fraction bits below the rounding point are dropped, and the
@@ -106,7 +102,6 @@ module stc_combiner
       mux_taps[age] <= history[tag][age-1];
     end
     mux_weights <= weights[tag];
-    mux_tag <= tag;
   end
 
   // Products
@@ -116,7 +111,6 @@ module stc_combiner
         product[reader][tap] <= signed'(mux_taps[tap][reader*SAMPLE_BITS +: SAMPLE_BITS]) * signed'(mux_weights[(reader*TAPS+tap)*WEIGHT_BITS +: WEIGHT_BITS]);
       end
     end
-    product_tag <= mux_tag;
   end
 
   // Sum 1, one partial sum per reader
@@ -131,7 +125,6 @@ module stc_combiner
 
   always_ff @(posedge clk) begin
     partial <= reader_sum;
-    partial_tag <= product_tag;
   end
 
   // Sum 2
@@ -145,7 +138,6 @@ module stc_combiner
   always_ff @(posedge clk) begin
     total <= total_sum;
     total_fraction_zero <= total_sum[2:0] == '0;
-    total_tag <= partial_tag;
   end
 
   // Round to nearest, ties to even, and saturate to +-127. The clamp acts on
@@ -190,6 +182,5 @@ module stc_combiner
   end
 
   assign tap_samples = mux_taps[0];
-  assign tap_tag = mux_tag;
 
 endmodule

@@ -13,6 +13,7 @@ module stc_lane_align
   input  logic                                      lrst_n,
   input  logic                                      test_mode,
   input  logic [1:0]                                slot,
+  input  logic                                      slot_jump,
   input  logic [2:0]                                write_gray,
   input  logic [FIFO_DEPTH-1:0][LANE_WORD_BITS-1:0] fifo_words,
   input  logic [2:0]                                offset,
@@ -25,11 +26,12 @@ module stc_lane_align
   output logic                                      error
 );
 
+  // Bit 2 is aligned and bit 1 measured
   typedef enum logic [2:0] {
-    WAIT_CHANGE,
-    MEASURE,
-    WAIT_OFFSET,
-    ALIGNED
+    WAIT_CHANGE = 3'b000,
+    MEASURE     = 3'b001,
+    WAIT_OFFSET = 3'b010,
+    ALIGNED     = 3'b110
   } state_t;
 
   // Resets the pointer synchronizer asynchronously and everything else synchronously
@@ -44,8 +46,6 @@ module stc_lane_align
   logic [2:0] wsync;
   logic       changed;
   logic       early_now;
-  logic [1:0] previous_slot;
-  logic       slot_jump;
   logic       offset_was_valid;
   logic       offset_dropped;
 
@@ -59,10 +59,9 @@ module stc_lane_align
   logic [3:0] seen_now;
   logic       seen_ok;
   logic [1:0] seen_slot;
-  logic [3:0] late_seen;
-  logic [3:0] late_now;
+  logic [1:0] late_seen;
+  logic [1:0] late_now;
   logic       measure_fail;
-  logic       measured;
   logic [1:0] measured_slot;
   logic       measured_early;
 
@@ -119,13 +118,11 @@ module stc_lane_align
   assign early_now = previous_fall_gray == sync_gray;
   assign read_slot = slot == 2'd3;
 
-  // Frame counter jumps and dropped offsets
+  // Dropped offsets
   always_ff @(posedge cclk) begin
-    previous_slot <= slot;
     offset_was_valid <= offset_valid;
   end
 
-  assign slot_jump = slot != previous_slot + 2'd1;
   assign offset_dropped = offset_was_valid && !offset_valid;
 
   // Slot measurement. Writes must follow each other by 3 to 5 cycles; counting
@@ -159,9 +156,10 @@ module stc_lane_align
     endcase
   end
 
-  // Half of the cycle, kept per slot: a slot counts as early only if every
-  // write seen in it came early
-  assign late_now = changed ? late_seen | ({3'd0, !early_now} << slot) : late_seen;
+  // Half of the cycle: a slot counts as early only if every write seen in it
+  // came early. The flags are kept by slot parity, because a measurement that
+  // passes saw at most two slots, and those are adjacent.
+  assign late_now = changed ? late_seen | ({1'b0, !early_now} << slot[0]) : late_seen;
 
   assign measure_fail = state == MEASURE && (spacing_bad || (changed && write_count == 4'd15 && !seen_ok));
 
@@ -243,26 +241,23 @@ module stc_lane_align
   always_ff @(posedge cclk) begin
     if (clear) begin
       state <= WAIT_CHANGE;
-      aligned <= 1'b0;
-      measured <= 1'b0;
       measured_slot <= '0;
       measured_early <= 1'b0;
       error <= 1'b0;
       history_clear <= 1'b0;
     end else begin
       state <= next_state;
-      aligned <= next_state == ALIGNED;
-      measured <= next_state == WAIT_OFFSET || next_state == ALIGNED;
       error <= (measure_fail || check_fail) && !slot_jump;
       history_clear <= load;
       if (state == MEASURE && next_state == WAIT_OFFSET) begin
         measured_slot <= seen_slot;
-        measured_early <= !late_now[seen_slot];
+        measured_early <= !late_now[seen_slot[0]];
       end
     end
   end
 
-  assign phase = {measured_early, measured, measured_slot};
+  assign aligned = state[2];
+  assign phase = {measured_early, state[1], measured_slot};
 
   // Read pointer and read register
   always_ff @(posedge cclk) begin

@@ -11,10 +11,13 @@ package stc_pkg;
   localparam int LANE_WORD_BITS = 2 * TRACK_BITS;
   localparam int WEIGHT_SET_BITS = READERS * TAPS * WEIGHT_BITS;
 
-  // Combiner arithmetic, with room for up to four products in a partial sum
+  // Combiner arithmetic. The largest product is (-32) * (-64) = 2048 and every
+  // other lies above -2048, so a sum of n products needs the bits of n * 2048
+  // and a sign.
   localparam int PRODUCT_BITS = SAMPLE_BITS + WEIGHT_BITS;
-  localparam int PARTIAL_BITS = PRODUCT_BITS + 2;
-  localparam int TOTAL_BITS = PARTIAL_BITS + 2;
+  localparam int PRODUCT_MAX = 2 ** (PRODUCT_BITS - 2);
+  localparam int PARTIAL_BITS = $clog2(TAPS * PRODUCT_MAX + 1) + 1;
+  localparam int TOTAL_BITS = $clog2(READERS * TAPS * PRODUCT_MAX + 1) + 1;
   localparam int OUT_BITS = 8;
   localparam int CAPTURE_BITS = TRACK_BITS + OUT_BITS;
 
