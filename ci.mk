@@ -55,18 +55,20 @@ ci-directed:
 	$(MAKE) --no-print-directory short-reset short-reset-fault SHORT_RESET=$(CI)/short_reset
 
 # Release 1.3's RTL against release 1.2's with the clock gates held open, the SRAM gate properties,
-# the partition's RTL against release 1.5's, and the planted faults of each
+# the partition's RTL against release 1.5's, the partition's surviving mutants, and the planted
+# faults of each
 .PHONY: ci-formal
 ci-formal:
 	$(MAKE) --no-print-directory rtl-equivalence test-rtl-equivalence sram-gate-proof test-sram-gate-proof \
 		RTL_EQUIVALENCE=$(CI)/rtl_equivalence SRAM_GATE_PROOF=$(CI)/sram_gate_proof
-	$(MAKE) --no-print-directory -j2 partition-area-proof test-partition-area-proof \
-		PARTITION_AREA_PROOF=$(CI)/partition_area_proof
+	$(MAKE) --no-print-directory -j2 partition-area-proof test-partition-area-proof partition-mutant-proofs \
+		PARTITION_AREA_PROOF=$(CI)/partition_area_proof PARTITION_MUTANT_PROOF=$(CI)/partition_mutant_proofs
 
-# The mutant cases that have an answer, beside the function checks (ci-function): mutants 20 and 96
+# The mutant cases that have an answer, beside the function checks (ci-function): mutants 20, 96 and 4
 # proved equal at the pins, and the planted changes that must differ. Mutant 14's proof takes about
 # 20 minutes, so make mutant-proofs runs it and CI runs only its planted change.
-CI_MUTANT_PROOFS := planted_14 survivor_20 planted_20 survivor_96_crossing planted_96_crossing
+CI_MUTANT_PROOFS := planted_14 survivor_20 planted_20 survivor_96_crossing planted_96_crossing survivor_4 \
+	planted_4
 
 # The request crossing's property and the handshake reset property on rtl/, each with its planted
 # faults

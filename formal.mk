@@ -217,3 +217,43 @@ test-partition-area-proof:
 		-c "read_aiger model.aig; scleanup; scorr; pdr -T $(PARTITION_AREA_SECONDS)" > search.log 2>&1 || true
 	$(call expect_caught,wrong_half_cycle_flag,! grep -q 'was asserted in frame' $(PARTITION_AREA_PROOF)/planted_proof/search.log,$(PARTITION_AREA_PROOF)/planted_proof/search.log,was asserted in frame)
 	grep -m 1 'was asserted in frame' $(PARTITION_AREA_PROOF)/planted_proof/search.log
+
+# Surviving mutants of the partition's own draw, each against rtl/ at the partition's pins, from
+# zero with both resets held first and every functional input free after. Register correspondence
+# first, as for the top's mutants, then a bounded search and PDR. A case's Compare line
+# may mask each lane's lane_phase bit 3 by its bit 2, as the top reads it. A case passes when the
+# result is its Expect line; no answer passes neither.
+PARTITION_MUTANT_PROOF ?= $(BUILD)/partition_mutant_proofs
+PARTITION_MUTANT_CASE := tests/cases/partition_mutant_proofs
+PARTITION_MUTANT_NAMES := $(basename $(notdir $(wildcard $(PARTITION_MUTANT_CASE)/*.patch)))
+
+.PHONY: partition-mutant-proofs $(addprefix partition-mutant-proof-,$(PARTITION_MUTANT_NAMES))
+partition-mutant-proofs: $(addprefix partition-mutant-proof-,$(PARTITION_MUTANT_NAMES))
+
+$(addprefix partition-mutant-proof-,$(PARTITION_MUTANT_NAMES)): partition-mutant-proof-%:
+	rm -rf $(PARTITION_MUTANT_PROOF)/$* && mkdir -p $(PARTITION_MUTANT_PROOF)/$*/design
+	cp -r rtl $(PARTITION_MUTANT_PROOF)/$*/design/
+	patch -s -p1 -F0 -d $(PARTITION_MUTANT_PROOF)/$*/design < $(PARTITION_MUTANT_CASE)/$*.patch
+	$(call partition_area_read,.,gold,$(PARTITION_MUTANT_PROOF)/$*/gold.il)
+	$(call partition_area_read,$(PARTITION_MUTANT_PROOF)/$*/design,gate,$(PARTITION_MUTANT_PROOF)/$*/gate.il)
+	masked=$$(grep -q '^Compare: masked' $(PARTITION_MUTANT_CASE)/$*.patch && echo 1 || echo 0); \
+	yosys -q -l $(PARTITION_MUTANT_PROOF)/$*/model.log -p "read_rtlil $(PARTITION_MUTANT_PROOF)/$*/gold.il; \
+		read_rtlil $(PARTITION_MUTANT_PROOF)/$*/gate.il; read_verilog -sv -formal $(PARTITION_MUTANT_CASE)/harness.sv; \
+		chparam -set MASKED $$masked harness; hierarchy -top harness; proc; flatten; setundef -undriven -zero; \
+		clk2fflogic; opt_clean; setundef -init -zero; opt -fast; techmap; opt -fast; dffunmap; aigmap; \
+		write_aiger -zinit $(PARTITION_MUTANT_PROOF)/$*/model.aig"
+	cd $(PARTITION_MUTANT_PROOF)/$* && timeout $(PARTITION_AREA_SECONDS) yosys-abc \
+		-c "read_aiger model.aig; scleanup; scorr; print_stats; write_aiger reduced.aig" > reduce.log 2>&1
+	cd $(PARTITION_MUTANT_PROOF)/$* && if [ "$$(head -n 1 reduced.aig | cut -d' ' -f4)" = 0 ] \
+		&& [ "$$(sed -n 2p reduced.aig)" = 0 ]; then echo "$*: equal, proved by register correspondence" > result.txt; \
+	else timeout 660 yosys-abc -c "read_aiger reduced.aig; bmc3 -F 200 -T 600 -v" > search.log 2>&1 || true; fi
+	cd $(PARTITION_MUTANT_PROOF)/$* && if [ -s result.txt ]; then :; elif grep -q 'was asserted in frame' search.log; then \
+		echo "$*: differs in step $$(grep -o 'frame [0-9]*' search.log | head -n 1 | cut -d' ' -f2)" > result.txt; \
+	else timeout $(PARTITION_AREA_SECONDS) yosys-abc -c "read_aiger reduced.aig; pdr -T $(PARTITION_AREA_SECONDS)" \
+		> proof.log 2>&1 || true; \
+		if grep -q '^Property proved' proof.log; then echo "$*: equal, proved by PDR" > result.txt; \
+		elif grep -q 'was asserted in frame' proof.log; then echo "$*: differs in step $$(grep -o 'frame [0-9]*' proof.log | head -n 1 | cut -d' ' -f2)" > result.txt; \
+		else echo "$*: no answer" > result.txt; fi; fi
+	cat $(PARTITION_MUTANT_PROOF)/$*/result.txt
+	expected="$$(sed -n 's/^Expect: //p' $(PARTITION_MUTANT_CASE)/$*.patch)"; \
+		grep -q ": $$expected" $(PARTITION_MUTANT_PROOF)/$*/result.txt || { echo "$*: expected $$expected"; exit 1; }

@@ -3390,8 +3390,152 @@ module hayle_stc_tb;
         check_common_frame(ALL_TRACKS, context_name);
         check_window_rule(2, context_name);
       end
+      clear_offsets_at_load();
+      late_last_write();
       compare_reference = 1'b1;
+      clear_at_report();
       note($sformatf("keep_rules: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
+    endtask
+
+    // The first pclk edge at least earliest_cycles ahead whose place in the
+    // frame, in cclk cycles, lies nearest to target
+    function automatic real pclk_edge_near(real pclk_edge, real earliest_cycles, real target);
+      real best_time;
+      real best_distance;
+      real edge_time;
+      real place;
+      real distance;
+      edge_time = pclk_edge;
+      while (edge_time < $realtime + earliest_cycles * period) begin
+        edge_time += PCLK_PERIOD;
+      end
+      best_time = edge_time;
+      best_distance = 4.0;
+      for (int candidate = 0; candidate < 16; candidate++) begin
+        place = (edge_time - origin) / period;
+        place -= 4.0 * $floor(place / 4.0);
+        distance = place > target ? place - target : target - place;
+        distance = distance > 2.0 ? 4.0 - distance : distance;
+        if (distance < best_distance) begin
+          best_time = edge_time;
+          best_distance = distance;
+        end
+        edge_time += PCLK_PERIOD;
+      end
+      return best_time;
+    endfunction
+
+    // A lane whose kept offset is cleared after it has reported ignores that
+    // report and measures again. Lanes 0 to 7 share one phase, so after each
+    // clear they must read alike in KEEP_OFFSET0 and start in one frame. The
+    // clear lands a fixed time after its pclk edge, so we sweep it across the
+    // report in two ways: the edge is taken at eight places in the frame, and
+    // lrst_n rises CLEAR_LEAD_FIRST to CLEAR_LEAD_LAST cycles before the edge,
+    // a frame apart.
+    localparam int CLEAR_LEAD_FIRST = 56;
+    localparam int CLEAR_LEAD_LAST = 68;
+    localparam bit [TRACKS-1:0] CLEARED_TRACKS = 32'h0000_FFFF;
+
+    task automatic clear_at_report();
+      int expected_slot [LANES];
+      bit [31:0] kept0;
+      real pclk_edge;
+      real write_edge;
+      string context_name;
+      hold_all_resets();
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane_phase(lane, mid_cycle_phase(2), 0);
+        expected_slot[lane] = 2;
+      end
+      release_all_resets();
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 1500, "lanes on one phase");
+      keep_reference(ALL_TRACKS);
+      check_window(expected_slot, 2, 1'b0, "lanes on one phase");
+      @(posedge pclk);
+      pclk_edge = $realtime;
+      for (int lead = CLEAR_LEAD_FIRST; lead <= CLEAR_LEAD_LAST; lead += 4) begin
+        for (int place = 0; place < 8; place++) begin
+          context_name = $sformatf("KEEP_OFFSET0 cleared at place %0.1f, lrst_n %0d cycles before",
+                                   0.5 * place, lead);
+          write_edge = pclk_edge_near(pclk_edge, real'(lead + 32), 0.5 * place);
+          wait_until(write_edge - real'(lead + 24) * period);
+          lrst_level = 1'b0;
+          ->reset_change;
+          lrst_deadline = cycle + 24;
+          wait_until(write_edge - real'(lead) * period);
+          lrst_level = 1'b1;
+          ->reset_change;
+          lrst_deadline = -1;
+          watch_restart();
+          wait_until(write_edge - PCLK_PERIOD / 2.0);
+          reg_write(ADDR_KEEP_OFFSET0, 32'h0000_0000);
+          reg_read(ADDR_KEEP_OFFSET0, kept0);
+          if (kept0 != {8{kept0[3:0]}}) begin
+            fail($sformatf("%s: lanes 0 to 7 on one phase read KEEP_OFFSET0 %h", context_name, kept0));
+          end
+          wait_locked(ALL_TRACKS, 800, context_name);
+          check_common_start(CLEARED_TRACKS, context_name);
+        end
+      end
+      check_window(expected_slot, 2, 1'b0, "lanes on one phase, after the clears");
+    endtask
+
+
+    // One lane alone in slot 2 and the others early in slot 0. The lane's
+    // edges come 4 ps before the middle of the cycle and drift 8 ps later
+    // just before the last write of its first measurement, the 17th after
+    // its lane reset ends (two lclk edges release it). That write alone comes
+    // late, so the lane reads late in slot 2 and the window ends in slot 0.
+    localparam int LATE_WRITE_LANE = 1;
+    localparam int LATE_WRITE_EDGE = 19;
+
+    task automatic late_last_write();
+      int expected_slot [LANES];
+      hold_all_resets();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected_slot[lane] = lane == LATE_WRITE_LANE ? 2 : 0;
+        set_lane_phase(lane, mid_cycle_phase(expected_slot[lane]) - (lane == LATE_WRITE_LANE ? 0 : 4), 0);
+      end
+      phase_ps[LATE_WRITE_LANE] = -4.0;
+      fork
+        begin
+          @(posedge lrst_n);
+          repeat (LATE_WRITE_EDGE - 1) @(posedge lclk[LATE_WRITE_LANE]);
+          phase_ps[LATE_WRITE_LANE] = 4.0;
+        end
+      join_none
+      release_all_resets();
+      wait_core_ready();
+      wait_locked(ALL_TRACKS, 1500, "one lane late on its last measured write");
+      check_window(expected_slot, 0, 1'b0, "one lane late on its last measured write");
+    endtask
+
+    // KEEP_OFFSET0 cleared at each cycle around the end of the measurement
+    // that follows lrst_n, while the lanes still load their kept offsets. The
+    // lanes drift most of a cycle later with the offsets kept before the drift,
+    // so that each waits up to four cycles for its load slot. A lane whose
+    // offset falls in that wait must measure again and take a new offset from
+    // the kept window. The write leaves on a pclk edge, so lrst_n moves
+    // against pclk by one cclk cycle at a time.
+    localparam int CLEAR_DELAY = 50;
+
+    task automatic clear_offsets_at_load();
+      bit [31:0] kept0;
+      bit [31:0] kept1;
+      string context_name;
+      read_kept(kept0, kept1);
+      drift_lanes(0.9 * period * 1000.0, 8.0);
+      for (int shift = 0; shift < 36; shift++) begin
+        context_name = $sformatf("KEEP_OFFSET0 cleared as the lanes load, shift %0d", shift);
+        reg_write(ADDR_KEEP_OFFSET0, kept0);
+        @(posedge pclk);
+        wait_cycles(shift % 12);
+        pulse_lane_reset(20);
+        wait_cycles(CLEAR_DELAY + 4 * (shift / 12));
+        reg_write(ADDR_KEEP_OFFSET0, 32'h0000_0000);
+        realign_all(context_name);
+      end
     endtask
 
     // The largest early drift after the offsets are set for which the
