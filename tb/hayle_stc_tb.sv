@@ -3391,7 +3391,8 @@ module hayle_stc_tb;
         check_window_rule(2, context_name);
       end
       clear_offsets_at_load();
-      late_last_write();
+      late_last_write(1);
+      late_last_write(9);
       compare_reference = 1'b1;
       clear_at_report();
       note($sformatf("keep_rules: latency %0.2f to %0.2f cycles", latency_best, latency_worst));
@@ -3481,28 +3482,27 @@ module hayle_stc_tb;
       check_window(expected_slot, 2, 1'b0, "lanes on one phase, after the clears");
     endtask
 
-
-    // One lane alone in slot 2 and the others early in slot 0. The lane's
+    // One lane alone in slot 2 and the others early in slot 0, run for a lane
+    // of the first and of the third partition. The lane's
     // edges come 4 ps before the middle of the cycle and drift 8 ps later
     // just before the last write of its first measurement, the 17th after
     // its lane reset ends (two lclk edges release it). That write alone comes
     // late, so the lane reads late in slot 2 and the window ends in slot 0.
-    localparam int LATE_WRITE_LANE = 1;
     localparam int LATE_WRITE_EDGE = 19;
 
-    task automatic late_last_write();
+    task automatic late_last_write(int late_lane);
       int expected_slot [LANES];
       hold_all_resets();
       for (int lane = 0; lane < LANES; lane++) begin
-        expected_slot[lane] = lane == LATE_WRITE_LANE ? 2 : 0;
-        set_lane_phase(lane, mid_cycle_phase(expected_slot[lane]) - (lane == LATE_WRITE_LANE ? 0 : 4), 0);
+        expected_slot[lane] = lane == late_lane ? 2 : 0;
+        set_lane_phase(lane, mid_cycle_phase(expected_slot[lane]) - (lane == late_lane ? 0 : 4), 0);
       end
-      phase_ps[LATE_WRITE_LANE] = -4.0;
+      phase_ps[late_lane] = -4.0;
       fork
         begin
           @(posedge lrst_n);
-          repeat (LATE_WRITE_EDGE - 1) @(posedge lclk[LATE_WRITE_LANE]);
-          phase_ps[LATE_WRITE_LANE] = 4.0;
+          repeat (LATE_WRITE_EDGE - 1) @(posedge lclk[late_lane]);
+          phase_ps[late_lane] = 4.0;
         end
       join_none
       release_all_resets();
