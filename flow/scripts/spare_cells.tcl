@@ -8,7 +8,8 @@
 # SPARE_ANCHORS names the places first, as name=pattern[,pattern...]: a cluster goes to the mean
 # place of the registers that match. Then a cluster goes to the register group farthest from every
 # cluster, until there are SPARE_CLUSTERS of them and, where SPARE_REACH is set, every group has a
-# cluster within that many um. A register group is every flop of one module instance.
+# cluster within that many um (SPARE_PLACE_REACH, where set). A register group is every flop of one
+# module instance.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -92,7 +93,9 @@ proc nearest_cluster { place clusters } {
   return $best
 }
 
-set reach [expr { [info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) * $dbu : 0 }]
+# SPARE_PLACE_REACH, where set, is the reach that placement aims at, inside the plan's SPARE_REACH
+set reach_name [expr { [info exists ::env(SPARE_PLACE_REACH)] ? "SPARE_PLACE_REACH" : "SPARE_REACH" }]
+set reach [expr { [info exists ::env($reach_name)] ? $::env($reach_name) * $dbu : 0 }]
 while { 1 } {
   set farthest ""
   set farthest_distance -1

@@ -58,6 +58,9 @@ export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export SPARE_CLUSTERS = 6
 export SPARE_REACH = 15
+# Placement aims 1 um inside the plan's reach, because legalization, the tree and repair move the
+# registers after the clusters stand (FIFO entries of lane 0 ended 15.0 to 15.7 um away at 1.25 GHz)
+export SPARE_PLACE_REACH = 14
 export SPARE_ANCHORS = lane0=g_lane\[0\].u_align.* lane1=g_lane\[1\].u_align.* \
   lane2=g_lane\[2\].u_align.* lane3=g_lane\[3\].u_align.* \
   combiner0=g_combiner\[0\].u_combiner.*valid*,g_combiner\[0\].u_combiner.*tag* \
