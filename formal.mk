@@ -221,8 +221,10 @@ test-partition-area-proof:
 # Surviving mutants of the partition's own draw, each against rtl/ at the partition's pins, from
 # zero with both resets held first and every functional input free after. Register correspondence
 # first, as for the top's mutants, then a bounded search and PDR. A case's Compare line
-# may mask each lane's lane_phase bit 3 by its bit 2, as the top reads it. A case passes when the
-# result is its Expect line; no answer passes neither.
+# may mask each lane's lane_phase bit 3 by its bit 2, as the top reads it. Its Inputs line may hold
+# the lane clocks and resets to the interface page, and its Correspondence line may give the
+# induction depth of the register correspondence. A case passes when the result is its Expect
+# line; no answer passes neither.
 PARTITION_MUTANT_PROOF ?= $(BUILD)/partition_mutant_proofs
 PARTITION_MUTANT_CASE := tests/cases/partition_mutant_proofs
 PARTITION_MUTANT_NAMES := $(basename $(notdir $(wildcard $(PARTITION_MUTANT_CASE)/*.patch)))
@@ -237,13 +239,15 @@ $(addprefix partition-mutant-proof-,$(PARTITION_MUTANT_NAMES)): partition-mutant
 	$(call partition_area_read,.,gold,$(PARTITION_MUTANT_PROOF)/$*/gold.il)
 	$(call partition_area_read,$(PARTITION_MUTANT_PROOF)/$*/design,gate,$(PARTITION_MUTANT_PROOF)/$*/gate.il)
 	masked=$$(grep -q '^Compare: masked' $(PARTITION_MUTANT_CASE)/$*.patch && echo 1 || echo 0); \
+	rules=$$(grep -q '^Inputs: interface rules' $(PARTITION_MUTANT_CASE)/$*.patch && echo 1 || echo 0); \
 	yosys -q -l $(PARTITION_MUTANT_PROOF)/$*/model.log -p "read_rtlil $(PARTITION_MUTANT_PROOF)/$*/gold.il; \
 		read_rtlil $(PARTITION_MUTANT_PROOF)/$*/gate.il; read_verilog -sv -formal $(PARTITION_MUTANT_CASE)/harness.sv; \
-		chparam -set MASKED $$masked harness; hierarchy -top harness; proc; flatten; setundef -undriven -zero; \
-		clk2fflogic; opt_clean; setundef -init -zero; opt -fast; techmap; opt -fast; dffunmap; aigmap; \
+		chparam -set MASKED $$masked -set INTERFACE_RULES $$rules harness; hierarchy -top harness; proc; flatten; \
+		setundef -undriven -zero; clk2fflogic; opt_clean; setundef -init -zero; opt -fast; techmap; opt -fast; dffunmap; aigmap; \
 		write_aiger -zinit $(PARTITION_MUTANT_PROOF)/$*/model.aig"
+	frames=$$(sed -n 's/^Correspondence: \([0-9]*\) frames.*/\1/p' $(PARTITION_MUTANT_CASE)/$*.patch); \
 	cd $(PARTITION_MUTANT_PROOF)/$* && timeout $(PARTITION_AREA_SECONDS) yosys-abc \
-		-c "read_aiger model.aig; scleanup; scorr; print_stats; write_aiger reduced.aig" > reduce.log 2>&1
+		-c "read_aiger model.aig; scleanup; scorr -F $${frames:-1}; print_stats; write_aiger reduced.aig" > reduce.log 2>&1
 	cd $(PARTITION_MUTANT_PROOF)/$* && if [ "$$(head -n 1 reduced.aig | cut -d' ' -f4)" = 0 ] \
 		&& [ "$$(sed -n 2p reduced.aig)" = 0 ]; then echo "$*: equal, proved by register correspondence" > result.txt; \
 	else timeout 660 yosys-abc -c "read_aiger reduced.aig; bmc3 -F 200 -T 600 -v" > search.log 2>&1 || true; fi

@@ -1,12 +1,16 @@
 // The partition RTL and a mutated copy side by side from zero: both resets low for the first RESET
 // steps while the lane clocks run, then every input free except scan_en and test_mode. One step is
 // half a cclk period. MASKED compares each lane's lane_phase bit 3 only while its bit 2 is high.
+// INTERFACE_RULES runs each lane clock at cclk/4 from a free phase and holds lrst_n and rst_n low
+// for their minimum once they fall.
 module harness #(
-  parameter bit MASKED = 1'b0
+  parameter bit MASKED = 1'b0,
+  parameter bit INTERFACE_RULES = 1'b0
 ) (
   input         free_rst_n,
   input         free_lrst_n,
   input  [3:0]  free_lclk,
+  input  [11:0] free_lclk_phase,
   input  [71:0] free_lane_d,
   input  [1:0]  free_frame_slot,
   input  [11:0] free_lane_offset,
@@ -28,9 +32,42 @@ module harness #(
   reg cclk = 0;
   always @($global_clock) cclk <= !cclk;
 
-  wire        rst_n = reset_phase ? 1'b0 : free_rst_n;
-  wire        lrst_n = reset_phase ? 1'b0 : free_lrst_n;
-  wire [3:0]  lclk = reset_phase ? {4{phase[1]}} : free_lclk;
+  wire        rst_n;
+  wire        lrst_n;
+  wire [3:0]  lclk;
+
+  generate
+    if (INTERFACE_RULES) begin : g_rules
+      // Four cclk cycles for rst_n, four lclk cycles for lrst_n
+      localparam CORE_RESET_STEPS = 8;
+      localparam LANE_RESET_STEPS = 32;
+
+      reg [3:0] core_low = 0;
+      reg [5:0] lane_low = 0;
+
+      assign rst_n = reset_phase || (core_low != 0 && core_low < CORE_RESET_STEPS) ? 1'b0 : free_rst_n;
+      assign lrst_n = reset_phase || (lane_low != 0 && lane_low < LANE_RESET_STEPS) ? 1'b0 : free_lrst_n;
+
+      always @($global_clock) begin
+        core_low <= rst_n ? 4'd0 : core_low + (core_low != CORE_RESET_STEPS);
+        lane_low <= lrst_n ? 6'd0 : lane_low + (lane_low != LANE_RESET_STEPS);
+      end
+
+      // Lane clocks at cclk/4 and 50% duty, each from its own phase at step 0
+      genvar lane;
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lclk
+        reg  [2:0] count = 0;
+        wire [2:0] now = phase == 0 ? free_lclk_phase[3*lane +: 3] : count;
+
+        assign lclk[lane] = now[2];
+        always @($global_clock) count <= now + 3'd1;
+      end
+    end else begin : g_free
+      assign rst_n = reset_phase ? 1'b0 : free_rst_n;
+      assign lrst_n = reset_phase ? 1'b0 : free_lrst_n;
+      assign lclk = reset_phase ? {4{phase[1]}} : free_lclk;
+    end
+  endgenerate
 
   wire [1:0]  gold_out_valid, gate_out_valid;
   wire [3:0]  gold_out_tag, gate_out_tag;
