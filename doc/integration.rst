@@ -498,9 +498,10 @@ asynchronous set and reset pins high, every other input and the flops'
 clock pins low), every output is open, and no spare is in a scan chain.
 Their names begin with ``spare_NN_`` and the name of the logic they serve,
 so that a script finds them by query. A partition holds 10 clusters (100
-spares and 20 ties) and the top 12 (120 spares and 24 ties), so the block
-holds 520 spares and 104 tie cells in all, counting the four partition
-copies.
+spares and 20 ties) at 1.12 GHz and 11 (110 spares and 22 ties) at
+1.25 GHz, and the top 12 (120 spares and 24 ties), so the block holds 520
+spares and 104 tie cells in all at 1.12 GHz, and 560 and 112 at 1.25 GHz,
+counting the four partition copies.
 
 The spares draw only leakage, and they change no figure that the chip
 sees. Their instances are in the netlists and the DEFs that are handed off,

@@ -1145,7 +1145,9 @@ the register group farthest from every cluster, until the level has its
 count. A register group is every flop of one module instance. In the
 partition the clusters sit beside each lane's alignment and each combiner's
 control, and every register group must have a cluster within 15 um
-(``SPARE_REACH``), which took four more clusters. In the top they sit beside
+(``SPARE_REACH``). Placement aims at 14 um (``SPARE_PLACE_REACH``), because
+legalization, the tree and repair move the registers after the clusters
+stand; that takes four more clusters at 1.12 GHz and five at 1.25 GHz. In the top they sit beside
 the handshake reset synchronizers (two clusters, at the west edge), the
 request crossing, the APB interface, the servo input and each slice's
 reload control, and three go to the groups left farthest away. Detailed

@@ -269,6 +269,33 @@ with ideal clocks and counts for nothing.
      - 0
      - 0
      - 2,346 um2 cells, 3,424 um2 outline
+   * - 025
+     - stc_channel, both grades
+     - routed, sign-off slack and electrical
+     - +78.6 / +67.0
+     - 0
+     - +14.0 / +14.1 (FF)
+     - 0
+     - not run
+     - 2,001.6 / 2,032.5 um2 cells at the floorplan
+   * - 025
+     - hayle_stc, both grades
+     - routed, sign-off slack, electrical, rtl and crossings
+     - +70.2 / +21.8
+     - 0
+     - +8.9 / +8.3 (FF)
+     - 0
+     - not run
+     - 33,831 um2 die
+   * - 026
+     - all four levels
+     - signed off from a clean checkout
+     - +78.6, +70.2, +66.1, +17.8
+     - 0
+     - +14.0, +8.9, +14.0, +8.4 (FF)
+     - 0
+     - 0
+     - partition 2,320.5 and 2,349.5 um2 cells routed
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -288,7 +315,9 @@ clean checkout), 016 (release 1.2's power by group), 017 (the first release
 top clock tree balanced between the taps, and the mutant proofs), 020 (the
 release 1.4 bases with spare cells), 021 (the release 1.4 ECO and the
 release layouts signed off), 022 (release 1.4 from a clean checkout), 023
-(the release 1.5 layouts), 024 (release 1.5 from a clean checkout).
+(the release 1.5 layouts), 024 (release 1.5 from a clean checkout), 025
+(the APB crossing mend and the partition's area), 026 (release 1.5 signed
+off from a clean checkout with every surviving mutant answered).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
