@@ -464,8 +464,9 @@ re-phase and the resets:
   whose slots lay two apart.
 - Every lane drops alignment in the cycle in which ``frame_ref`` moves the
   frame, so no lane sends wrong samples across a re-phase.
-- ``servo_ready``, ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` fall as
-  soon as their reset asserts, and no reset can complete a waiting APB
+- ``servo_ready`` and ``apb_ready`` fall as soon as their reset asserts
+  (``apb_slverr`` and ``apb_rdata`` count only with ``apb_ready`` and clear
+  at the next ``pclk`` edge), and no reset can complete a waiting APB
   access without ``apb_slverr``.
 
 The fix of release 1.4 is part of the RTL, and no ECO is applied. The
@@ -942,9 +943,9 @@ because the tables are not reset. After power-up each lane measures its write
 slot and the block picks a common read window; ``LANE_ALIGNED`` shows when
 all lanes are aligned, about 100 frames after reset. The kept offsets then
 survive core, lane and APB resets alone, so the latency stays the same until
-both ``crst_n`` and ``prst_n`` are asserted together or firmware writes
-``remeasure``. Where ``KEEP_CTRL.no_gap`` is set, the lanes are spread over the
-whole frame, and firmware should write the window end that suits the drive.
+both ``crst_n`` and ``prst_n`` are asserted together, firmware writes
+``remeasure`` or a ``frame_ref`` re-phase sets ``FRAME_STATUS.rephased``.
+Where ``KEEP_CTRL.no_gap`` is set, the lanes are spread over the whole frame, and firmware should write the window end that suits the drive.
 A lane whose clock starts after the window is decided is not covered by
 that window, so firmware should write ``remeasure`` once such a lane runs
 (Interface of Hayle-STC, Latency).

@@ -348,7 +348,8 @@ APB
    * - ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
      - out
      - Read data, completion and error. ``apb_rdata`` is 0 except in the
-       completing cycle of a read without error.
+       completing cycle of a read without error, and in a cycle in which
+       ``prst_n`` asserts, until the next ``pclk`` edge.
 
 Every write must have ``apb_strb`` equal to ``4'b1111``. A write with other
 strobes, an access to an unmapped address, a write to a read-only location
@@ -366,10 +367,13 @@ an access takes about 10 ``pclk`` cycles. While ``cclk`` logic is in reset
 ``apb_slverr``. A request is pending until ``apb_ready`` rises. A request
 that is pending when either ``crst_n`` or ``prst_n`` asserts is dropped, and
 if ``prst_n`` did not end the transfer, it ends with ``apb_slverr``.
-``crst_n`` clears ``core_ready`` at once and leaves the request and the
-acknowledge as they were, so its assertion can end a waiting access only
-with ``apb_slverr``, never without an error. The error comes in the cycle
-after the first ``pclk`` edge that sees the reset, also when an acknowledge
+``crst_n`` clears ``core_ready`` at once. The ``pclk`` side sees the reset
+from the second ``pclk`` edge after the assertion. An access decoded at the
+first still finds ``STATUS.core_ready`` and ``STATUS.low_held`` as they were,
+and one to a ``cclk`` location then ends with ``apb_slverr`` in the next
+cycle. ``crst_n`` leaves the request and the acknowledge as they were, so
+its assertion can end a waiting access only with ``apb_slverr``, never
+without an error. The error comes in the cycle after the first ``pclk`` edge that sees the reset, also when an acknowledge
 arrives at that edge, and then with ``apb_rdata`` 0. An access whose answer
 is already presented when ``crst_n`` asserts is no longer pending, and
 completes with that answer. A dropped request may
@@ -596,8 +600,8 @@ Resets alone
        takes the same phase from ``frame_ref`` and each lane aligns with its
        kept offset, on the same latency as before. A request that waits in
        the APB crossing is dropped and never runs after the release (APB).
-       ``STATUS.core_ready`` is low from the assertion until the fourth
-       ``pclk`` edge after the release.
+       ``STATUS.core_ready`` reads low from the second ``pclk`` edge after
+       the assertion until the fourth ``pclk`` edge after the release.
    * - ``prst_n``
      - The APB side and its request state are reset, and a held low half is
        released. The datapath, every ``cclk`` register and the kept offsets

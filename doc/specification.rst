@@ -284,8 +284,8 @@ Because the kept offset holds ``w`` and the window, every later alignment after
 ``crst_n`` or ``lrst_n`` samples the pointer at the same slot and reads the same
 word, even where a fresh measurement would come out one slot different. The
 kept values survive ``prst_n`` alone and ``crst_n`` alone, and are cleared only
-by both resets together or by ``remeasure``. A lane whose phase drifts by up to
-one slot either way after its offset is set keeps its latency in samples,
+by both resets together, by ``remeasure`` or by a counted re-phase. A lane
+whose phase drifts by up to one slot either way after its offset is set keeps its latency in samples,
 and its latency in cycles moves with the drift. At ``o = 1`` and
 one slot of late drift, the read still comes more than three cycles after the
 word was written.
