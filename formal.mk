@@ -179,11 +179,18 @@ PARTITION_AREA_CASE := tests/cases/partition_area_proof
 PARTITION_AREA_SECONDS ?= 1500
 partition_area_files = $(addprefix $(1)/,$(RTL_stc_channel))
 
+# The combiners' mux registers hold the complement of the value that the multipliers read, where
+# release 1.5's held the value itself. Every copy starts them from ones, the state that matches
+# release 1.5's zeros, so that register correspondence can pair each with its release 1.5 twin.
+# These registers have no reset and are loaded in every cycle, so any two starts agree after one.
+PARTITION_COMPLEMENT_REGISTERS := w:*mux_taps_n w:*mux_weights_n
+
 # Partition RTL under folder $(1) as module $(2) in file $(3)
 define partition_area_read
 	yosys -q -l $(3).log -p "read_slang --top stc_channel --single-unit --ignore-timing --ignore-assertions \
 		$(call partition_area_files,$(1)) $(wildcard model/cells/*.sv); \
-		hierarchy -top stc_channel; proc; flatten; opt_clean; rename stc_channel $(2); write_rtlil $(3)"
+		hierarchy -top stc_channel; proc; flatten; opt_clean; \
+		setundef -init -one $(PARTITION_COMPLEMENT_REGISTERS) %ci1; rename stc_channel $(2); write_rtlil $(3)"
 endef
 
 # Miter of the release 1.5 partition and the partition under folder $(2), in folder $(1)

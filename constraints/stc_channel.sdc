@@ -90,9 +90,9 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 # Resets
 # rst_n and lrst_n assert asynchronously and are released through reset synchronizers. We bound
 # both to one cclk cycle. rst_n comes from the top's synchronizer, so all four partitions then
-# leave reset on the same edge. lrst_n reaches the lane and core copies of each lane's reset
-# within a cycle of each other, and the core side drops the lane's alignment in the frame in
-# which its write pointer stops.
+# leave reset on the same edge. lrst_n reaches each lane's lclk copy and the partition's one
+# cclk copy, shared by the four lanes' alignment logic, within a cycle of each other, and the cclk
+# side drops a lane's alignment in the frame in which its write pointer stops.
 set resets [get_ports {rst_n lrst_n}]
 set_max_delay -ignore_clock_latency $cclk_period -from $resets
 set_false_path -hold -from $resets

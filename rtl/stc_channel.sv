@@ -37,6 +37,9 @@ module stc_channel
 );
 
   logic                                  reset_n;
+  /* verilator lint_off SYNCASYNCNET */
+  logic                                  lane_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [1:0]                            slot;
   logic [1:0]                            previous_slot;
   logic                                  slot_jump;
@@ -65,6 +68,14 @@ module stc_channel
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (reset_n)
+  );
+
+  // Lane reset in cclk, one for all four lanes
+  stc_reset_sync u_lane_reset_sync (
+    .clk       (cclk),
+    .rst_in_n  (lrst_n),
+    .test_mode (test_mode),
+    .rst_out_n (lane_reset_n)
   );
 
   // Input registers
@@ -114,8 +125,7 @@ module stc_channel
     stc_lane_align u_align (
       .cclk          (cclk),
       .reset_n       (reset_n),
-      .lrst_n        (lrst_n),
-      .test_mode     (test_mode),
+      .lane_reset_n  (lane_reset_n),
       .slot          (slot),
       .slot_jump     (slot_jump),
       .write_gray    (write_gray),

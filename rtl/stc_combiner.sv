@@ -30,7 +30,9 @@ module stc_combiner
   logic [TRACK_BITS-1:0]                      current;
   logic [3:0][HISTORY-1:0][TRACK_BITS-1:0]    history;
 
+  logic [TAPS-1:0][TRACK_BITS-1:0]            mux_taps_n;
   logic [TAPS-1:0][TRACK_BITS-1:0]            mux_taps;
+  logic [WEIGHT_SET_BITS-1:0]                 mux_weights_n;
   logic [WEIGHT_SET_BITS-1:0]                 mux_weights;
   logic                                       mux_valid;
 
@@ -95,14 +97,19 @@ module stc_combiner
     assign history[track] = samples;
   end
 
-  // Weight mux register
+  // Weight mux register. It holds the complement, because the flops have only an inverted
+  // output: the muxes can then end in an inverting gate, and the multipliers read their
+  // operands without an inverter.
   always_ff @(posedge clk) begin
-    mux_taps[0] <= current;
+    mux_taps_n[0] <= ~current;
     for (int age = 1; age < TAPS; age++) begin
-      mux_taps[age] <= history[tag][age-1];
+      mux_taps_n[age] <= ~history[tag][age-1];
     end
-    mux_weights <= weights[tag];
+    mux_weights_n <= ~weights[tag];
   end
+
+  assign mux_taps = ~mux_taps_n;
+  assign mux_weights = ~mux_weights_n;
 
   // Products
   always_ff @(posedge clk) begin

@@ -10,8 +10,10 @@ module stc_lane_align
 (
   input  logic                                      cclk,
   input  logic                                      reset_n,
-  input  logic                                      lrst_n,
-  input  logic                                      test_mode,
+  // Resets the pointer synchronizer asynchronously and everything else synchronously
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                                      lane_reset_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [1:0]                                slot,
   input  logic                                      slot_jump,
   input  logic [2:0]                                write_gray,
@@ -34,10 +36,6 @@ module stc_lane_align
     ALIGNED     = 3'b110
   } state_t;
 
-  // Resets the pointer synchronizer asynchronously and everything else synchronously
-  /* verilator lint_off SYNCASYNCNET */
-  logic       lane_reset_n;
-  /* verilator lint_on SYNCASYNCNET */
   logic       clear;
   logic [2:0] sync_gray;
   logic [2:0] previous_gray;
@@ -73,14 +71,6 @@ module stc_lane_align
   logic       check_fail;
   logic [2:0] read_pointer;
   logic       word_valid;
-
-  // Lane reset in cclk
-  stc_reset_sync u_reset_sync (
-    .clk       (cclk),
-    .rst_in_n  (lrst_n),
-    .test_mode (test_mode),
-    .rst_out_n (lane_reset_n)
-  );
 
   assign clear = !reset_n || !lane_reset_n;
 
