@@ -894,7 +894,7 @@ Reset release rate
 
 The block's synchronizer MTBF is set mostly by the two-flop reset
 synchronizers into ``cclk``, so it depends on how often the chip releases the
-resets. The stated figures, 9.3e5 years at 1.12 GHz and 9.0e3 years at
+resets. The stated figures, 2.2e6 years at 1.12 GHz and 2.0e4 years at
 1.25 GHz (SS, 0.63 V, 100 C), hold only if each of ``crst_n``, ``prst_n`` and
 ``lrst_n`` is released at most once per millisecond on average. Every release
 counts, including the end of a glitch on the pin, while an assertion does not.
@@ -903,8 +903,8 @@ The failure rate of these synchronizers is proportional to the release rate,
 so the MTBF is inversely proportional to it. The table scales the figures of
 Synchronizers (sections Results and The 1.25 GHz grade), which
 ``scripts/measure_tau.py`` computes for one release per millisecond. The
-falling-edge pointer synchronizers fail at a rate fixed by the design, 0.4%
-of the block's rate at one release per millisecond at 1.12 GHz and 4% at
+falling-edge pointer synchronizers fail at a rate fixed by the design, 0.9%
+of the block's rate at one release per millisecond at 1.12 GHz and 9% at
 1.25 GHz, so with fewer releases they set the floor of the figure. A failure
 there can only misjudge the half-cycle bit of one lane measurement. The
 other pointer and APB request synchronizers add less than one part in a
@@ -918,22 +918,22 @@ million.
      - MTBF at 1.12 GHz (years)
      - MTBF at 1.25 GHz (years)
    * - one per millisecond
-     - 9.3e5
-     - 9.0e3
+     - 2.2e6
+     - 2.0e4
    * - one per 100 ms
-     - 6.7e7
-     - 1.8e5
+     - 1.1e8
+     - 2.0e5
    * - one per second
-     - 1.9e8
+     - 2.1e8
      - 2.2e5
 
-Where the pins are released at different rates, note that the 16 ``lrst_n``
-copies give 73% of the failure rate at 1.25 GHz, ``crst_n`` 14% and
-``prst_n`` 9% (the combined resets are released by either pin), and the
-falling-edge pointer synchronizers the remaining 4%. For example, at
+Where the pins are released at different rates, note that the four ``lrst_n``
+copies give 40% of the failure rate at 1.25 GHz, ``crst_n`` 30% and
+``prst_n`` 20% (the combined resets are released by either pin), and the
+falling-edge pointer synchronizers the remaining 9%. For example, at
 1.25 GHz with ``lrst_n`` released once per 100 ms and the other two once per
-second, the MTBF is 9.0e3 / (0.73 x 0.01 + 0.23 x 0.001 + 0.04), about
-1.9e5 years.
+second, the MTBF is 2.0e4 / (0.40 x 0.01 + 0.50 x 0.001 + 0.09), about
+2.1e5 years.
 
 Bring-up
 --------

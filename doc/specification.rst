@@ -441,8 +441,8 @@ Resets
 partition as ``rst_n``, where it passes one more reset stage. ``prst_n`` has its
 own synchronizer in ``pclk``. The kept registers have a reset synchronizer in
 ``cclk`` whose input is low only when both ``crst_n`` and ``prst_n`` are low.
-``lrst_n`` has a synchronizer in each lane's ``lclk`` and one in ``cclk`` for each
-lane's alignment logic. With ``test_mode`` high every reset synchronizer passes
+``lrst_n`` has a synchronizer in each lane's ``lclk`` and one in ``cclk`` in each
+partition, shared by its four lanes' alignment logic. With ``test_mode`` high every reset synchronizer passes
 its input straight through, so that scan controls the resets.
 
 Clock gates

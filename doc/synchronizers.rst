@@ -40,9 +40,10 @@ Crossings
      - ``u_reset_sync`` in ``stc_lane_rx``
      - its input
    * - ``lrst_n``, alignment side
-     - 16
+     - 4
      - pin to ``cclk``
-     - ``u_reset_sync`` in ``stc_lane_align``
+     - ``u_lane_reset_sync`` in ``stc_channel``, shared by the partition's
+       four lanes
      - its input
    * - ``crst_n``
      - 1
@@ -353,7 +354,7 @@ rising stage.
      - 3.0e63
      - 4.0e135
    * - ``lrst_n`` into ``cclk``
-     - 16
+     - 4
      - 1e3 (estimate)
      - 772.3 ps
      - 2.0e7
@@ -416,7 +417,7 @@ rising stage.
      -
      -
      -
-     - 9.3e5
+     - 2.2e6
      -
 
 The rates come from the design. A lane writes one word per ``lclk`` period.
@@ -432,10 +433,10 @@ of it in the falling-edge copies, whose first stage has only half a cycle to
 resolve. Without them it fails about once in four years, and nearly all of
 that comes from the 16 rising-edge pointer synchronizers and the request
 synchronizer, which sample events at megahertz rates with one ``cclk`` period
-to resolve. All three have a third stage. The block then reaches about a
+to resolve. All three have a third stage. The block then reaches about two
 million years, limited by the reset copies into ``cclk`` at the assumed reset
 rate, and the remaining crossings can stay at two stages. The 16 falling-edge
-copies give 0.4% of the failure rate and the rising-edge copies and the
+copies give 0.9% of the failure rate and the rising-edge copies and the
 request almost nothing.
 
 With a third pointer stage a word is written two to three cycles before its
@@ -546,7 +547,7 @@ copy, in years, at SS.
      - 4.0e55
      - 8.2e119
    * - ``lrst_n`` into ``cclk``
-     - 16
+     - 4
      - 1e3 (estimate)
      - 679.4 ps
      - 2.0e5
@@ -609,7 +610,7 @@ copy, in years, at SS.
      -
      -
      -
-     - 9.0e3
+     - 2.0e4
      -
 
 The 93 ps shorter ``cclk`` period takes about 4.4 tau from every resolution
@@ -618,14 +619,14 @@ more often. The faster sampling clock, and for the pointers the faster
 writes, add a factor of 1.1 to 1.25. The falling-edge copies lose 46 ps of
 their half cycle as well, about 6.7 tau in all, and fail about 1,000 times
 more often. With the design's three stages on the pointers and the request,
-the block reaches about 9,000 years at SS, against 9.3e5 years at 1.12 GHz.
+the block reaches about 20,000 years at SS, against 2.2e6 years at 1.12 GHz.
 As there, the total is set by the two-stage reset synchronizers into ``cclk``
-at the assumed release rate (the 16 ``lrst_n`` copies give about three
-quarters of the failure rate). The falling-edge copies give 4% and the other
+at the assumed release rate (the four ``lrst_n`` copies give 40% of the
+failure rate). The falling-edge copies give 9% and the other
 three-stage crossings almost nothing. Note that the falling-edge copies fail at
 a rate fixed by the design, so with fewer reset releases they soon set the
 block's figure: at one release per second on every pin it is about 2.2e5
-years here and 1.9e8 years at 1.12 GHz.
+years here and 2.1e8 years at 1.12 GHz.
 
 A lane locked on the critical lead fails ``800 / (sqrt(2 pi) x 1 ps)``, about
 320 times more often than the average, which gives 7.8e11 years for that

@@ -261,7 +261,7 @@ def crossings_table(figures, cclk):
         ("lane write pointer, lclk to cclk", 16, cclk, lclk, False, [flop, flop, pointer_third]),
         ("lane write pointer, falling edge first", 16, cclk, lclk, True, [fall_first, flop, flop]),
         ("lrst_n release into lclk", 16, lclk, reset, False, [flop, flop]),
-        ("lrst_n release into cclk", 16, cclk, reset, False, [flop, flop]),
+        ("lrst_n release into cclk", 4, cclk, reset, False, [flop, flop]),
         ("crst_n release into cclk", 1, cclk, reset, False, [flop, core_second]),
         ("prst_n release into pclk", 1, pclk, reset, False, [flop, flop]),
         ("crst_n and prst_n release into cclk", 1, cclk, 2 * reset, False, [flop, flop]),
