@@ -444,6 +444,28 @@ at 1.12 GHz and 1200 ps at 1.25 GHz, and the partition's port budgets are
 The pin order files of the two grades are identical, which the release 1.1
 build checked by comparing them (run 012).
 
+Release 1.6
+-----------
+
+Release 1.6 lays both levels out again at both grades with two area changes
+of the partition's RTL and release 1.5's function at the partition's pins
+(proved, ``tests/cases/partition_area_proof``). The pins, pin order,
+outline, port budgets, spare plan and scripts are release 1.5's, and ``ID``
+still reads 0x5354_4302. Chip integration and firmware see no change. The
+partition fills 58.0% of its outline at the floorplan at 1.12 GHz and 58.6%
+at 1.25 GHz (run 027), where release 1.5 filled 58.5% and 59.4%.
+
+- Each partition has one ``cclk`` reset synchronizer for its four lanes'
+  alignment logic (``u_lane_reset_sync``), in place of one per lane. The
+  four took the same ``lrst_n`` on the same clock, so they always agreed;
+  the block's synchronizer MTBF at SS rises to 2.2e6 years at 1.12 GHz and
+  2.0e4 years at 1.25 GHz (Reset release rate).
+- The combiners' weight and sample mux registers hold their complement
+  (``mux_weights_n``, ``mux_taps_n``), so that the multipliers read the
+  flops' inverting outputs without an inverter. A scan pattern set made for
+  release 1.5 must be made again, because the chains follow the new
+  placement and these flops now shift the inverted value.
+
 Release 1.5
 -----------
 
@@ -498,11 +520,10 @@ low and a high tie cell, all RVT. Every spare input is tied (the flops'
 asynchronous set and reset pins high, every other input and the flops'
 clock pins low), every output is open, and no spare is in a scan chain.
 Their names begin with ``spare_NN_`` and the name of the logic they serve,
-so that a script finds them by query. A partition holds 10 clusters (100
-spares and 20 ties) at 1.12 GHz and 11 (110 spares and 22 ties) at
-1.25 GHz, and the top 12 (120 spares and 24 ties), so the block holds 520
-spares and 104 tie cells in all at 1.12 GHz, and 560 and 112 at 1.25 GHz,
-counting the four partition copies.
+so that a script finds them by query. A partition holds 11 clusters (110
+spares and 22 ties) at either grade, and the top 12 (120 spares and 24
+ties), so the block holds 560 spares and 112 tie cells in all, counting the
+four partition copies.
 
 The spares draw only leakage, and they change no figure that the chip
 sees. Their instances are in the netlists and the DEFs that are handed off,

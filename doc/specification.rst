@@ -122,7 +122,8 @@ slot 0) for the track in slot ``i``:
      - lane read register, 36 bits
    * - weight mux
      - ``i+1``
-     - three current samples, two history samples per reader, 63 weight bits, valid
+     - three current samples, two history samples per reader, 63 weight
+       bits (samples and weights held as their complement), valid
    * - products
      - ``i+2``
      - nine 13-bit products
@@ -1147,7 +1148,7 @@ partition the clusters sit beside each lane's alignment and each combiner's
 control, and every register group must have a cluster within 15 um
 (``SPARE_REACH``). Placement aims at 14 um (``SPARE_PLACE_REACH``), because
 legalization, the tree and repair move the registers after the clusters
-stand; that takes four more clusters at 1.12 GHz and five at 1.25 GHz. In the top they sit beside
+stand; that takes five more clusters at either grade. In the top they sit beside
 the handshake reset synchronizers (two clusters, at the west edge), the
 request crossing, the APB interface, the servo input and each slice's
 reload control, and three go to the groups left farthest away. Detailed

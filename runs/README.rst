@@ -296,6 +296,16 @@ with ideal clocks and counts for nothing.
      - 0
      - 0
      - partition 2,320.5 and 2,349.5 um2 cells routed
+   * - 027
+     - all four levels
+     - signed off from a clean checkout
+     - +71.2, +74.9, +81.3, +26.8
+     - 0
+     - +14.1, +8.1, +14.0, +3.5 (FF)
+     - 0
+     - 0
+     - partition 2,313.1 and 2,328.3 um2 cells routed, 58.0% and 58.6% at
+       the floorplan
 
 From run 002 on, slack and hold are the sign-off command's. Records: 001
 (first placement of both levels), 002 (first whole sign-off of the routed
@@ -317,10 +327,16 @@ release 1.4 bases with spare cells), 021 (the release 1.4 ECO and the
 release layouts signed off), 022 (release 1.4 from a clean checkout), 023
 (the release 1.5 layouts), 024 (release 1.5 from a clean checkout), 025
 (the APB crossing mend and the partition's area), 026 (release 1.5 signed
-off from a clean checkout with every surviving mutant answered).
+off from a clean checkout with every surviving mutant answered), 027
+(release 1.6: the partition's second area change, signed off from a clean
+checkout).
 
 ``signoff/`` holds short excerpts of the sign-off command's output, one file a
 run and level, and ``signoff.csv`` the figures of the last recorded run. An
 excerpt keeps the command's own lines, with the build folder written as
 ``build/`` (a link to a cache folder on the build machine) and nothing else
-changed. ``pictures/`` holds the layout picture of each level.
+changed. ``pictures/`` holds the layout picture of each level, made by
+``make pictures``, ``make gate-pictures`` and ``make spare-pictures``;
+``hayle_stc_small.png`` is ``hayle_stc_final.png`` scaled to a third with
+ImageMagick (``convert hayle_stc_final.png -resize 1218x348
+hayle_stc_small.png``).
