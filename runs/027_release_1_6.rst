@@ -120,4 +120,14 @@ survivors (4, 14, 19 and 96) are release 1.5's.
 1.5's first commit at the partition's pins in 362 s of PDR, and its planted
 fault differs in frame 153 (``tests/cases/partition_area_proof``).
 
+``make test-checks`` and ``make -k test-checks GRADE=1250`` were run on this
+build afterwards. Every planted fault was caught at 1.12 GHz. At 1.25 GHz
+every one was caught but ``spare_out_of_reach``: with the last spare
+cluster removed, every register group of the placed partition still lies
+within 14.0 um of another cluster, so the reach check rightly passes and the
+target fails. A stronger fault, ``spare_clusters_removed`` (every cluster
+but the first removed), added afterwards, leaves 67 and 66 register groups
+out of reach on the placed partitions of the two grades and is caught at
+both, by ``scripts/test_check_floorplan.sh`` run on this build's DEFs.
+
 ``signoff/make_signoff_run027.txt`` holds the excerpt.

@@ -14,6 +14,7 @@ expected=(
   "hayle_stc:spare_cluster_short:spare clusters differ from the mix: .* lacks AOI22"
   "hayle_stc:spare_output_used:outputs of free spares drive a net"
   "stc_channel:spare_out_of_reach:register groups farther than 15 um from every spare cluster"
+  "stc_channel:spare_clusters_removed:register groups farther than 15 um from every spare cluster"
 )
 
 floorplan_check() {
