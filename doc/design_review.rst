@@ -119,7 +119,7 @@ requirements, the plan and the change.
        reset measured a drifted lane afresh and moved it by one sample.
      - serious
      - The kept registers are cleared only when ``crst_n`` and ``prst_n`` are low
-       together, or by ``remeasure``.
+       together, by ``remeasure`` or by a counted re-phase.
      - ``resets``
    * - C4
      - A reset between the two halves of a weight write committed a word with
